@@ -1,0 +1,322 @@
+Orthez-MCD specification
+========================
+
+Orthez-MCD is the RoCEv2 multicast receive demultiplexer of one 200 GbE port of the NIC. It is the flat block
+``orthez_mcd``, built on ASAP7 for a 909 ps core clock at the slow corner, with thirteen SRAM macros and about
+50,000 cells. It receives UD packets from the receive parser, finds each packet's IPv4 group and partition key
+in a cuckoo table, walks the group's member list and sends one copy of the payload with a GRH to the DMA write
+engine for each member QP, while it requests one receive WQE per copy on the fabric clock. It also passes the
+NIC's 512-bit host write bus and its 64-bit sideband from its north edge to its south edge in exactly two cycles.
+
+What is seen at the ports, including configuration commands, replies, counters, ordering and resets, is given
+in the interface specification (Orthez-MCD interface). This document gives the structure that produces it:
+clocks, resets and modes, the units and their pipeline, the memories, the floorplan, and the budgets that the
+constraints and the flow are held to.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - source
+   * - ``core_clk``
+     - 909 ps
+     - 27.3 ps (3%)
+     - 8 ps
+     - west edge
+   * - ``fab_clk``
+     - 1,000 ps
+     - 30 ps (3%)
+     - 8 ps
+     - east edge
+
+The two clocks are asynchronous. Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+the fast corners, with 5% on-chip variation on cells and nets, early and late. The SRAM macros have a typical
+timing view only, so they are derated by 10%, and every figure of a path that starts or ends at a macro is an
+estimate.
+
+The block has two modes. In ``func`` the clocks run at the periods above and ``scan_en`` is held at 0. In
+``shift`` both clocks run at 10 ns from the tester, ``scan_en`` is held at 1, and the chains of each clock are
+shifted separately, so no chain crosses between clocks and no lockup latch is needed.
+
+The only clock-domain crossing on data is the WQE request FIFO, an eight-entry asynchronous FIFO with Gray
+pointers, each pointer brought across by a two-flop synchronizer. Each side's synchronized reset is brought into
+the other domain through a two-flop synchronizer too. These paths are bounded by a maximum delay of one period of
+the faster clock and have no hold check.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and at least two cycles of their own clock long.
+Each enters a two-flop reset synchronizer whose flops have an asynchronous clear, so the synchronized reset is
+asserted at once and released on the second rising edge after the pin rises. These four flops are the only
+flops of the block with an asynchronous clear, and they are not scanned. Every other flop takes the
+synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset, or has no reset.
+
+A register group behind a clock gate that has a reset value has the synchronized reset ORed into the gate's
+enable, so the reset reaches it even while the group's own enable is low. Without that, a stash valid bit, the
+in-hand register or a counter would keep its value through a reset.
+
+``s_axis_tready``, ``m_axis_tvalid`` and ``wqe_req_valid`` are each their port register ANDed with the inverted
+synchronized reset of their clock, so they fall in the same cycle as the reset pin and no port takes or offers
+a transfer while the logic behind it is in reset. After the core reset is released, the group table and the
+member list are cleared, 256 rows in every macro at once, before ``s_axis_tready`` rises.
+
+Units
+-----
+
+The RTL is divided into three partitions under the top ``orthez_mcd``, which also holds the reset synchronizers
+and the feedthrough. Each unit is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - unit
+     - function
+   * - ``group_table``
+     - ``table_hash``
+     - the two row hashes of a 44-bit key
+   * -
+     - ``cuckoo_lookup``
+     - reads both ways, compares four slots, the in-hand entry and the stash, checks parity
+   * -
+     - ``insert_engine``
+     - applies adds, updates and deletes with kick-outs, the in-hand register and the stash, writes member entries, builds replies
+   * -
+     - ``command_queue``
+     - sixteen commands in flops, reserved at a configuration packet's first beat and committed or discarded at its end
+   * -
+     - ``cuckoo_ram``
+     - wrapper of one table way
+   * - ``payload_path``
+     - ``header_unit``
+     - port register, header fields of beats 0 to 2, checks, segment need, first-beat reservation, lookup issue
+   * -
+     - ``ingress_aligner``
+     - strips the headers in 4-byte steps so that payload byte 0 lands on row byte 0
+   * -
+     - ``payload_buffer_manager``
+     - segments, free list, links, reference counts, written marks and end rows
+   * -
+     - ``payload_buffer``
+     - two payload macros, rows interleaved, ingress writes first
+   * -
+     - ``copy_egress``
+     - GRH, realignment by 8 bytes, two-row read-ahead, error flags, replies, and the ``m_axis`` register slice
+   * - ``replication``
+     - ``fanout_expander``
+     - packet queue of four records, member walk, one descriptor per member entry, replies in order
+   * -
+     - ``member_list``
+     - eight member banks, one bank select and one capture register
+   * -
+     - ``copy_queue``
+     - ``COPY_QUEUE_DEPTH`` copy descriptors in flops
+   * -
+     - ``wqe_queue``
+     - eight lanes of sixteen requests in one macro, round robin into the clock-crossing FIFO, the ``wqe_req`` port
+   * -
+     - ``counters``
+     - eight 32-bit counters
+   * - top
+     - ``feedthrough``
+     - two register stages of 576 bits on ``core_clk``, no reset, no gate
+
+SRAMs, clock gates and synchronizers are used only through the project's wrappers (``cuckoo_ram``,
+``member_bank``, ``payload_ram``, ``wqe_ram``, ``clock_gate``, ``reset_synchronizer``, ``bit_synchronizer``).
+The clock gate is ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. It is used on every register group
+of 32 bits or more that shares one enable, and never on the feedthrough.
+
+Pipeline
+--------
+
+The schedule below counts rising edges of ``core_clk`` from E0, the edge that takes a packet's first beat into
+the ``s_axis`` port register, for an IHL 5 packet into an idle block with ``m_axis_tready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - E0
+     - beat 0 in the port register
+   * - E1
+     - header fields, key and segment need registered, segments and packet-queue record reserved
+   * - E2
+     - lookup accepted, both row hashes registered
+   * - E3
+     - both table macros sample their row address
+   * - E4
+     - four slots, in-hand and stash compared, result registered, payload rows written from here on
+   * - E5
+     - first member bank samples its address, straight from the result when the packet queue is empty
+   * - E6
+     - bank select and capture register
+   * - E7
+     - first copy descriptor written, or passed straight through the empty copy queue
+   * - E8
+     - beat 0 of the first copy in the ``m_axis`` output register
+   * - E9
+     - beat 0 taken
+
+The first copy therefore takes 9 cycles for IHL 5. With IHL 15 the P_Key lies in beat 2, the lookup is issued
+two cycles later, and the first copy takes 11 cycles, which is the bound. No stage can be added anywhere on this
+path, in particular between the member banks and the capture register.
+
+Because a packet has at least two beats, the table takes at most one lookup in two cycles, and the insert engine
+has every cycle that no lookup takes. Two lookups of short packets with different header lengths can fall due in
+adjacent cycles, so the header unit holds the second for one cycle in a one-entry register.
+
+Copy egress sends one beat per cycle. A copy of ``L`` payload bytes takes ``ceil((40 + L) / 32)`` beats, and for
+a 1,024-byte payload that is 34 beats, of which 32 need a payload row. The two spare cycles of each copy let
+egress read two rows ahead, so a read that waits one cycle for an ingress write to the same payload bank costs
+no egress cycle. A packet of 1,024 bytes to four members then holds egress for 136 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - organisation
+   * - group table, one way each
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - two 64-bit slots a row, 768 groups planned in 1,024 slots
+   * - member list
+     - ``fakeram7_256x34``
+     - 8
+     - 8.93 x 42.0
+     - bank = member index bits 10 to 8; QP 24, user flags 8, valid, parity
+   * - payload buffer
+     - ``fakeram7_256x256``
+     - 2
+     - 33.25 x 84.0
+     - 16 KB, row r in bank r mod 2, 64 segments of eight 32-byte rows
+   * - WQE request lanes
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - eight lanes of sixteen requests
+
+The SRAM release withdrew the 2048x39 macro that the member list was first planned on. The technology setup
+copies the ASAP7 platform outside the repository at build time without ``fakeram7_2048x39``, and the flow fails if
+that macro is referenced. All macro pins lie on the left edge on M4, and the macros obstruct M1 to M4 only. The
+kit ships only an empty stub for ``fakeram7_128x64``, and its other models OR a write into the old word, so the
+project's own models (``models/``), in which a write replaces the word, are used in simulation.
+
+A slot holds the group's low 28 bits, the P_Key, the member-list base (11 bits), the count (0 to 64), a valid bit
+and even parity. That is the whole key, so the other row of a slot that is being moved is computed from the slot
+itself. Row ``h0(key)`` of way 0 and row ``h1(key)`` of way 1 are the key's two candidate rows. Both hashes are
+CRC-8 of the 44-bit key ``{group[27:0], pkey[15:0]}``, fed most significant bit first with an initial value of
+0, ``h0`` with the polynomial 0x07 and ``h1`` with 0x1D.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - derivation
+     - figure
+   * - ingress input path, port to first flop
+     - 909 − 364 − 27.3
+     - 517.7 ps
+   * - ``s_axis_tready`` output path
+     - 909 − 364 − 27.3
+     - 517.7 ps
+   * - egress output path, clock to port
+     - 909 − 409 − 27.3
+     - 472.7 ps
+   * - ``m_axis_tready`` to the register slice's load enables, about 420 loads
+     - 909 − 409 − 27.3
+     - 472.7 ps
+   * - feedthrough port paths
+     - 909 − 455 − 27.3
+     - 426.7 ps each, and a full cycle between the two stages
+   * - WQE port paths
+     - 1,000 − 400 − 30
+     - 570 ps
+   * - member read, bank clock to capture flop
+     - 909 − 27.3 − 240 (218 ps access with 10% derate) − setup
+     - about 600 ps for wire and two mux levels
+   * - payload buffer
+     - 64 segments of 256 bytes
+     - 16 KB, fifteen 1,076-byte packets in 5 segments each
+   * - copy queue
+     - ``COPY_QUEUE_DEPTH`` entries of about 320 bits
+     - 8 to 20 entries, set after the first synthesis
+   * - SLVT cells
+     - share of all cells
+     - at most 32%
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edges north and south, sized for 53% utilization of cells and
+macros at the floorplan. The first plan, with about 8,400 um2 of cells and 11,760 um2 of macros, gives a core of
+about 276 x 138 um. The synthesized netlist sets the real figure, and the flow computes the outline from it.
+
+Twelve macros stand in one row flush with the south edge, in the order of the data flow from west to east, each
+group with its pins facing a channel of its own. Flush placement leaves no short row under a macro, where a row
+would get no tap. The WQE macro stands in the north band above the east channel of the payload pair, mirrored so
+that its pins face east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um, planned)
+     - south row, 84 um high
+     - north band, about 50 um high
+   * - 0 to 45
+     - ingress registers, header unit, byte aligner
+     - command queue, counters
+   * - 45 to 95
+     - cuckoo pair, way 0 mirrored, a 12 um compare channel, way 1
+     - insert engine
+   * - 95 to 155
+     - member block, two rows of four banks, two channels, bank select and capture between them
+     - fan-out expander, packet queue
+   * - 155 to 265
+     - payload pair back to back, bank 0 pins west and bank 1 pins east, a 20 um channel on each side, copy egress and its realigner in the east channel
+     - copy queue and feedthrough stages (155 to 243), WQE macro (243 to 264)
+   * - 265 to 276
+     - egress output registers
+     - WQE FIFO and port
+
+Ingress, scan and the core clock and reset are on the west edge. Egress, the WQE port and the fabric clock and
+reset are on the east edge. The feedthrough pins of bit i stand at the same x on the north and south edges, over
+the payload pair, on M5 and M7. Both feedthrough stages sit in the north band under the ``ft_in_`` pins, and the
+wires from the second stage run south over the payload macros, whose M5 to M7 are free.
+
+The ingress aligner writes bank 0 from the west channel and sends bank 1's write data east over the pair on M6,
+and bank 0's read data crosses the pair on M6 to the realigner. Both 256-bit aligners are straight-through: bit
+lanes run north to south in the order of the macro pins, stages run west to east, and their vertical wires stay
+on M3 and M5 inside the channels, away from the feedthrough. Halos are at least 2 um, and soft blockages close
+the channel mouths to the placer.
+
+Signals use M1 to M7. The power grid has M1 and M2 rails, M5 straps over the macros to reach their M4 pins, and
+an M8 and M9 mesh that carries the current. The block's supply pins are its M9 straps. Static IR drop is at most
+2.5% on each rail at the typical corner, with 4.0 mW for each payload macro, 2.5 mW for each table macro, 1.0 mW
+for each member bank and 1.5 mW for the WQE macro.
+
+Scan
+----
+
+Every flop but the four reset synchronizer flops is a scan flop (``SDFH``), swapped in after floorplanning and
+stitched by location after global placement into sixteen chains: chains 0 to 14 for the ``core_clk`` flops and
+chain 15 for the ``fab_clk`` flops. No chain ends on a synchronizer's first stage. ASAP7's ``SDFH`` has only an
+inverted output, so each chain inverts at each flop that takes ``QN``, and the scan test data says so. The SRAMs
+are not scanned.

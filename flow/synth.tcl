@@ -1,0 +1,67 @@
+yosys -import
+source [file dirname [info script]]/settings.tcl
+
+set rtl_files $::env(FLOW_RTL)
+set include_dirs {}
+foreach dir [split [string trim $::env(FLOW_RTL_INCLUDE)]] {
+  if {$dir ne ""} {
+    lappend include_dirs -I$dir
+  }
+}
+set libraries [liberty_files SS]
+set liberty_args {}
+foreach file $libraries {
+  lappend liberty_args -liberty $file
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# cells and macros as black boxes
+read_liberty -overwrite -setattr liberty_cell -lib {*}$libraries
+
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top $design_top \
+  {*}$include_dirs {*}$rtl_files
+setattr -unset init
+
+# a withdrawn macro or an unknown module stops here
+hierarchy -check -top $design_top
+if {[llength [tee -q -s result.string select -list t:$withdrawn_macro]] > 0} {
+  error "synth: $withdrawn_macro is referenced but was withdrawn from the memory release"
+}
+
+synth -top $design_top -flatten -run :fine
+synth -top $design_top -run fine: -noabc
+opt -purge
+
+# keep register names for equivalence and scan
+splitnets
+rename -wire t:*DFF*
+
+dfflibmap {*}$liberty_args {*}$dont_use_args
+opt
+
+setundef -zero
+
+# The ABC script maps for delay and sizes, with the adder map left out on purpose,
+# since the stock full-adder cells were too slow at this clock.
+set constraint_file $build/synth_abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary_suffix"
+puts $handle "set_load 3.898"
+close $handle
+abc -D $clock_period_ps -script $::env(FLOW_HOME)/scripts/abc_area.script \
+  {*}$liberty_args {*}$dont_use_args -constr $constraint_file
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$buffer_cell
+
+# reports
+tee -o $build/reports/synth_check.txt check -assert
+tee -o $build/reports/synth_stat.txt stat {*}$liberty_args
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,25 @@
+module bit_synchronizer #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  logic first;
+  logic second;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first <= RESET_VALUE;
+      second <= RESET_VALUE;
+    end else begin
+      first <= d;
+      second <= first;
+    end
+  end
+
+  assign q = second;
+
+endmodule
