@@ -504,15 +504,22 @@ member list, and ``s_axis_tready`` rises at most 264 ``core_clk`` rising edges l
 presented with ``s_axis_tready``'s rise and is accepted in that cycle. ``m_axis_tvalid`` stays low until a
 copy or reply is ready. A copy cut off by the reset never sends its last beat. The receive parser and the DMA
 write engine must be reset with ``core_rst_n``, so that both streams restart at a packet boundary. Requests
-waiting in the lanes and in the FIFO are lost. They are not counted, since the counters are cleared. A request
-already presented on the WQE port is held until ``wqe_req_ready``, since the port register belongs to the
-fabric side.
+waiting in the lanes are lost, and so is a request on its way from a lane to the FIFO. Each request already in
+the FIFO is either delivered, in order, or lost, since the fabric side learns of the core reset a few
+``fab_clk`` cycles late, but none is duplicated or corrupted. Lost requests are not counted, since the counters
+are cleared. A request already presented on the WQE port is held until ``wqe_req_ready``, since the port
+register belongs to the fabric side.
 
 A fabric reset clears the read side of the FIFO and the WQE port register. ``wqe_req_valid`` falls
-asynchronously with ``fab_rst_n``. While either side is in reset the FIFO is held empty, and the core side
-discards the requests that it had written and not seen read, counting them in ``wqe_lost``. The core side keeps
-working and fills its lanes. When the lanes are full, copies wait. ``wqe_req_valid`` may rise from the third
-``fab_clk`` edge after ``fab_rst_n`` rises.
+asynchronously with ``fab_rst_n``. While either side is in reset the FIFO is held empty. The core side learns of
+the reset two or three ``core_clk`` cycles later and discards the requests that it had written and not yet seen
+read, together with a request on its way from a lane, counting them in ``wqe_lost``. The core side sees reads
+about four cycles late, so ``wqe_lost`` can also count a few requests that were read, and delivered, just before
+the reset. A request that was held in the port register when the reset came is lost and not counted, because the
+core side had already seen it read. The core side keeps working and fills its lanes, and when they are full,
+copies wait. ``wqe_req_valid`` stays low for at least two ``fab_clk`` edges after ``fab_rst_n`` rises and may
+rise from the third, once a request is waiting. The two sides finish a four-phase handshake on each reset before
+the FIFO pointers are released, which takes at most about 25 ``fab_clk`` cycles.
 
 The feedthrough has no reset and keeps running through both resets.
 
