@@ -1,0 +1,108 @@
+module copy_queue
+  import orthez_mcd_pkg::*;
+#(
+  parameter int DEPTH = 16,
+  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_enable,
+  input  logic                  write_valid,
+  input  copy_descriptor_t      write_descriptor,
+  output logic [COUNT_BITS-1:0] count,
+  output logic                  descriptor_valid,
+  input  logic                  descriptor_ready,
+  output copy_descriptor_t      descriptor
+);
+
+  // the output register is one of the DEPTH entries
+  localparam int STORAGE = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORAGE);
+
+  copy_descriptor_t        entries [STORAGE];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_BITS-1:0]   stored;
+  logic                    storage_empty;
+  logic                    head_valid;
+  logic                    head_open;
+  logic                    head_from_storage;
+  logic                    head_from_write;
+  logic                    storage_write;
+  logic                    pop;
+  logic                    head_clk;
+
+  assign pop = head_valid & descriptor_ready;
+  assign head_open = ~head_valid | pop;
+  assign storage_empty = stored == '0;
+  assign head_from_storage = head_open & ~storage_empty;
+  assign head_from_write = head_open & storage_empty & write_valid;
+  assign storage_write = write_valid & ~head_from_write;
+
+  // entries
+  for (genvar i = 0; i < STORAGE; i++) begin : g_entry
+    logic             entry_clk;
+    copy_descriptor_t entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (storage_write & (write_pointer == POINTER_BITS'(i))),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write_descriptor;
+    end
+
+    assign entries[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+    end else if (storage_write) begin
+      write_pointer <= (write_pointer == POINTER_BITS'(STORAGE - 1)) ? '0 : write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+    end else if (head_from_storage) begin
+      read_pointer <= (read_pointer == POINTER_BITS'(STORAGE - 1)) ? '0 : read_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stored <= '0;
+    end else begin
+      stored <= stored + COUNT_BITS'(storage_write) - COUNT_BITS'(head_from_storage);
+    end
+  end
+
+  // output register, written straight from the input when the queue is empty
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (head_open) begin
+      head_valid <= ~storage_empty | write_valid;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_storage | head_from_write),
+    .scan_enable (scan_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    descriptor <= head_from_storage ? entries[read_pointer] : write_descriptor;
+  end
+
+  assign descriptor_valid = head_valid;
+  assign count = stored + COUNT_BITS'(head_valid);
+
+endmodule
