@@ -207,7 +207,9 @@ A packet whose version, IHL or protocol is wrong, or whose UDP destination port 
 dropped and counted as malformed. The IPv4 header checksum is not checked.
 
 The lookup key of a data packet is its destination address's low 28 bits together with its P_Key. A packet whose
-key is absent from the table, or whose group has a member count of 0, is counted as a miss and sends nothing.
+key is absent from the table, or whose group has a member count of 0, is counted as a miss and sends nothing. A
+packet whose key is held in a slot or stash entry that fails its parity check is dropped and counted as
+``table_parity``. A slot with bad parity that holds another key does not affect the lookup.
 
 Every beat of every packet is accepted at one beat per cycle. ``s_axis_tready`` is low only while the core is in
 reset or clearing its tables after reset. A packet that cannot be held is dropped and counted, never refused with
@@ -369,7 +371,8 @@ A command has this layout:
 An add of a key that is present replaces that group's base and count in place. An add of a new key places it
 in the table, moving other groups if needed, and is refused with the table unchanged when the table's two-entry
 overflow stash is already full. An add with ``N`` over 64 or with ``B + N`` over 2,048 is a bad command and
-changes nothing. A delete removes the key. A member write writes one member entry. A lookup that overlaps an add
+changes nothing. An add or delete finds its key in a slot whatever that slot's parity, so a slot written with
+inverted parity can be updated or deleted. A member write uses the low 11 bits of its index field. A delete removes the key. A member write writes one member entry. A lookup that overlaps an add
 or delete of the same key finds the group either as it was before the command or as it is after it, never
 absent while it is being moved.
 
@@ -459,7 +462,7 @@ include every event counted before copy egress forms its second beat.
      - member entries that were not valid or failed parity
    * - 6
      - ``table_parity``
-     - data packets dropped because a table slot that the lookup read failed parity and no good slot matched
+     - data packets dropped because the slot or stash entry holding their key failed its parity check
    * - 7
      - ``wqe_lost``
      - WQE requests discarded by a fabric reset, as the core side sees them

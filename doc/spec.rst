@@ -222,6 +222,42 @@ itself. Row ``h0(key)`` of way 0 and row ``h1(key)`` of way 1 are the key's two 
 CRC-8 of the 44-bit key ``{group[27:0], pkey[15:0]}``, fed most significant bit first with an initial value of
 0, ``h0`` with the polynomial 0x07 and ``h1`` with 0x1D.
 
+Group table
+-----------
+
+A lookup is accepted at E2, when both row hashes are registered, reads both macros at E3 and registers its
+result at E4. ``lookup_ready`` is low in the cycle after an accepted lookup and until the clear after reset has
+finished, so the insert engine knows one cycle ahead which edges leave the macros free.
+
+The insert engine changes the table rows, the in-hand register and the stash only at edges where no lookup reads
+the macros, and at each such edge it changes all three together. Every present group is therefore in a row, in
+the in-hand register or in the stash before and after every edge, except the one group that a command is adding
+or deleting. A lookup compares the rows that it read with the in-hand register and the stash in the following
+cycle, and since neither can change at a lookup's read edge, they still hold the values that belong with those
+rows. No snapshot of them is needed.
+
+An add reads row ``h0`` of way 0 and row ``h1`` of way 1. A slot that already holds the key is rewritten in place,
+as is a stash entry that holds it. Otherwise, with two stash entries in use, the add is refused and nothing
+changes. Otherwise the key goes into the first free slot in the order way 0 slot 0, way 0 slot 1, way 1 slot 0,
+way 1 slot 1. When all four are full, a way and slot chosen by a 16-bit LFSR is the victim: at one edge the new
+entry is written over it, the victim moves into the in-hand register, and the victim's row in the other way is
+read. At each later step the in-hand entry goes into a free slot of that row, slot 0 first, and the in-hand
+register is released at the same edge, or else a random slot of the row becomes the next victim. After 32 kicks
+an entry that still finds its row full goes into a free stash entry.
+
+A delete clears the slot that holds the key, or releases the stash entry. Adds and deletes match a key whatever
+the slot's parity. A delete that frees a slot while the stash holds an entry arms a retry, which re-inserts one
+stash entry like an add when no configuration packet is waiting, and releases the stash entry at the edge that
+writes it into the table. A retry that ends in the stash again waits for the next delete.
+
+A command that needs no kick takes four cycles, and each kick adds two, with one more cycle for each engine
+access that meets a lookup. The reply of a configuration packet is raised one edge after the edge of its last
+table write, stash change or member write, when every lookup that read before that write has its result
+registered. Commands are decoded as they enter the command queue, so an entry holds 72 bits.
+
+Random fills of the table in the project's unit simulation first refused an add at 829 to 865 keys, 81% to 84%
+of the 1,024 slots, so the planned 768 groups fit with the stash rarely in use.
+
 Sizes and margins
 -----------------
 

@@ -1,0 +1,123 @@
+module cuckoo_lookup
+  import orthez_mcd_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_enable,
+  input  logic                  clear_done,
+  input  logic                  lookup_valid,
+  output logic                  lookup_ready,
+  input  logic [43:0]           lookup_key,
+  output logic                  read_request,
+  output logic [1:0][7:0]       read_row,
+  input  logic [1:0][127:0]     read_data,
+  input  table_slot_t           hand,
+  input  logic                  hand_valid,
+  input  table_slot_t [1:0]     stash,
+  input  logic [1:0]            stash_valid,
+  output logic                  result_valid,
+  output logic                  result_hit,
+  output logic                  result_parity_error,
+  output logic [10:0]           result_base,
+  output logic [6:0]            result_count
+);
+
+  logic              accept;
+  logic              compare;
+  logic [1:0][7:0]   key_row;
+  logic              key_clk;
+  logic [43:0]       key;
+  table_slot_t [6:0] candidate;
+  logic [6:0]        present;
+  logic [6:0]        match;
+  logic [6:0]        parity_bad;
+  logic              hit;
+  logic              parity_error;
+  logic [10:0]       base;
+  logic [6:0]        count;
+
+  // accept and hash
+  assign accept = lookup_valid && lookup_ready;
+  assign lookup_ready = clear_done && !read_request;
+
+  table_hash u_hash (
+    .key  (lookup_key),
+    .row0 (key_row[0]),
+    .row1 (key_row[1])
+  );
+
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .scan_enable (scan_enable),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key <= lookup_key;
+    read_row <= key_row;
+  end
+
+  // read request in the cycle before the macros read, compare in the cycle after
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_request <= 1'b0;
+      compare <= 1'b0;
+    end else begin
+      read_request <= accept;
+      compare <= read_request;
+    end
+  end
+
+  // candidates: four slots of the two rows, then the in-hand entry and the stash
+  assign candidate[3:0] = read_data;
+  assign candidate[4] = hand;
+  assign candidate[6:5] = stash;
+  assign present[3:0] = {candidate[3].valid, candidate[2].valid, candidate[1].valid, candidate[0].valid};
+  assign present[4] = hand_valid;
+  assign present[6:5] = stash_valid;
+
+  // The in-hand entry and the stash change only at edges where the insert engine has the macros, never
+  // at a lookup's read edge, so in the cycle after the read they still hold what went with the rows read.
+  for (genvar i = 0; i < 7; i++) begin : g_compare
+    assign match[i] = present[i] && {candidate[i].group, candidate[i].pkey} == key;
+    assign parity_bad[i] = ^candidate[i];
+  end
+
+  // compare and select
+  always_comb begin
+    hit = 1'b0;
+    base = 11'd0;
+    count = 7'd0;
+    for (int i = 0; i < 7; i++) begin
+      hit = hit | (match[i] && !parity_bad[i]);
+      base = base | (match[i] && !parity_bad[i] ? candidate[i].base : 11'd0);
+      count = count | (match[i] && !parity_bad[i] ? candidate[i].count : 7'd0);
+    end
+  end
+
+  // only a candidate whose key matches counts for parity, so a packet to another key is never blamed on it
+  assign parity_error = !hit && |(match & parity_bad);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+      result_hit <= 1'b0;
+      result_parity_error <= 1'b0;
+    end else begin
+      result_valid <= compare;
+      if (compare) begin
+        result_hit <= hit;
+        result_parity_error <= parity_error;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare) begin
+      result_base <= base;
+      result_count <= count;
+    end
+  end
+
+endmodule
