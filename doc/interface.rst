@@ -201,7 +201,8 @@ malformed.
 - the destination address lies in 224.0.0.0/4,
 - the opcode is 0x64 (UD SEND only) or 0x65 (UD SEND only with immediate),
 - the BTH destination QP is 0xFFFFFF,
-- ``L`` lies between 0 and 4,096.
+- ``L`` lies between 0 and 4,096,
+- the packet does not end before its last header byte (byte ``H + 27``, or ``H + 31`` with immediate data).
 
 A packet whose version, IHL or protocol is wrong, or whose UDP destination port is neither 4791 nor 4792, is
 dropped and counted as malformed. The IPv4 header checksum is not checked.
@@ -218,14 +219,17 @@ reset or clearing its tables after reset. A packet that cannot be held is droppe
 Room for a packet
 -----------------
 
-At its first beat every packet that is not dropped as malformed at that beat takes one record of the
-four-record packet queue, and a data packet also takes ``ceil((total length − H − 28) / 256)`` of the payload
-buffer's 64 segments of 256 bytes. When either is not available, the whole packet is dropped and counted as
+At the beat that holds its UDP destination port, which is beat 0 for IHL 5 to 7 and beat 1 for IHL 8 to 15,
+every packet that is not found malformed by then takes one record of the four-record packet queue, and a data
+packet also takes ``ceil((total length − H − 28) / 256)`` of the payload buffer's 64 segments of 256 bytes. This
+beat is called the admission beat below. When either is not available, the whole packet is dropped and counted as
 ``drop_no_space``. A configuration packet takes a record but no segments. The record and segments are given
 back when the packet's copies have all passed copy egress, or when the packet is dropped or misses. Segments
 that the packet did not fill are given back at its last beat.
 
-A packet that is dropped after its first beat (a data packet that fails a check in beat 1 or 2, or misses)
+Only payload bytes are stored, so a packet uses at least one segment and no more than its payload needs, and the
+segments that it reserved and did not use go back at its last beat. A packet that is dropped after its
+admission beat (a data packet that fails a check in beat 1 or 2, or misses)
 still gives back everything it took, and is counted once, by the first reason found in this order: malformed,
 miss, table parity.
 
@@ -295,7 +299,7 @@ its IPv4 total length. The other bits of the last beat's ``m_axis_tuser`` are ze
 beat before its packet's last beat has been accepted, so both errors are known in time. Copies may start before
 their packet has been received in full.
 
-When the packet ended early, its copies hold at most ``40 + L`` bytes, carry the length error, and hold
+When the packet ended early, its copies hold ``40 + L`` bytes, carry the length error, and hold
 unspecified payload bytes after the last byte received. When the packet ran long, its copies hold exactly
 ``40 + L`` bytes, carry the length error, and the bytes past the IPv4 total length are discarded. Beats past the
 packet's reserved segments are discarded.
@@ -334,7 +338,13 @@ packet is refused whole, with no command applied, when
 
 - its length does not give a whole number of commands, or gives more than 16,
 - its last beat carries ``s_axis_tuser``, or the bytes received differ from its total length,
-- the command queue does not have room for its ``N`` commands at its first beat.
+- the command queue does not have room for its ``N`` commands at its admission beat, or the commands of a
+  packet that ended early are still being padded out (see below).
+
+When several reasons apply, the packet status is the first of 2, 3 and 1 that applies. A configuration packet
+that ends before its ``N`` commands have arrived is refused with status 1, and the block fills its reserved
+command entries with no-operation commands, which takes one cycle for each two missing commands. A
+configuration packet admitted while that filling is under way is refused with status 3.
 
 A command has this layout:
 
@@ -379,7 +389,7 @@ absent while it is being moved.
 Replies
 -------
 
-Every configuration packet that is not dropped at its first beat is answered by a two-beat reply on ``m_axis``.
+Every configuration packet that is not dropped at its admission beat is answered by a two-beat reply on ``m_axis``.
 The reply leaves after every copy of every data packet looked up before the packet's first command took effect,
 so the management core may reuse a deleted group's member entries once the reply has left.
 
@@ -447,7 +457,7 @@ include every event counted before copy egress forms its second beat.
      - data packets that hit a group with a count above 0
    * - 1
      - ``copies_sent``
-     - copies sent on ``m_axis`` (replies not counted)
+     - copies whose last beat has been loaded into the ``m_axis`` register slice (replies not counted)
    * - 2
      - ``drop_no_space``
      - packets dropped for want of a packet-queue record or of segments

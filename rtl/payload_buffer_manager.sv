@@ -1,0 +1,272 @@
+module payload_buffer_manager (
+  input  logic         clk,
+  input  logic         reset,
+
+  output logic [6:0]   segments_available,
+  output logic [5:0]   first_free_segment,
+  input  logic         admit_valid,
+  input  logic [4:0]   admit_need,
+  input  logic [1:0]   admit_slot,
+
+  input  logic         row_valid,
+  input  logic [7:0]   row_index,
+  input  logic [5:0]   row_first_segment,
+  input  logic [1:0]   row_slot,
+  input  logic         end_valid,
+  input  logic [1:0]   end_flags,
+  input  logic [4:0]   end_need,
+  input  logic [1:0]   end_slot,
+  output logic         write_valid,
+  output logic [8:0]   write_row,
+  output logic         writer_end_valid,
+  output logic [1:0]   writer_end_slot,
+
+  input  logic         resolve_valid,
+  input  logic [1:0]   resolve_slot,
+  input  logic [6:0]   resolve_count,
+
+  input  logic [5:0]   walk_segment,
+  output logic         walk_written,
+  output logic         walk_last,
+  output logic [3:0]   walk_rows,
+  output logic [5:0]   walk_link,
+  input  logic [5:0]   next_segment,
+  output logic         next_written,
+  output logic         next_last,
+  output logic [3:0]   next_rows,
+  input  logic [5:0]   final_segment,
+  output logic         final_ended,
+  output logic [1:0]   final_flags,
+  input  logic         release_walk_valid,
+  input  logic [5:0]   release_walk_segment,
+  input  logic         release_final_valid,
+  input  logic [5:0]   release_final_segment
+);
+
+  localparam int SEGMENTS = orthez_mcd_pkg::SEGMENTS;
+
+  logic [SEGMENTS-1:0] free_map;
+  logic [SEGMENTS-1:0] held;
+  logic [SEGMENTS-1:0] written;
+  logic [SEGMENTS-1:0] last;
+  logic [1:0]          tag [SEGMENTS];
+  logic [6:0]          count [SEGMENTS];
+  logic [3:0]          end_rows [SEGMENTS];
+  logic [1:0]          flags [SEGMENTS];
+  logic [orthez_mcd_pkg::SEGMENT_BITS-1:0] link [SEGMENTS];
+  logic [SEGMENTS-1:0] freeing;
+  logic [6:0]          freed;
+  logic [6:0]          returned;
+  logic [4:0]          unused;
+
+  logic [6:0]          available;
+  logic [4:0]          pending_need;
+  logic [5:0]          last_free_segment;
+  logic                slot_resolved [4];
+  logic [6:0]          slot_count [4];
+  logic                pop_resolved;
+  logic [6:0]          pop_count;
+
+  logic                writer_active;
+  logic [5:0]          writer_segment;
+  logic [3:0]          writer_rows;
+  logic [4:0]          writer_pops;
+  logic                row_first;
+  logic                row_pop;
+  logic [5:0]          segment_next;
+  logic [3:0]          rows_next;
+  logic [4:0]          pops_next;
+  logic [5:0]          end_segment;
+  logic [3:0]          end_rows_value;
+  logic [4:0]          end_return;
+
+  // free segments: lowest for an admission, highest for a packet that needs its next segment, found by
+  // balanced trees of two-input selects
+  for (genvar level = 0; level < orthez_mcd_pkg::SEGMENT_BITS; level++) begin : g_search
+    logic       found [SEGMENTS >> level];
+    logic [5:0] lowest [SEGMENTS >> level];
+    logic [5:0] highest [SEGMENTS >> level];
+
+    for (genvar node = 0; node < (SEGMENTS >> level); node++) begin : g_node
+      if (level == 0) begin : g_leaf
+        assign found[node] = free_map[node];
+        assign lowest[node] = 6'(node);
+        assign highest[node] = 6'(node);
+      end else begin : g_pair
+        assign found[node] = g_search[level-1].found[2*node] | g_search[level-1].found[2*node+1];
+        assign lowest[node] = g_search[level-1].found[2*node] ? g_search[level-1].lowest[2*node] :
+                                                                 g_search[level-1].lowest[2*node+1];
+        assign highest[node] = g_search[level-1].found[2*node+1] ? g_search[level-1].highest[2*node+1] :
+                                                                    g_search[level-1].highest[2*node];
+      end
+    end
+  end
+
+  assign first_free_segment = g_search[orthez_mcd_pkg::SEGMENT_BITS-1].found[0] ?
+                              g_search[orthez_mcd_pkg::SEGMENT_BITS-1].lowest[0] :
+                              g_search[orthez_mcd_pkg::SEGMENT_BITS-1].lowest[1];
+  assign last_free_segment = g_search[orthez_mcd_pkg::SEGMENT_BITS-1].found[1] ?
+                             g_search[orthez_mcd_pkg::SEGMENT_BITS-1].highest[1] :
+                             g_search[orthez_mcd_pkg::SEGMENT_BITS-1].highest[0];
+
+  // segments free and not reserved; the need of last cycle's admission is taken off here
+  assign segments_available = available - {2'd0, pending_need};
+
+  bit_count #(
+    .LEVELS (orthez_mcd_pkg::SEGMENT_BITS)
+  ) u_freed (
+    .bits  (freeing),
+    .count (freed)
+  );
+
+  // segments that come back are counted a cycle late, which only delays an admission
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      available <= 7'd64;
+      pending_need <= '0;
+      returned <= '0;
+      unused <= '0;
+    end else begin
+      available <= available - {2'd0, pending_need} + returned + {2'd0, unused};
+      pending_need <= admit_valid ? admit_need : 5'd0;
+      returned <= freed;
+      unused <= end_valid ? end_return : 5'd0;
+    end
+  end
+
+  // resolution state of each packet slot, for segments taken after the lookup resolved
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (reset || (admit_valid && (admit_slot == 2'(slot)))) begin
+        slot_resolved[slot] <= 1'b0;
+      end else if (resolve_valid && (resolve_slot == 2'(slot))) begin
+        slot_resolved[slot] <= 1'b1;
+        slot_count[slot] <= resolve_count;
+      end
+    end
+  end
+
+  assign pop_resolved = (resolve_valid & (resolve_slot == row_slot)) | slot_resolved[row_slot];
+  assign pop_count = (resolve_valid & (resolve_slot == row_slot)) ? resolve_count : slot_count[row_slot];
+
+  // ingress writer: row 0 goes to the first segment, every eighth row to a new one
+  assign row_first = row_valid & (row_index == 8'd0);
+  assign row_pop = row_valid & (row_index != 8'd0) & (row_index[2:0] == 3'd0);
+  assign segment_next = row_first ? row_first_segment : row_pop ? last_free_segment : writer_segment;
+  assign rows_next = (row_first | row_pop) ? 4'd1 : writer_rows + {3'd0, row_valid};
+  assign pops_next = row_first ? 5'd0 : writer_pops + {4'd0, row_pop};
+  assign end_segment = (row_valid | writer_active) ? segment_next : row_first_segment;
+  assign end_rows_value = (row_valid | writer_active) ? rows_next : 4'd0;
+  assign end_return = end_need - 5'd1 - ((row_valid | writer_active) ? pops_next : 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writer_active <= 1'b0;
+      write_valid <= 1'b0;
+      writer_end_valid <= 1'b0;
+    end else begin
+      writer_active <= (writer_active | row_valid) & ~end_valid;
+      write_valid <= row_valid;
+      writer_end_valid <= end_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writer_segment <= segment_next;
+    writer_rows <= rows_next;
+    writer_pops <= pops_next;
+    if (row_valid) begin
+      write_row <= {segment_next, row_index[2:0]};
+    end
+    if (end_valid) begin
+      writer_end_slot <= end_slot;
+    end
+  end
+
+  // segment state
+  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+    logic admit_here;
+    logic pop_here;
+    logic leave_here;
+    logic end_here;
+    logic resolve_here;
+    logic [1:0] releases;
+
+    assign admit_here = admit_valid & (first_free_segment == 6'(segment));
+    assign pop_here = row_pop & (last_free_segment == 6'(segment));
+    assign leave_here = row_pop & (writer_segment == 6'(segment));
+    assign end_here = end_valid & (end_segment == 6'(segment));
+    assign resolve_here = resolve_valid & held[segment] & ~free_map[segment] & (tag[segment] == resolve_slot);
+    assign releases = {1'b0, release_walk_valid & (release_walk_segment == 6'(segment))} +
+                      {1'b0, release_final_valid & (release_final_segment == 6'(segment))};
+    assign freeing[segment] = ~free_map[segment] & ~held[segment] & written[segment] & (count[segment] == 7'd0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        free_map[segment] <= 1'b1;
+        held[segment] <= 1'b0;
+        written[segment] <= 1'b0;
+        last[segment] <= 1'b0;
+        count[segment] <= '0;
+      end else if (admit_here) begin
+        free_map[segment] <= 1'b0;
+        held[segment] <= 1'b1;
+        written[segment] <= 1'b0;
+        last[segment] <= 1'b0;
+        count[segment] <= '0;
+      end else if (pop_here) begin
+        free_map[segment] <= 1'b0;
+        held[segment] <= ~pop_resolved;
+        written[segment] <= end_here;
+        last[segment] <= end_here;
+        count[segment] <= pop_count;
+      end else begin
+        if (freeing[segment]) begin
+          free_map[segment] <= 1'b1;
+        end
+        if (resolve_here) begin
+          held[segment] <= 1'b0;
+          count[segment] <= resolve_count;
+        end else begin
+          count[segment] <= count[segment] - {5'd0, releases};
+        end
+        if (leave_here | end_here) begin
+          written[segment] <= 1'b1;
+        end
+        if (end_here) begin
+          last[segment] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (admit_here) begin
+        tag[segment] <= admit_slot;
+      end else if (pop_here) begin
+        tag[segment] <= row_slot;
+      end
+      if (leave_here) begin
+        end_rows[segment] <= 4'd8;
+        link[segment] <= last_free_segment;
+      end
+      if (end_here) begin
+        end_rows[segment] <= end_rows_value;
+        flags[segment] <= end_flags;
+      end
+    end
+  end
+
+  // what copy egress sees of a segment: the rows it may read, whether the packet ended in it, and its link
+  assign walk_written = written[walk_segment];
+  assign walk_last = last[walk_segment];
+  assign walk_link = link[walk_segment];
+  assign walk_rows = written[walk_segment] ? end_rows[walk_segment] :
+                     (writer_active & (writer_segment == walk_segment)) ? writer_rows : 4'd0;
+  assign next_written = written[next_segment];
+  assign next_last = last[next_segment];
+  assign next_rows = written[next_segment] ? end_rows[next_segment] :
+                     (writer_active & (writer_segment == next_segment)) ? writer_rows : 4'd0;
+  assign final_ended = written[final_segment] & last[final_segment];
+  assign final_flags = flags[final_segment];
+
+endmodule
