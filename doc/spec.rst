@@ -258,6 +258,37 @@ registered. Commands are decoded as they enter the command queue, so an entry ho
 Random fills of the table in the project's unit simulation first refused an add at 829 to 865 keys, 81% to 84%
 of the 1,024 slots, so the planned 768 groups fit with the stash rarely in use.
 
+Payload path
+------------
+
+The ingress aligner joins the beat in the port register to the previous beat, which gives a 60-byte window, and
+shifts it in three stages of two-input selects by 16, 8 and 4 bytes, largest step first, into a row register that
+feeds the payload macros. Taking the largest step first cuts the window from 60 to 44 bytes at once, which needs
+896 selects instead of 1,088 and lowers the largest select fan-out from 448 to 352. The total vertical wire is
+the same in either order. The shift networks of the reference literature put the short step first to limit the
+series resistance of pass-transistor stages, which does not apply here, since every stage is a restoring gate and
+the longest jumps are driven straight from flops. The shift amount is set from registers before a packet's first
+row, so the selects are off the critical path. The header field extractor uses the same order in 4, 2 and 1
+words. The egress realignment by 8 bytes is fixed wiring.
+
+A data packet takes its first segment and reserves the rest of its need at its admission beat, and takes each
+further segment as ingress crosses a segment boundary, linking it behind the previous one. Only payload is
+stored. At the packet's last beat its current segment is marked written and last, with its row count and error
+flags, and reserved segments that were never taken go back to the free pool.
+
+Each segment has a reference count. While the packet's lookup is unresolved its segments are held. A hit with
+count N sets the count of every segment of the packet to N, including segments taken later, and a miss, a count
+of 0, a table parity error or a late malformed check sets 0. Every copy or void descriptor releases each segment
+once. A copy releases a segment as it steps past it and its last segment when it sends its last beat, and a void
+walks the chain and releases each segment once ingress has written it. A segment goes back to the free pool when
+it is not held, is marked written and its count is 0, so a dropped packet's segments are freed only after its
+last beat has been written.
+
+Copy egress reads up to four rows ahead. Three rows were not enough in the partition's simulation, because an
+ingress gap and a copy boundary can both put a read on the bank being written, and each cost one cycle a copy
+(140 cycles a packet). ``m_axis_tready`` drives only the enables of the two clock gates and the two valid flops of
+the egress register slice, about six loads.
+
 Sizes and margins
 -----------------
 
