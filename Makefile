@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 CONFIG := signoff/orthez_mcd.toml
 
-.PHONY: all check bench early signoff model clean
+.PHONY: all check bench early signoff model clean reset-check
 
 all: place
 
@@ -16,6 +16,10 @@ bench:
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+# four-state reset simulation of the synthesized netlist
+reset-check:
+	BUILD=$(BUILD) bash scripts/reset_xcheck.sh $(BUILD)/orthez_mcd/synth.v
 
 check:
 	bash scripts/check.sh
