@@ -262,7 +262,8 @@ module copy_egress (
     end else begin
       reader_row_in_segment <= current_row_in_segment;
     end
-    if (copy_done) begin
+    // written in every cycle of a copy's walk, so that its last write is the segment where the walk ends
+    if (copy_active) begin
       entry_final[reader_index] <= issue_next ? next_segment : current_segment;
     end
   end

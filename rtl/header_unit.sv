@@ -71,7 +71,6 @@ module header_unit (
   logic [11:0]  full_beats_before;
   logic [5:0]   kept_bytes;
   logic [5:0]   beat_bytes;
-  logic [12:0]  received_high;
 
   logic         beat0_clock;
   logic [3:0]   ihl_q;
@@ -81,7 +80,6 @@ module header_unit (
   logic         version_ok_q;
   logic         protocol_ok_q;
   logic         multicast_q;
-  logic         data_length_ok_q;
   logic [4:0]   need_q;
   logic [16:0]  length_base_q;
   logic         whole_q;
@@ -124,6 +122,26 @@ module header_unit (
   logic [23:0]  destination_qp_field;
 
   logic         pending;
+  logic         beat0;
+  logic         before_admission;
+  logic         field_beat;
+  logic [15:0]  length_low_ok;
+  logic [15:0]  length_high_ok;
+  logic [15:0]  need_carry_option;
+  logic [4:0]   need_high;
+  logic         need_carry;
+  logic         room_segments;
+  logic [7:0]   config_limit_q;
+  logic [5:0]   end_kept_q;
+  logic [11:0]  end_beats_q;
+  logic [12:0]  end_received_high;
+  logic [16:0]  length_option [8];
+  logic         length_ok_option [8];
+  logic [7:0]   limit_option [8];
+  logic [2:0]   length_select;
+  logic [4:0]   room_left;
+  logic         reserve_q;
+  logic [4:0]   reserve_count_q;
   logic         is_data;
   logic         is_config;
   logic [1:0]   slot_q;
@@ -154,7 +172,7 @@ module header_unit (
   logic         opcode_bad_now;
   logic         qp_bad_now;
   logic         late_bad_now;
-  logic [16:0]  length_now;
+  logic [12:0]  length_now;
   logic         length_ok_now;
   logic         done_now;
 
@@ -220,7 +238,6 @@ module header_unit (
 
   // every beat but the last is full, so the byte count is the full beats before the last one and its keep bits
   assign full_beats_before = in_packet ? full_beats : 12'd0;
-  assign received_high = {1'b0, full_beats_before} + {12'd0, kept_bytes[5]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -257,28 +274,41 @@ module header_unit (
     version_ok_q <= (in_data[7:4] == 4'd4) & (ihl_beat0 >= 4'd5);
     protocol_ok_q <= in_data[79:72] == 8'd17;
     multicast_q <= in_data[135:132] == 4'hE;
-    data_length_ok_q <= ~data_span_beat0[16] & (data_span_beat0 >= 17'd4) & (data_span_beat0 <= 17'd4107);
     need_q <= need_beat0;
     length_base_q <= data_span_beat0 - 17'd4;
     whole_q <= ~config_span_beat0[16] & (config_span_beat0[3:0] == 4'd0) & (config_span_beat0 <= 17'd256);
     command_count_q <= config_span_beat0[8:4];
+    config_limit_q <= {3'd0, (config_span_beat0[8:4] + 5'd1) >> 1};
     slot_ok_q <= slot_free;
   end
 
-  assign ihl = first ? ihl_beat0 : ihl_q;
+  // fields are selected by the registered packet state, so that the valid beat only qualifies their use
+  assign beat0 = ~in_packet;
+  assign ihl = beat0 ? ihl_beat0 : ihl_q;
   assign header_bytes = {ihl, 2'b00};
-  assign total = first ? total_beat0 : total_q;
-  assign group = first ? {in_data[131:128], in_data[143:136], in_data[151:144], in_data[159:152]} : group_q;
-  assign version_ok = first ? (in_data[7:4] == 4'd4) & (ihl_beat0 >= 4'd5) : version_ok_q;
-  assign protocol_ok = first ? in_data[79:72] == 8'd17 : protocol_ok_q;
-  assign multicast = first ? in_data[135:132] == 4'hE : multicast_q;
-  assign data_length_ok = first ? ~data_span_beat0[16] & (data_span_beat0 >= 17'd4) & (data_span_beat0 <= 17'd4107) :
-                                  data_length_ok_q;
-  assign need = first ? need_beat0 : need_q;
-  assign whole = first ? ~config_span_beat0[16] & (config_span_beat0[3:0] == 4'd0) & (config_span_beat0 <= 17'd256) :
+  assign total = beat0 ? total_beat0 : total_q;
+  assign group = beat0 ? {in_data[131:128], in_data[143:136], in_data[151:144], in_data[159:152]} : group_q;
+  assign version_ok = beat0 ? (in_data[7:4] == 4'd4) & (ihl_beat0 >= 4'd5) : version_ok_q;
+  assign protocol_ok = beat0 ? in_data[79:72] == 8'd17 : protocol_ok_q;
+  assign multicast = beat0 ? in_data[135:132] == 4'hE : multicast_q;
+  // The length check and the segment need at admission compare the total length with constants for each
+  // IHL, which is shorter than subtracting the header first. The need is the total length's bits 12 to 8,
+  // plus one when its low byte reaches 29 + H; a length outside the limits is malformed before it matters.
+  for (genvar value = 0; value < 16; value++) begin : g_ihl
+    assign length_low_ok[value] = total >= 16'(4 * value + 32);
+    assign length_high_ok[value] = total <= 16'(4 * value + 4135);
+    assign need_carry_option[value] = total[7:0] >= 8'(4 * value + 29);
+  end
+
+  assign data_length_ok = length_low_ok[ihl] & length_high_ok[ihl];
+  assign need_high = total[12:8];
+  assign need_carry = need_carry_option[ihl];
+  assign room_segments = need_carry ? {2'b00, need_high} < segments_available : {2'b00, need_high} <= segments_available;
+  assign need = beat0 ? need_beat0 : need_q;
+  assign whole = beat0 ? ~config_span_beat0[16] & (config_span_beat0[3:0] == 4'd0) & (config_span_beat0 <= 17'd256) :
                          whole_q;
-  assign command_count = first ? config_span_beat0[8:4] : command_count_q;
-  assign slot_ok = first ? slot_free : slot_ok_q;
+  assign command_count = beat0 ? config_span_beat0[8:4] : command_count_q;
+  assign slot_ok = beat0 ? slot_free : slot_ok_q;
 
   // header words after the IPv4 header: word c is bytes H+4c to H+4c+3, in beat (IHL+c)/8 at word (IHL+c)%8
   for (genvar index = 0; index < 8; index++) begin : g_rotate
@@ -314,7 +344,7 @@ module header_unit (
   assign port_received = kept(in_last, in_keep, 5'(header_bytes + 6'd3));
   assign malformed_now = ~version_ok | ~protocol_ok | ~port_received | ~(port_data | port_config) |
                          (port_data & (~multicast | ~data_length_ok));
-  assign room_now = credit_available & (port_config | (slot_ok & ({2'b00, need} <= segments_available)));
+  assign room_now = credit_available & (port_config | (slot_ok & room_segments));
   assign admit_data = admission_now & ~malformed_now & room_now & port_data;
   assign admit_config = admission_now & ~malformed_now & room_now & port_config;
   assign take_credit = admit_data | admit_config;
@@ -323,7 +353,9 @@ module header_unit (
   assign drop_malformed = (admission_now & malformed_now) | runt_before_admission;
   assign drop_no_space = admission_now & ~malformed_now & ~room_now;
   assign data_now = admit_data | (~first & is_data);
-  assign packet_slot = admit_data ? slot_index : slot_q;
+  assign before_admission = beat0 | pending;
+  assign field_beat = before_admission ? slot_free : is_data;
+  assign packet_slot = before_admission ? slot_index : slot_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -346,8 +378,9 @@ module header_unit (
     end
   end
 
+  // loaded in every cycle before admission, so that the admission itself reaches only state flops
   always_ff @(posedge clk) begin
-    if (admit_data) begin
+    if (before_admission) begin
       slot_q <= slot_index;
       first_segment_q <= first_free_segment;
     end
@@ -356,11 +389,11 @@ module header_unit (
   // slot fields
   assign capture_header_valid = first;
   assign capture_header = in_data[159:0];
-  assign qkey_valid = data_now & qkey_here;
+  assign qkey_valid = field_beat & qkey_here;
   assign qkey = {word[5][7:0], word[5][15:8], word[5][23:16], word[5][31:24]};
-  assign source_qp_valid = data_now & source_qp_here;
+  assign source_qp_valid = field_beat & source_qp_here;
   assign source_qp = {word[6][15:8], word[6][23:16], word[6][31:24]};
-  assign immediate_valid = data_now & immediate_here;
+  assign immediate_valid = field_beat & immediate_here;
   assign immediate = {word[7][7:0], word[7][15:8], word[7][23:16], word[7][31:24]};
 
   // lookup once the key is complete
@@ -375,12 +408,20 @@ module header_unit (
   assign opcode_bad_now = opcode_here & (opcode_field != 8'h64) & (opcode_field != 8'h65);
   assign qp_bad_now = qp_here & (destination_qp_field != 24'hFFFFFF);
   assign late_bad_now = (~first & late_bad) | opcode_bad_now | qp_bad_now;
-  assign length_now = length_base_q - {14'd0, immediate_now, pad_now};
-  assign length_ok_now = ~length_now[16] & (length_now <= 17'd4096);
-  assign done_now = data_now & ~(~first & header_done) &
+  // the payload length for each of the eight immediate and pad values, taken from registers a beat early
+  for (genvar option = 0; option < 8; option++) begin : g_length
+    assign length_option[option] = length_base_q - 17'(option);
+    assign length_ok_option[option] = ~length_option[option][16] & (length_option[option] <= 17'd4096);
+    assign limit_option[option] = 8'((length_option[option][12:0] + 13'd31) >> 5);
+  end
+
+  assign length_select = {immediate_now, pad_now};
+  assign length_now = length_option[length_select][12:0];
+  assign length_ok_now = length_ok_option[length_select];
+  assign done_now = field_beat & ~(~first & header_done) &
                     (immediate_now ? immediate_here & kept(in_last, in_keep, 5'(header_bytes + 6'd31)) :
                                      source_qp_here & kept(in_last, in_keep, 5'(header_bytes + 6'd27)));
-  assign final_valid = data_now & ~(~first & final_sent) & in_valid & (done_now | in_last);
+  assign final_valid = field_beat & ~(~first & final_sent) & in_valid & (done_now | in_last);
   assign final_good = done_now & ~late_bad_now & length_ok_now;
   assign final_length = length_now[12:0];
   assign final_immediate = immediate_now;
@@ -409,16 +450,31 @@ module header_unit (
       solicited_q <= solicited_now;
     end
     if (done_now) begin
-      row_limit_q <= 8'((length_now[12:0] + 13'd31) >> 5);
+      row_limit_q <= limit_option[length_select];
     end
   end
 
   // Configuration packets reserve their commands at admission. One that arrives while a short packet's missing
   // commands are still being padded is refused as if the queue were full, since its commands would meet the
   // padding on command_valid.
-  assign config_reserve_now = admit_config & whole & (command_count <= command_room) & ~padding_busy;
-  assign command_reserve_valid = config_reserve_now;
-  assign command_reserve_count = command_count;
+  // The reservation leaves registered, a cycle after the admission beat, so the room that the group table
+  // reports does not yet include it and it is taken off here for an admission in the next cycle.
+  assign room_left = command_room - (reserve_q ? reserve_count_q : 5'd0);
+  assign config_reserve_now = admit_config & whole & (command_count <= room_left) & ~padding_busy;
+  assign command_reserve_valid = reserve_q;
+  assign command_reserve_count = reserve_count_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_q <= 1'b0;
+    end else begin
+      reserve_q <= config_reserve_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_count_q <= command_count;
+  end
 
   always_ff @(posedge clk) begin
     if (admit_config) begin
@@ -431,10 +487,10 @@ module header_unit (
   assign strip_words = is_config ? {1'b0, ihl_q} + 5'd2 : {1'b0, ihl_q} + 5'd7 + {4'd0, immediate_q};
   assign strip_beat = strip_words[4:3];
   assign row_shift = strip_words[2:0];
-  assign row_limit = is_config ? {3'd0, (command_count_q + 5'd1) >> 1} : row_limit_q;
+  assign row_limit = is_config ? config_limit_q : row_limit_q;
   assign rows_enabled = (is_data & header_done & header_good) | (is_config & reserved);
-  assign emit_normal = rows_enabled & in_valid & ~first & (beat_index > strip_beat) & (row_count < row_limit);
-  assign emit_flush = rows_enabled & flush & flush_row & (row_count < row_limit);
+  assign emit_normal = rows_enabled & in_valid & ~first & (beat_index > strip_beat) & (row_count != row_limit);
+  assign emit_flush = rows_enabled & flush & flush_row & (row_count != row_limit);
   assign row_emit = emit_normal | emit_flush;
   assign row_count_next = row_count + 8'd1;
   assign data_row_valid = row_emit & is_data;
@@ -467,9 +523,15 @@ module header_unit (
     if (in_valid & in_last) begin
       flush_row <= (beat_bytes > {1'b0, strip_words_now[2:0], 2'b00}) & (beat_index >= strip_words_now[4:3]);
       end_packet_error <= in_user;
-      end_length_error <= received_high[12] | (full_beats_before == 12'hFFF) | ({received_high[11:0], kept_bytes[4:0]} != {1'b0, total});
+      end_kept_q <= kept_bytes;
+      end_beats_q <= full_beats_before;
     end
   end
+
+  // the byte count is compared with the total length in the cycle after the last beat, where it is used
+  assign end_received_high = {1'b0, end_beats_q} + {12'd0, end_kept_q[5]};
+  assign end_length_error = end_received_high[12] | (end_beats_q == 12'hFFF) |
+                            ({end_received_high[11:0], end_kept_q[4:0]} != {1'b0, total_q});
 
   assign data_end_valid = flush & is_data;
   assign data_end_flags = {end_length_error, end_packet_error};

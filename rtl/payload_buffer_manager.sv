@@ -55,6 +55,7 @@ module payload_buffer_manager (
   logic [1:0]          flags [SEGMENTS];
   logic [orthez_mcd_pkg::SEGMENT_BITS-1:0] link [SEGMENTS];
   logic [SEGMENTS-1:0] freeing;
+  logic [SEGMENTS-1:0] freeing_q;
   logic [6:0]          freed;
   logic [6:0]          returned;
   logic [4:0]          unused;
@@ -67,6 +68,24 @@ module payload_buffer_manager (
   logic                pop_resolved;
   logic [6:0]          pop_count;
 
+  logic                admit_q;
+  logic [5:0]          admit_segment_q;
+  logic [1:0]          admit_slot_q;
+  logic                resolve_q;
+  logic [1:0]          resolve_slot_q;
+  logic [6:0]          resolve_count_q;
+  logic                release_walk_q;
+  logic [5:0]          release_walk_segment_q;
+  logic                release_final_q;
+  logic [5:0]          release_final_segment_q;
+  logic [5:0]          candidate;
+  logic [SEGMENTS-1:0] pending_map;
+  logic [SEGMENTS-1:0] search_map [2];
+  logic [5:0]          lowest_free [2];
+  logic [5:0]          highest_free;
+  logic [3:0]          freed_group [8];
+  logic [3:0]          freed_group_q [8];
+
   logic                writer_active;
   logic [5:0]          writer_segment;
   logic [3:0]          writer_rows;
@@ -76,57 +95,127 @@ module payload_buffer_manager (
   logic [5:0]          segment_next;
   logic [3:0]          rows_next;
   logic [4:0]          pops_next;
-  logic [5:0]          end_segment;
   logic [3:0]          end_rows_value;
   logic [4:0]          end_return;
+  logic                end_first;
+  logic                end_pop;
+  logic                end_writer;
+
+  // Admission, resolution and releases take effect one cycle after they are signalled, off the first-copy
+  // path. The segment for the next admission is chosen a cycle ahead and held in a register: the lowest free
+  // segment that no admission is waiting to take, skipping the present candidate when it is admitted now.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_q <= 1'b0;
+      resolve_q <= 1'b0;
+      release_walk_q <= 1'b0;
+      release_final_q <= 1'b0;
+      candidate <= '0;
+    end else begin
+      admit_q <= admit_valid;
+      resolve_q <= resolve_valid;
+      release_walk_q <= release_walk_valid;
+      release_final_q <= release_final_valid;
+      candidate <= admit_valid ? lowest_free[1] : lowest_free[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    admit_segment_q <= candidate;
+    admit_slot_q <= admit_slot;
+    resolve_slot_q <= resolve_slot;
+    resolve_count_q <= resolve_count;
+    release_walk_segment_q <= release_walk_segment;
+    release_final_segment_q <= release_final_segment;
+  end
+
+  assign first_free_segment = candidate;
+  assign pending_map = admit_q ? SEGMENTS'(1) << admit_segment_q : '0;
+  assign search_map[0] = free_map & ~pending_map;
+  assign search_map[1] = search_map[0] & ~(SEGMENTS'(1) << candidate);
 
   // free segments: lowest for an admission, highest for a packet that needs its next segment, found by
   // balanced trees of two-input selects
-  for (genvar level = 0; level < orthez_mcd_pkg::SEGMENT_BITS; level++) begin : g_search
-    logic       found [SEGMENTS >> level];
-    logic [5:0] lowest [SEGMENTS >> level];
+  for (genvar search = 0; search < 2; search++) begin : g_free
+    for (genvar level = 0; level < orthez_mcd_pkg::SEGMENT_BITS; level++) begin : g_search
+      logic       found [SEGMENTS >> level];
+      logic [5:0] lowest [SEGMENTS >> level];
+
+      for (genvar node = 0; node < (SEGMENTS >> level); node++) begin : g_node
+        if (level == 0) begin : g_leaf
+          assign found[node] = search_map[search][node];
+          assign lowest[node] = 6'(node);
+        end else begin : g_pair
+          assign found[node] = g_search[level-1].found[2*node] | g_search[level-1].found[2*node+1];
+          assign lowest[node] = g_search[level-1].found[2*node] ? g_search[level-1].lowest[2*node] :
+                                                                   g_search[level-1].lowest[2*node+1];
+        end
+      end
+    end
+
+    assign lowest_free[search] = g_search[orthez_mcd_pkg::SEGMENT_BITS-1].found[0] ?
+                                 g_search[orthez_mcd_pkg::SEGMENT_BITS-1].lowest[0] :
+                                 g_search[orthez_mcd_pkg::SEGMENT_BITS-1].lowest[1];
+  end
+
+  for (genvar level = 0; level < orthez_mcd_pkg::SEGMENT_BITS; level++) begin : g_high
     logic [5:0] highest [SEGMENTS >> level];
 
     for (genvar node = 0; node < (SEGMENTS >> level); node++) begin : g_node
       if (level == 0) begin : g_leaf
-        assign found[node] = free_map[node];
-        assign lowest[node] = 6'(node);
         assign highest[node] = 6'(node);
       end else begin : g_pair
-        assign found[node] = g_search[level-1].found[2*node] | g_search[level-1].found[2*node+1];
-        assign lowest[node] = g_search[level-1].found[2*node] ? g_search[level-1].lowest[2*node] :
-                                                                 g_search[level-1].lowest[2*node+1];
-        assign highest[node] = g_search[level-1].found[2*node+1] ? g_search[level-1].highest[2*node+1] :
-                                                                    g_search[level-1].highest[2*node];
+        assign highest[node] = g_free[0].g_search[level-1].found[2*node+1] ? g_high[level-1].highest[2*node+1] :
+                                                                              g_high[level-1].highest[2*node];
       end
     end
   end
 
-  assign first_free_segment = g_search[orthez_mcd_pkg::SEGMENT_BITS-1].found[0] ?
-                              g_search[orthez_mcd_pkg::SEGMENT_BITS-1].lowest[0] :
-                              g_search[orthez_mcd_pkg::SEGMENT_BITS-1].lowest[1];
-  assign last_free_segment = g_search[orthez_mcd_pkg::SEGMENT_BITS-1].found[1] ?
-                             g_search[orthez_mcd_pkg::SEGMENT_BITS-1].highest[1] :
-                             g_search[orthez_mcd_pkg::SEGMENT_BITS-1].highest[0];
+  assign highest_free = g_free[0].g_search[orthez_mcd_pkg::SEGMENT_BITS-1].found[1] ?
+                        g_high[orthez_mcd_pkg::SEGMENT_BITS-1].highest[1] :
+                        g_high[orthez_mcd_pkg::SEGMENT_BITS-1].highest[0];
+
+  // A packet takes a next segment at most every eighth cycle, so its choice is made a cycle ahead. An
+  // admission takes the lowest free segment and is refused unless a second one is free for every reserved
+  // need, so the two never choose the same segment.
+  always_ff @(posedge clk) begin
+    last_free_segment <= highest_free;
+  end
 
   // segments free and not reserved; the need of last cycle's admission is taken off here
   assign segments_available = available - {2'd0, pending_need};
 
-  bit_count #(
-    .LEVELS (orthez_mcd_pkg::SEGMENT_BITS)
-  ) u_freed (
-    .bits  (freeing),
-    .count (freed)
-  );
+  // freed segments are counted in two steps, eight groups of eight and then their sum
+  for (genvar group = 0; group < 8; group++) begin : g_freed
+    bit_count #(
+      .LEVELS (3)
+    ) u_freed (
+      .bits  (freeing_q[8*group +: 8]),
+      .count (freed_group[group])
+    );
+  end
 
-  // segments that come back are counted a cycle late, which only delays an admission
   always_ff @(posedge clk) begin
     if (reset) begin
+      freed_group_q <= '{default: '0};
+    end else begin
+      freed_group_q <= freed_group;
+    end
+  end
+
+  assign freed = (7'(freed_group_q[0]) + 7'(freed_group_q[1])) + (7'(freed_group_q[2]) + 7'(freed_group_q[3])) +
+                 ((7'(freed_group_q[4]) + 7'(freed_group_q[5])) + (7'(freed_group_q[6]) + 7'(freed_group_q[7])));
+
+  // segments that come back are counted three cycles late, which only delays an admission
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freeing_q <= '0;
       available <= 7'd64;
       pending_need <= '0;
       returned <= '0;
       unused <= '0;
     end else begin
+      freeing_q <= freeing;
       available <= available - {2'd0, pending_need} + returned + {2'd0, unused};
       pending_need <= admit_valid ? admit_need : 5'd0;
       returned <= freed;
@@ -137,17 +226,17 @@ module payload_buffer_manager (
   // resolution state of each packet slot, for segments taken after the lookup resolved
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (reset || (admit_valid && (admit_slot == 2'(slot)))) begin
+      if (reset || (admit_q && (admit_slot_q == 2'(slot)))) begin
         slot_resolved[slot] <= 1'b0;
-      end else if (resolve_valid && (resolve_slot == 2'(slot))) begin
+      end else if (resolve_q && (resolve_slot_q == 2'(slot))) begin
         slot_resolved[slot] <= 1'b1;
-        slot_count[slot] <= resolve_count;
+        slot_count[slot] <= resolve_count_q;
       end
     end
   end
 
-  assign pop_resolved = (resolve_valid & (resolve_slot == row_slot)) | slot_resolved[row_slot];
-  assign pop_count = (resolve_valid & (resolve_slot == row_slot)) ? resolve_count : slot_count[row_slot];
+  assign pop_resolved = (resolve_q & (resolve_slot_q == row_slot)) | slot_resolved[row_slot];
+  assign pop_count = (resolve_q & (resolve_slot_q == row_slot)) ? resolve_count_q : slot_count[row_slot];
 
   // ingress writer: row 0 goes to the first segment, every eighth row to a new one
   assign row_first = row_valid & (row_index == 8'd0);
@@ -155,8 +244,10 @@ module payload_buffer_manager (
   assign segment_next = row_first ? row_first_segment : row_pop ? last_free_segment : writer_segment;
   assign rows_next = (row_first | row_pop) ? 4'd1 : writer_rows + {3'd0, row_valid};
   assign pops_next = row_first ? 5'd0 : writer_pops + {4'd0, row_pop};
-  assign end_segment = (row_valid | writer_active) ? segment_next : row_first_segment;
   assign end_rows_value = (row_valid | writer_active) ? rows_next : 4'd0;
+  assign end_first = end_valid & (row_valid ? row_first : ~writer_active);
+  assign end_pop = end_valid & row_pop;
+  assign end_writer = end_valid & ~row_first & ~row_pop & (row_valid | writer_active);
   assign end_return = end_need - 5'd1 - ((row_valid | writer_active) ? pops_next : 5'd0);
 
   always_ff @(posedge clk) begin
@@ -191,14 +282,21 @@ module payload_buffer_manager (
     logic end_here;
     logic resolve_here;
     logic [1:0] releases;
+    logic first_hit;
+    logic pop_hit;
+    logic writer_hit;
 
-    assign admit_here = admit_valid & (first_free_segment == 6'(segment));
-    assign pop_here = row_pop & (last_free_segment == 6'(segment));
-    assign leave_here = row_pop & (writer_segment == 6'(segment));
-    assign end_here = end_valid & (end_segment == 6'(segment));
-    assign resolve_here = resolve_valid & held[segment] & ~free_map[segment] & (tag[segment] == resolve_slot);
-    assign releases = {1'b0, release_walk_valid & (release_walk_segment == 6'(segment))} +
-                      {1'b0, release_final_valid & (release_final_segment == 6'(segment))};
+    assign admit_here = admit_q & (admit_segment_q == 6'(segment));
+    // the segment compares come from registers, and the row and end events only select among them
+    assign first_hit = row_first_segment == 6'(segment);
+    assign pop_hit = last_free_segment == 6'(segment);
+    assign writer_hit = writer_segment == 6'(segment);
+    assign pop_here = row_pop & pop_hit;
+    assign leave_here = row_pop & writer_hit;
+    assign end_here = (end_first & first_hit) | (end_pop & pop_hit) | (end_writer & writer_hit);
+    assign resolve_here = resolve_q & held[segment] & ~free_map[segment] & (tag[segment] == resolve_slot_q);
+    assign releases = {1'b0, release_walk_q & (release_walk_segment_q == 6'(segment))} +
+                      {1'b0, release_final_q & (release_final_segment_q == 6'(segment))};
     assign freeing[segment] = ~free_map[segment] & ~held[segment] & written[segment] & (count[segment] == 7'd0);
 
     always_ff @(posedge clk) begin
@@ -211,8 +309,8 @@ module payload_buffer_manager (
       end else if (admit_here) begin
         free_map[segment] <= 1'b0;
         held[segment] <= 1'b1;
-        written[segment] <= 1'b0;
-        last[segment] <= 1'b0;
+        written[segment] <= end_here;
+        last[segment] <= end_here;
         count[segment] <= '0;
       end else if (pop_here) begin
         free_map[segment] <= 1'b0;
@@ -226,7 +324,7 @@ module payload_buffer_manager (
         end
         if (resolve_here) begin
           held[segment] <= 1'b0;
-          count[segment] <= resolve_count;
+          count[segment] <= resolve_count_q;
         end else begin
           count[segment] <= count[segment] - {5'd0, releases};
         end
@@ -241,7 +339,7 @@ module payload_buffer_manager (
 
     always_ff @(posedge clk) begin
       if (admit_here) begin
-        tag[segment] <= admit_slot;
+        tag[segment] <= admit_slot_q;
       end else if (pop_here) begin
         tag[segment] <= row_slot;
       end

@@ -57,8 +57,6 @@ module payload_path (
 );
 
   logic         ready;
-  logic         ready_taken;
-  logic         port_valid;
   logic         port_clock;
   logic [255:0] in_data;
   logic [31:0]  in_keep;
@@ -148,12 +146,10 @@ module payload_path (
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
-      ready_taken <= 1'b0;
-      port_valid <= 1'b0;
+      in_valid <= 1'b0;
     end else begin
       ready <= table_clear_done & member_clear_done;
-      ready_taken <= ready;
-      port_valid <= s_axis_tvalid;
+      in_valid <= s_axis_tvalid & ready;
     end
   end
 
@@ -170,8 +166,6 @@ module payload_path (
     in_last <= s_axis_tlast;
     in_user <= s_axis_tuser;
   end
-
-  assign in_valid = port_valid & ready_taken;
 
   header_unit u_header (
     .clk                   (clk),
