@@ -276,6 +276,12 @@ further segment as ingress crosses a segment boundary, linking it behind the pre
 stored. At the packet's last beat its current segment is marked written and last, with its row count and error
 flags, and reserved segments that were never taken go back to the free pool.
 
+The buffer manager acts on admissions, lookup results and releases one cycle after they occur, and counts
+freed segments back into the available count three cycles late. Both only delay later admissions. The command
+queue reservation of a configuration packet also reaches the group table one cycle after its admission beat,
+and the header unit subtracts the reservation still on its way before it tests for room, so the decision is the
+same as if it were taken at once.
+
 Each segment has a reference count. While the packet's lookup is unresolved its segments are held. A hit with
 count N sets the count of every segment of the packet to N, including segments taken later, and a miss, a count
 of 0, a table parity error or a late malformed check sets 0. Every copy or void descriptor releases each segment
