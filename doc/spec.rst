@@ -250,8 +250,13 @@ the slot's parity. A delete that frees a slot while the stash holds an entry arm
 stash entry like an add when no configuration packet is waiting, and releases the stash entry at the edge that
 writes it into the table. A retry that ends in the stash again waits for the next delete.
 
-A command that needs no kick takes four cycles, and each kick adds two, with one more cycle for each engine
-access that meets a lookup. The reply of a configuration packet is raised one edge after the edge of its last
+The engine captures both rows, registers the slot and stash matches in a second step and the whole decision,
+with the victim's row in the other way, in a third, so that every macro pin it drives comes straight from a
+register. A command that needs no kick therefore takes six cycles, and each kick adds three, with one more cycle
+for each engine access that meets a lookup. The decision cannot go stale while its write waits for a free edge,
+because only the engine changes the rows, the in-hand register and the stash. A slot's parity matters only when
+its key matches, and the key bits then equal the lookup key, so the lookup checks parity over the base, count
+and parity bits together with the key's own parity, one XOR level fewer. The reply of a configuration packet is raised one edge after the edge of its last
 table write, stash change or member write, when every lookup that read before that write has its result
 registered. Commands are decoded as they enter the command queue, so an entry holds 72 bits.
 

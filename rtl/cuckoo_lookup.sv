@@ -35,6 +35,9 @@ module cuckoo_lookup
   logic              parity_error;
   logic [10:0]       base;
   logic [6:0]        count;
+  logic              key_parity;
+  logic              result_load;
+  logic              result_clk;
 
   // accept and hash
   assign accept = lookup_valid && lookup_ready;
@@ -81,6 +84,18 @@ module cuckoo_lookup
   // at a lookup's read edge, so in the cycle after the read they still hold what went with the rows read.
   for (genvar i = 0; i < 7; i++) begin : g_compare
     assign match[i] = present[i] && {candidate[i].group, candidate[i].pkey} == key;
+  end
+
+  // A slot's parity counts only when its key matches, and then its key bits equal the lookup key and its
+  // valid bit is set, so the parity of the read slots is taken over the other bits and the key's parity.
+  // That tree is one level shallower than the one over the whole slot.
+  assign key_parity = ^key;
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot_parity
+    assign parity_bad[i] = ^{candidate[i].base, candidate[i].count, candidate[i].parity} ^ key_parity ^ 1'b1;
+  end
+
+  for (genvar i = 4; i < 7; i++) begin : g_register_parity
     assign parity_bad[i] = ^candidate[i];
   end
 
@@ -102,22 +117,31 @@ module cuckoo_lookup
   always_ff @(posedge clk) begin
     if (reset) begin
       result_valid <= 1'b0;
-      result_hit <= 1'b0;
-      result_parity_error <= 1'b0;
     end else begin
       result_valid <= compare;
-      if (compare) begin
-        result_hit <= hit;
-        result_parity_error <= parity_error;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compare) begin
-      result_base <= base;
-      result_count <= count;
+  // The result is gated rather than selected at its inputs, which keeps a mux off the compare path.
+  assign result_load = compare || reset;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (reset) begin
+      result_hit <= 1'b0;
+      result_parity_error <= 1'b0;
+    end else begin
+      result_hit <= hit;
+      result_parity_error <= parity_error;
     end
+    result_base <= base;
+    result_count <= count;
   end
 
 endmodule

@@ -187,12 +187,13 @@ module group_table
     .command_skip          (command_skip)
   );
 
-  // macro access: clear, then lookup read, then insert engine
+  // Macro access: clear, then lookup read, then insert engine. The engine's write data is zero until its
+  // first decision, which comes after the clear, so the clear writes zero rows with no select of its own.
   for (genvar w = 0; w < 2; w++) begin : g_way
     assign ram_enable[w] = clearing || read_request || engine_enable[w];
     assign ram_write[w] = clearing || engine_write[w];
     assign ram_row[w] = clearing ? clear_row : read_request ? read_row[w] : engine_row[w];
-    assign ram_write_data[w] = clearing ? 128'd0 : engine_write_data[w];
+    assign ram_write_data[w] = engine_write_data[w];
 
     cuckoo_ram u_way (
       .clk          (clk),

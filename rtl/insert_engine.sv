@@ -46,11 +46,11 @@ module insert_engine
 
   typedef enum logic [2:0] {
     STATE_IDLE,
-    STATE_READ_ROWS,
-    STATE_CAPTURE_ROWS,
-    STATE_PLACE,
-    STATE_CAPTURE_ROW,
-    STATE_KICK,
+    STATE_READ,
+    STATE_CAPTURE,
+    STATE_MATCH,
+    STATE_DECIDE,
+    STATE_ACT,
     STATE_MEMBER_WRITE,
     STATE_REPLY
   } state_t;
@@ -70,6 +70,7 @@ module insert_engine
 
   state_t             state;
   operation_t         operation;
+  logic               kicking;
   logic               target_way;
   logic [5:0]         moves;
   logic [15:0]        lfsr;
@@ -83,11 +84,15 @@ module insert_engine
   logic [1:0][127:0]  captured;
   table_slot_t [3:0]  slot;
   logic [3:0]         slot_match;
-  logic [3:0]         slot_free;
   logic [1:0]         stash_match;
-  logic [1:0][7:0]    hand_row;
+  logic [3:0]         slot_free;
+  logic [3:0]         matched;
+  logic [1:0]         stash_matched;
+  logic [43:0]        start_key;
+  logic [1:0][7:0]    start_row;
   logic [1:0][7:0]    victim_row;
-  table_slot_t        victim;
+  logic [1:0][7:0]    row;
+  logic [43:0]        victim_key;
   logic               kick_way;
   logic               kick_slot;
   logic [1:0]         match_index;
@@ -105,6 +110,7 @@ module insert_engine
   logic               start_retry;
   logic               start_reply;
   logic               quick_finish;
+  logic               decide;
   logic               act;
   logic               write_request;
   logic [1:0]         write_index;
@@ -116,21 +122,31 @@ module insert_engine
   logic [1:0]         stash_release;
   logic               hand_release;
   logic               arm;
-  logic               disarm;
+  logic [1:0]         way_write;
+  logic [1:0][1:0]    slot_keep;
+  logic [1:0][1:0]    slot_put;
+  logic [1:0]         victim_index;
+  logic               kick_decided;
+  logic               finish_decided;
+  logic [2:0]         status_decided;
+  logic [1:0]         stash_load_decided;
+  logic [1:0]         stash_release_decided;
+  logic               hand_release_decided;
+  logic               arm_decided;
   logic               finish_command;
   logic [2:0]         command_status;
   logic               hand_load;
   table_slot_t        hand_next;
   logic               hand_clk;
   logic [1:0]         stash_clk;
-  logic               write_way;
-  table_slot_t        write_value;
-  logic [1:0][127:0]  row_written;
   logic [127:0]       status_bytes;
 
   // candidate slots of the captured rows, index {way, slot}
   assign slot = captured;
 
+  // The engine works on registered rows in four steps: capture the rows, match the in-hand key, decide, and
+  // act at an edge that no lookup uses. The decision is registered so that the macro pins are driven from
+  // flops through a single select, since the compare and the choice of slot took the whole cycle before.
   for (genvar i = 0; i < 4; i++) begin : g_slot
     assign slot_match[i] = slot[i].valid && slot[i].group == hand.group && slot[i].pkey == hand.pkey;
     assign slot_free[i] = !slot[i].valid;
@@ -140,29 +156,23 @@ module insert_engine
     assign stash_match[j] = stash_valid[j] && stash[j].group == hand.group && stash[j].pkey == hand.pkey;
   end
 
-  assign match_index = slot_match[0] ? 2'd0 : slot_match[1] ? 2'd1 : slot_match[2] ? 2'd2 : 2'd3;
+  always_ff @(posedge clk) begin
+    if (state == STATE_MATCH) begin
+      matched <= slot_match;
+      stash_matched <= stash_match;
+    end
+  end
+
+  assign match_index = matched[0] ? 2'd0 : matched[1] ? 2'd1 : matched[2] ? 2'd2 : 2'd3;
   assign free_index = slot_free[0] ? 2'd0 : slot_free[1] ? 2'd1 : slot_free[2] ? 2'd2 : 2'd3;
-  assign stash_match_index = !stash_match[0];
+  assign stash_match_index = !stash_matched[0];
   assign stash_free_index = stash_valid[0];
   assign row_free = slot_free[{target_way, 1'b0}] || slot_free[{target_way, 1'b1}];
   assign row_free_slot = !slot_free[{target_way, 1'b0}];
 
   // The victim is chosen at random: the way when both rows of a new entry are full, and the slot in the row.
-  assign kick_way = state == STATE_KICK ? target_way : lfsr[0];
+  assign kick_way = kicking ? target_way : lfsr[0];
   assign kick_slot = lfsr[1];
-  assign victim = slot[{kick_way, kick_slot}];
-
-  table_hash u_hand_hash (
-    .key  ({hand.group, hand.pkey}),
-    .row0 (hand_row[0]),
-    .row1 (hand_row[1])
-  );
-
-  table_hash u_victim_hash (
-    .key  ({victim.group, victim.pkey}),
-    .row0 (victim_row[0]),
-    .row1 (victim_row[1])
-  );
 
   // new slot and member entry, even parity unless the command inverts it
   always_comb begin
@@ -190,8 +200,8 @@ module insert_engine
   assign retry_pick = !stash_valid[0];
   assign start_reply = state == STATE_IDLE && packet_valid && (packet_status != 2'd0 || command_index == packet_count);
 
-  // decision on the captured rows, taken at an edge that no lookup uses
-  assign act = grant && (state == STATE_PLACE || state == STATE_KICK);
+  // decision on the captured rows
+  assign decide = state == STATE_DECIDE;
 
   always_comb begin
     write_request = 1'b0;
@@ -204,12 +214,12 @@ module insert_engine
     stash_release = 2'b00;
     hand_release = 1'b0;
     arm = 1'b0;
-    if (state == STATE_PLACE && operation == OPERATION_ADD) begin
+    if (!kicking && operation == OPERATION_ADD) begin
       finish = 1'b1;
-      if (slot_match != 4'd0) begin
+      if (matched != 4'd0) begin
         write_request = 1'b1;
         write_index = match_index;
-      end else if (stash_match != 2'b00) begin
+      end else if (stash_matched != 2'b00) begin
         stash_load[stash_match_index] = 1'b1;
       end else if (stash_valid == 2'b11) begin
         finish_status = STATUS_TABLE_FULL;
@@ -221,19 +231,19 @@ module insert_engine
         kick = 1'b1;
         finish = 1'b0;
       end
-    end else if (state == STATE_PLACE && operation == OPERATION_DELETE) begin
+    end else if (!kicking && operation == OPERATION_DELETE) begin
       finish = 1'b1;
-      if (slot_match != 4'd0) begin
+      if (matched != 4'd0) begin
         write_request = 1'b1;
         write_index = match_index;
         write_empty = 1'b1;
         arm = stash_valid != 2'b00;
-      end else if (stash_match != 2'b00) begin
+      end else if (stash_matched != 2'b00) begin
         stash_release[stash_match_index] = 1'b1;
       end else begin
         finish_status = STATUS_ABSENT;
       end
-    end else if (state == STATE_PLACE) begin
+    end else if (!kicking) begin
       stash_release[retry_index] = 1'b1;
       write_request = 1'b1;
       if (slot_free != 4'd0) begin
@@ -243,7 +253,7 @@ module insert_engine
       end else begin
         kick = 1'b1;
       end
-    end else if (state == STATE_KICK) begin
+    end else begin
       finish = 1'b1;
       hand_release = 1'b1;
       if (row_free) begin
@@ -261,16 +271,80 @@ module insert_engine
     end
   end
 
-  // row write, with the read of the victim's other row on the other macro at the same edge
-  assign write_way = write_index[1];
-  assign write_value = write_empty ? table_slot_t'(64'd0) : hand;
+  // The row of a kick's victim in the other way is read at the edge that writes the in-hand entry over it.
+  assign victim_key = {slot[{kick_way, kick_slot}].group, slot[{kick_way, kick_slot}].pkey};
+
+  table_hash u_victim_hash (
+    .key  (victim_key),
+    .row0 (victim_row[0]),
+    .row1 (victim_row[1])
+  );
+
+  // Each slot of the written row either keeps its captured value or takes the in-hand entry, and a delete
+  // clears the slot by taking neither. Both selects are low from reset until the first decision, so the
+  // write data is zero while the table clear owns the macros.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_keep <= '0;
+      slot_put <= '0;
+    end else if (decide) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int s = 0; s < 2; s++) begin
+          slot_keep[w][s] <= write_request && write_index[1] == 1'(w) && write_index[0] != 1'(s);
+          slot_put[w][s] <= write_request && write_index == 2'(2 * w + s) && !write_empty;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      for (int w = 0; w < 2; w++) begin
+        way_write[w] <= write_request && write_index[1] == 1'(w);
+      end
+      victim_index <= write_index;
+      kick_decided <= kick;
+      finish_decided <= finish;
+      status_decided <= finish_status;
+      stash_load_decided <= stash_load;
+      stash_release_decided <= stash_release;
+      hand_release_decided <= hand_release;
+      arm_decided <= arm;
+    end
+  end
+
+  // Engine rows: both rows of the in-hand key while idle, then at a kick the victim's row in the other way.
+  // The way that is written keeps the row that it read.
+  assign start_key = start_retry ? {stash[retry_pick].group, stash[retry_pick].pkey} : {command_group, command_pkey};
+
+  table_hash u_start_hash (
+    .key  (start_key),
+    .row0 (start_row[0]),
+    .row1 (start_row[1])
+  );
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      if (state == STATE_IDLE) begin
+        row[w] <= start_row[w];
+      end else if (decide && kick && write_index[1] != 1'(w)) begin
+        row[w] <= victim_row[w];
+      end
+    end
+  end
+
+  // macro access, reads of both rows, then one write with the read of a victim's row
+  assign act = grant && state == STATE_ACT;
 
   for (genvar w = 0; w < 2; w++) begin : g_way
-    assign row_written[w] = write_index[0] ? {write_value, captured[w][63:0]} : {captured[w][127:64], write_value};
-    assign ram_enable[w] = grant && (state == STATE_READ_ROWS || (act && (write_request && write_way == 1'(w) || kick)));
-    assign ram_write[w] = act && write_request && write_way == 1'(w);
-    assign ram_row[w] = act && kick && write_way != 1'(w) ? victim_row[w] : hand_row[w];
-    assign ram_write_data[w] = row_written[w];
+    for (genvar s = 0; s < 2; s++) begin : g_slot_data
+      assign ram_write_data[w][64*s +: 64] = ({64{slot_keep[w][s]}} & captured[w][64*s +: 64])
+                                           | ({64{slot_put[w][s]}} & hand);
+    end
+
+    assign ram_enable[w] = grant && (state == STATE_READ || (state == STATE_ACT && (way_write[w] || kick_decided)));
+    assign ram_write[w] = act && way_write[w];
+    assign ram_row[w] = row[w];
   end
 
   // captured rows, loaded in the cycle after the engine reads them
@@ -290,22 +364,22 @@ module insert_engine
       .gated_clk   (capture_clk[w])
     );
 
-    logic [127:0] row;
+    logic [127:0] data;
 
     always_ff @(posedge capture_clk[w]) begin
-      row <= ram_read_data[w];
+      data <= ram_read_data[w];
     end
 
-    assign captured[w] = row;
+    assign captured[w] = data;
   end
 
   // In-hand register. While hand_valid is low it holds the entry of the command or retry that is starting,
   // or the index and entry of a member write, and lookups ignore it.
-  assign hand_load = start_add || start_delete || start_member || start_retry || (act && kick);
+  assign hand_load = start_add || start_delete || start_member || start_retry || (act && kick_decided);
 
   always_comb begin
     if (state != STATE_IDLE) begin
-      hand_next = victim;
+      hand_next = slot[victim_index];
     end else if (start_member) begin
       hand_next = table_slot_t'({19'd0, member_index, new_member});
     end else if (start_retry) begin
@@ -332,8 +406,8 @@ module insert_engine
       hand_valid <= 1'b0;
       stash_valid <= 2'b00;
     end else if (act) begin
-      hand_valid <= kick || (hand_valid && !hand_release);
-      stash_valid <= (stash_valid & ~stash_release) | stash_load;
+      hand_valid <= kick_decided || (hand_valid && !hand_release_decided);
+      stash_valid <= (stash_valid & ~stash_release_decided) | stash_load_decided;
     end
   end
 
@@ -341,7 +415,7 @@ module insert_engine
   for (genvar j = 0; j < 2; j++) begin : g_stash
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (act && stash_load[j]),
+      .enable      (act && stash_load_decided[j]),
       .scan_enable (scan_enable),
       .gated_clk   (stash_clk[j])
     );
@@ -356,18 +430,18 @@ module insert_engine
   end
 
   // sequence
-  assign finish_command = (act && finish && operation != OPERATION_RETRY)
+  assign finish_command = (act && finish_decided && operation != OPERATION_RETRY)
                         || quick_finish
                         || (state == STATE_MEMBER_WRITE && member_write_ready);
   assign command_status = quick_finish ? (command_bad ? STATUS_BAD : STATUS_DONE)
                         : state == STATE_MEMBER_WRITE ? STATUS_DONE
-                        : finish_status;
-  assign disarm = start_retry;
+                        : status_decided;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
       operation <= OPERATION_ADD;
+      kicking <= 1'b0;
       target_way <= 1'b0;
       moves <= 6'd0;
       retry_armed <= 1'b0;
@@ -376,30 +450,33 @@ module insert_engine
       case (state)
         STATE_IDLE: begin
           if (start_add || start_delete || start_retry) begin
-            state <= STATE_READ_ROWS;
+            state <= STATE_READ;
           end else if (start_member) begin
             state <= STATE_MEMBER_WRITE;
           end else if (start_reply) begin
             state <= STATE_REPLY;
           end
         end
-        STATE_READ_ROWS: begin
+        STATE_READ: begin
           if (grant) begin
-            state <= STATE_CAPTURE_ROWS;
+            state <= STATE_CAPTURE;
           end
         end
-        STATE_CAPTURE_ROWS: begin
-          state <= STATE_PLACE;
+        STATE_CAPTURE: begin
+          state <= kicking ? STATE_DECIDE : STATE_MATCH;
         end
-        STATE_PLACE, STATE_KICK: begin
-          if (act && kick) begin
-            state <= STATE_CAPTURE_ROW;
+        STATE_MATCH: begin
+          state <= STATE_DECIDE;
+        end
+        STATE_DECIDE: begin
+          state <= STATE_ACT;
+        end
+        STATE_ACT: begin
+          if (act && kick_decided) begin
+            state <= STATE_CAPTURE;
           end else if (act) begin
             state <= STATE_IDLE;
           end
-        end
-        STATE_CAPTURE_ROW: begin
-          state <= STATE_KICK;
         end
         STATE_MEMBER_WRITE: begin
           if (member_write_ready) begin
@@ -425,14 +502,17 @@ module insert_engine
         retry_index <= retry_pick;
       end
 
-      if (act && kick) begin
-        target_way <= !write_way;
-        moves <= state == STATE_PLACE ? 6'd1 : moves + 6'd1;
+      if (act && kick_decided) begin
+        kicking <= 1'b1;
+        target_way <= !victim_index[1];
+        moves <= kicking ? moves + 6'd1 : 6'd1;
+      end else if (act) begin
+        kicking <= 1'b0;
       end
 
-      if (act && arm) begin
+      if (act && arm_decided) begin
         retry_armed <= 1'b1;
-      end else if (disarm) begin
+      end else if (start_retry) begin
         retry_armed <= 1'b0;
       end
     end
