@@ -65,7 +65,12 @@ set macro_halo 2.0
 set core_margin 2.16
 
 # power grid
+# The M5 straps also decide where the feedthrough's M5 pins may stand.
 set supply_pin_layer M9
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 
 # placement and repair
 set min_routing_layer M2

@@ -37,15 +37,15 @@ opt -purge
 
 # keep register names for equivalence and scan
 splitnets
-rename -wire t:*DFF*
+yosys rename -wire t:*DFF*
 
 dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
 
 setundef -zero
 
-# The ABC script maps for delay and sizes, with the adder map left out on purpose,
-# since the stock full-adder cells were too slow at this clock.
+# ABC maps for delay and sizes against the clock. The kit's adder map is left out on
+# purpose, because its full-adder cells are slow at the SS corner.
 set constraint_file $build/synth_abc.constr
 set handle [open $constraint_file w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary_suffix"
@@ -63,5 +63,19 @@ insbuf -buf {*}$buffer_cell
 tee -o $build/reports/synth_check.txt check -assert
 tee -o $build/reports/synth_stat.txt stat {*}$liberty_args
 check -assert -mapped
+
+set cell_count [llength [tee -q -s result.string select -list t:*]]
+set flop_count [llength [tee -q -s result.string select -list t:DFF* t:SDF*]]
+set gate_count [llength [tee -q -s result.string select -list t:ICG*]]
+set macro_count [llength [tee -q -s result.string select -list t:fakeram*]]
+set handle [open $build/reports/synth_stat.txt r]
+regexp {Chip area for module '[^']*': ([0-9.]+)} [read $handle] -> chip_area
+close $handle
+set summary [format "synth: %d cells, %d flops, %d clock gates, %d macros, %.1f um2 with macros" \
+  $cell_count $flop_count $gate_count $macro_count $chip_area]
+puts $summary
+set handle [open $build/reports/synth_summary.txt w]
+puts $handle $summary
+close $handle
 
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,340 @@
+# Scan by odb: every DFFHQN becomes its SDFH twin before the first placement, and the
+# chains are stitched by location after it. The reset synchronizers' flops have an
+# asynchronous clear, which no scan flop has, so they stay out of the chains.
+
+proc flop_master {master} {
+  return [regexp {^(DFFHQN|SDFH)x\d+_ASAP7_75t_\w+$} [$master getName]]
+}
+
+proc iterm_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+proc swap_scan_flops {block scan_enable} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $name -> size flavour]} continue
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} {
+      error "scan: no scan twin for $name"
+    }
+    set inst_name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [iterm_net $inst $pin]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $inst_name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  return $swapped
+}
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [iterm_net $inst CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [iterm_net $inst A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc register_master {master} {
+  return [expr {[flop_master $master] || [string match DFFASRHQN* [$master getName]]}]
+}
+
+proc logic_master {master} {
+  return [expr {![$master isBlock] && ![register_master $master] && ![string match ICG* [$master getName]]}]
+}
+
+# registers within a few gates of a net: toward its loads' D pins, or back from its driver
+proc register_cone {net direction} {
+  set found {}
+  set seen {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 24 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {$direction eq "forward" && [$iterm isInputSignal]} {
+          if {[register_master $master]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              dict set found $inst 1
+            }
+          } elseif {[logic_master $master]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal]} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+          if {[register_master $master]} {
+            dict set found $inst 1
+          } elseif {[logic_master $master]} {
+            foreach input [$inst getITerms] {
+              if {[$input isInputSignal]} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $found]
+}
+
+# A flop whose D cone starts at a flop of the other clock captures a crossing: a
+# synchronizer's first stage or a register that takes FIFO words. The cones are traced
+# from the flops of the smaller domain, both ways.
+proc first_stages {flops clock_of} {
+  set by_clock {}
+  foreach flop $flops {
+    dict lappend by_clock [dict get $clock_of [$flop getName]] $flop
+  }
+  set smallest ""
+  dict for {clock members} $by_clock {
+    if {$smallest eq "" || [llength $members] < [llength [dict get $by_clock $smallest]]} {
+      set smallest $clock
+    }
+  }
+  set found {}
+  if {$smallest eq ""} {
+    return $found
+  }
+  foreach flop [dict get $by_clock $smallest] {
+    foreach other [register_cone [iterm_net $flop QN] forward] {
+      set clock [clock_root [iterm_net $other CLK]]
+      if {$clock ne "" && $clock ne $smallest} {
+        dict set found [$other getName] 1
+      }
+    }
+    foreach other [register_cone [iterm_net $flop D] backward] {
+      set clock [clock_root [iterm_net $other CLK]]
+      if {$clock ne "" && $clock ne $smallest} {
+        dict set found [$flop getName] 1
+      }
+    }
+  }
+  return $found
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One band of flops, out from the west edge along its upper half and back along its
+# lower half, so that both chain ends sit near the west edge where the scan ports are.
+proc band_order {flops} {
+  set placed {}
+  foreach flop $flops {
+    lappend placed [concat [inst_center $flop] [list $flop]]
+  }
+  set by_y [lsort -integer -index 1 $placed]
+  set half [expr {[llength $by_y] / 2}]
+  set lower [lsort -integer -decreasing -index 0 [lrange $by_y 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -index 0 [lrange $by_y $half end]]
+  set ordered {}
+  foreach entry [concat $upper $lower] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# flops cut into bands of equal count from south to north
+proc split_bands {flops count} {
+  set placed {}
+  foreach flop $flops {
+    lappend placed [list [lindex [inst_center $flop] 1] $flop]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set bands {}
+  set total [llength $placed]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    set members {}
+    foreach entry [lrange $placed $first $last] {
+      lappend members [lindex $entry 1]
+    }
+    lappend bands $members
+  }
+  return $bands
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# a tie cell left with nothing to drive goes too
+proc remove_if_unloaded {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {[llength [$net getBTerms]] == 0 && $driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# scan_out is tied low in the RTL: its old driver goes, and a buffer from the chain's
+# last flop takes its place beside that flop
+proc drive_scan_out {block name flop buffer_master} {
+  set net [port_net $block $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set loaded 0
+      foreach output [$driver getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set loaded 1
+        }
+      }
+      if {!$loaded} {
+        set inputs {}
+        foreach input [$driver getITerms] {
+          if {[$input getNet] ne "NULL" && [$input isInputSignal]} {
+            lappend inputs [$input getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+        foreach input $inputs {
+          remove_if_unloaded $input
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_[regsub -all {[^0-9]} $name {}]"]
+  [$buffer findITerm A] connect [iterm_net $flop QN]
+  [$buffer findITerm Y] connect $net
+  lassign [inst_center $flop] x y
+  $buffer setLocation $x [[$flop getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+proc stitch_chain {block index flops first_stage buffer_master} {
+  # a chain must not end on a synchronizer's first stage
+  set last [expr {[llength $flops] - 1}]
+  for {set k $last} {$k >= 0} {incr k -1} {
+    if {![dict exists $first_stage [[lindex $flops $k] getName]]} break
+  }
+  if {$k < 0} {
+    error "scan: chain $index holds only synchronizer first stages"
+  }
+  if {$k != $last} {
+    set keep [lindex $flops $k]
+    set flops [concat [lreplace $flops $k $k] [list $keep]]
+  }
+
+  set previous [port_net $block "scan_in\[$index\]"]
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [iterm_net $flop QN]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  drive_scan_out $block "scan_out\[$index\]" [lindex $flops end] $buffer_master
+  return $flops
+}
+
+proc stitch_scan_chains {block core_chains buffer_master report} {
+  set flops {}
+  set clock_of {}
+  foreach inst [$block getInsts] {
+    if {[flop_master [$inst getMaster]]} {
+      lappend flops $inst
+      dict set clock_of [$inst getName] [clock_root [iterm_net $inst CLK]]
+    }
+  }
+  set core_flops {}
+  set fabric_flops {}
+  foreach flop $flops {
+    switch -- [dict get $clock_of [$flop getName]] {
+      core_clk { lappend core_flops $flop }
+      fab_clk { lappend fabric_flops $flop }
+      default { error "scan: [$flop getName] is clocked by neither core_clk nor fab_clk" }
+    }
+  }
+  set first_stage [first_stages $flops $clock_of]
+
+  set chains {}
+  foreach band [split_bands $core_flops $core_chains] {
+    lappend chains [band_order $band]
+  }
+  lappend chains [band_order $fabric_flops]
+
+  set handle [open $report w]
+  puts $handle "# chain clock flops first last"
+  set index 0
+  foreach chain $chains {
+    set chain [stitch_chain $block $index $chain $first_stage $buffer_master]
+    set clock [dict get $clock_of [[lindex $chain 0] getName]]
+    puts $handle [format "%2d %-8s %5d %s %s" $index $clock [llength $chain] \
+      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+  }
+  close $handle
+  puts [format "scan: %d chains, %d core_clk flops in %d, %d fab_clk flops in 1, %d captures of a crossing kept off chain ends" \
+    [llength $chains] [llength $core_flops] $core_chains [llength $fabric_flops] [dict size $first_stage]]
+}
