@@ -223,8 +223,11 @@ At the beat that holds its UDP destination port, which is beat 0 for IHL 5 to 7 
 every packet that is not found malformed by then takes one record of the four-record packet queue, and a data
 packet also takes ``ceil((total length − H − 28) / 256)`` of the payload buffer's 64 segments of 256 bytes. This
 beat is called the admission beat below. When either is not available, the whole packet is dropped and counted as
-``drop_no_space``. A configuration packet takes a record but no segments. The record and segments are given
-back when the packet's copies have all passed copy egress, or when the packet is dropped or misses. Segments
+``drop_no_space``. A configuration packet takes a record but no segments. The record is given back when the
+packet's member walk has written its last copy descriptor, or its reply descriptor, into the copy queue, or
+when the packet is dropped or misses. The segments are given back when every copy of the packet has passed copy
+egress. The copy queue holds 8 descriptors (``COPY_QUEUE_DEPTH``), and copy egress holds at most six more, so
+with ``m_axis_tready`` low a walk stops once 14 descriptors wait, and its record stays taken. Segments
 that the packet did not fill are given back at its last beat.
 
 Only payload bytes are stored, so a packet uses at least one segment and no more than its payload needs, and the

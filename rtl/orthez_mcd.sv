@@ -1,5 +1,5 @@
 module orthez_mcd #(
-  parameter int COPY_QUEUE_DEPTH = 16
+  parameter int COPY_QUEUE_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,207 @@
+Orthez-MCD verification
+=======================
+
+The block is verified by one self-checking testbench, ``orthez_mcd_tb`` in ``tb/orthez_mcd_tb.sv``, written from
+the interface specification alone. It drives every input port, watches every output port in every cycle, and
+judges the outputs against a reference model, ``reference_model`` in ``tb/reference_model.sv``. The model is
+untimed SystemVerilog. It holds the group table, the member list and the counters as the specification states
+them, and it acts as the scoreboard. The design stands once as ``dut``, with its default parameters, and the
+bench reaches no signal inside it.
+
+The bench is built by Verilator with ``--binary --timing`` and runs once for each of its twelve runs, chosen by
+a plusarg such as ``+test=workload``. A run that passes ends with the line ``BENCH PASS``. A run that fails
+prints ``BENCH FAIL`` with the core cycle, the port and the expected and seen values, calls ``$error`` and
+stops. Every run has a watchdog of 60,000 core cycles (80,000 for the table run).
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 0.909 ns, or at the period given by ``+period_ns``, and ``fab_clk`` at 1.0 ns with an offset
+of 0.23 ns, so the two clocks drift against each other. Both resets start high and fall 0.3 ns into the run, so
+that their falling edges reach the reset synchronizers, and no output is judged before then. Later resets are
+asserted and released between clock edges at a random phase.
+
+Drivers and monitors
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - bench side
+   * - ``s_axis``
+     - a queue of packets, sent one beat per cycle unless a run asks for idle cycles inside packets. Data,
+       ``tkeep``, ``tlast`` and ``tuser`` are random while ``s_axis_tvalid`` is low, ``tuser`` is random on beats
+       other than the last, and bytes above ``tkeep`` are random.
+   * - ``m_axis``
+     - ``m_axis_tready`` high, low or random with a set percentage. Every beat taken goes to the model, and a beat
+       left waiting must be presented again, unchanged, in the next cycle.
+   * - WQE port
+     - ``wqe_req_ready`` high, low or random. Every request taken goes to the model, and a request left waiting must
+       stay, unchanged, until it is taken.
+   * - feedthrough
+     - new random ``ft_in_data`` and ``ft_in_side`` every cycle from the start of the run, with no reset, and
+       ``ft_out`` compared with the input of two cycles before in every cycle from the third edge on.
+   * - scan
+     - ``scan_en`` low, ``scan_in`` random every cycle.
+
+The pacing of the packet driver is set per packet. A paced packet starts only when the model knows that the
+packet queue has a free record and the payload buffer enough segments, counting every earlier packet as holding
+its record until 16 cycles after the start of its last copy and its segments until 16 cycles after its last copy,
+its reply or, for a packet without copies, its last beat and the walks before it. Unpaced packets are sent back to back.
+
+Reference model
+---------------
+
+The model reads each packet from its bytes when its first beat is taken. It checks the header as the
+specification lists, looks the key up in its table, walks the member entries and records the copies that the
+packet owes. A configuration packet is applied when its reply is taken, in order, so that the model follows the
+block in the only places where the specification leaves the result open: an add of a new key may be refused
+with status 0x01 when the stash is full, and a packet may find the command queue full (packet status 3) while
+an earlier configuration packet is still unanswered. Every other status is predicted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - how the model judges it
+   * - copy beats
+     - every byte held by the copy, the byte enables, ``tlast`` on the exact beat, ``tuser`` on every beat
+       (descriptor on beat 0, zero between, both error flags on the last). The copy is found by the IPv4
+       identification in beat 0, which the bench makes unique, and must be the next copy owed. A copy whose packet
+       ended early may stop at any length from the bytes received to ``40 + L``, and its bytes past those received
+       are not compared.
+   * - drops for room
+     - a packet that shows no copies is taken as dropped for want of room, and the model checks that the packet
+       queue or the payload buffer was surely full at its first beat. A packet that shows copies must not have met
+       a surely full block. A record surely frees by 16 cycles after the first beat of the packet's last copy,
+       and is surely held while more than 14 copies of it and earlier packets have not started at the port,
+       since the copy queue and copy egress hold at most 14 descriptors. Segments count as held to the last beat
+       of the packet's last copy, with a margin of 16 cycles.
+   * - replies
+     - both beats, every status byte, the tag and command count, and the eight counters. The counters must lie
+       between the events of every earlier packet (a reply leaves after all of them) and those events together
+       with the events that later packets, taken before the reply's second beat, could have added. Runs read the
+       counters when the block is quiet, so the two bounds meet.
+   * - WQE requests
+     - one per copy sent, with the copy's QP, length and user flags, bits 63 to 46 zero, in copy order for each
+       QP. A request may come before its copy.
+   * - order
+     - copies in the order of their packets' first beats and in member-list order, and each reply after every copy
+       of the data packets before its configuration packet.
+
+The traffic of a run never reaches a key or a member entry that an unanswered configuration packet touches, and
+member entries are rewritten only when no group reads them, as the specification asks of the management core.
+The result of every packet is then fixed by the specification.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 32 18
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``workload``
+     - 1,024-byte payloads, IHL 5, to a group of four members, unpaced, for 2,600 cycles, both ready inputs high
+     - every copy and request, the drops, the counters. Prints ``FIGURE egress_cycles_per_packet N``, the
+       cycles from the first copy of the second delivered packet to that of the last, divided by the packets
+       between, rounded up, and fails above 136
+     - throughput, R1, R10
+   * - ``latency``
+     - one packet into an idle block at IHL 5, then one at IHL 15 with immediate data and three pad bytes
+     - prints ``FIGURE first_copy_cycles N`` for IHL 5, the core cycles from the edge that takes the first beat to
+       the edge that takes the first copy's first beat, and fails when either packet takes more than 11
+     - first copy bound, R2
+   * - ``table``
+     - 256 member entries, then adds of random keys under traffic to groups already placed, past 768 groups until
+       an add is refused for a full stash, a lookup of every key and 256 absent ones, deletes and re-adds under
+       traffic, then a core reset a few cycles after a packet of 16 adds with traffic in flight
+     - every held group found and every other key missed, statuses 0x00, 0x01 and 0x02, then after the reset
+       every key missed, counters from zero, the member list cleared (void copies), the first beat taken with
+       ``s_axis_tready``'s rise
+     - table fill, kicks and stash, moves under lookup, R6
+   * - ``config``
+     - configuration packets with an error at ``tlast``, eight bytes short, sixteen bytes long, a length that is
+       not a whole number of commands, and 17 commands, each carrying an add, a delete and a member write, then
+       every command status, IHL 6 to 15, a unicast destination, no commands, count-0 groups, and eight packets of
+       16 commands back to back
+     - packet status 1, 2 or 3, command status 0x04, and traffic after each refused packet showing that nothing
+       changed, command statuses 0x00 to 0x03, adds and deletes in order within and across packets
+     - second review case 3
+   * - ``headers``
+     - IHL 5 to 15, with and without immediate data, pad counts 0 to 3, random lengths and edge lengths, back to
+       back, short packets whose lookups fall in adjacent cycles, a 1,022-byte payload with two pad bytes, and a
+       4,096-byte payload at IHL 15
+     - every copy, the 1,022-byte case with exactly 1,022 payload bytes and no error flag
+     - R2, second review case 1
+   * - ``malformed``
+     - one packet failing each header check (version, IHL, protocol, address, opcode, destination QP, ``L`` below 0
+       and above 4,096, UDP port, checks in beats 1 and 2), each followed by a good packet, frames shorter and
+       longer than their total length with and without ``tuser``, then 20 packets of 1,024 bytes to a group of
+       count 0 and 20 to a live group
+     - nothing sent for a malformed packet and ``drop_malformed`` counted, length error and packet error flags,
+       normal copies after the short and long frames, no drop after the count-0 group
+     - R4, R5
+   * - ``drops``
+     - ``m_axis_tready`` low, eight 1,024-byte packets and a 100-byte packet to four members, then four
+       4,096-byte packets and two 1,024-byte packets
+     - every packet that the queue sizes force kept or dropped as the model decides, and at least one packet
+       dropped in each phase, once for want of a record and once for want of segments
+     - second review case 4
+   * - ``backpressure``
+     - random ``m_axis_tready`` and ``wqe_req_ready`` at 50%, then ``wqe_req_ready`` at 3% so that the lanes fill,
+       then ``m_axis_tready`` at 90%, random lengths, IHL 5 to 8, immediate data, pad, packet errors and idle
+       cycles inside packets, to eight groups of one to eight members
+     - every beat and request, held beats and requests unchanged until taken
+     - R1
+   * - ``changes``
+     - deletes, updates and member writes under traffic, a 64-member group walked by three packets while its
+       delete is answered and its member region then rewritten with new QPs, and adds that move groups under
+       traffic
+     - the reply after all 192 copies, no copy or request to a new member from an old packet, traffic to deleted,
+       updated and moved groups
+     - R3
+   * - ``parity``
+     - a slot and member entries written with inverted parity, an invalid member entry, an entry repaired, a slot
+       replaced in place with inverted parity
+     - ``table_parity`` and ``void_copies``, no copy or request for a void entry
+     - parity injection
+   * - ``core_reset``
+     - with ``wqe_req_ready`` low, traffic until egress stops on full lanes, then a core reset in the middle of a
+       packet, a core reset in the middle of a copy with random ``m_axis_tready``, and a core reset in the middle
+       of a 2,000-byte packet
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low in the cycle ``core_rst_n`` falls and while it is low,
+       ``s_axis_tready`` high within 264 edges and then in every cycle, no ``m_axis_tvalid`` before a packet, at
+       least 136 copies before egress stopped, the presented request held until ``wqe_req_ready``, no request
+       of the lanes after it, the cut copy never finished, the first beat taken with ``s_axis_tready``'s rise,
+       counters from zero
+     - R6, R7, R8
+   * - ``fab_reset``
+     - fabric resets of 30 and 200 cycles under traffic with ``wqe_req_ready`` high, one of 4 cycles while a
+       request waits with ``wqe_req_ready`` low, and one while idle
+     - ``wqe_req_valid`` low in the cycle ``fab_rst_n`` falls and while it is low, and at the first three edges
+       after it rises, the first request taken in the first cycle it is valid, requests of each QP in order with
+       losses only among those made before the reset ended, ``wqe_lost`` between the lost requests not on the
+       port and four more, nothing lost while idle
+     - R7, R8
+
+Every run also checks the feedthrough in every cycle, through both resets.
+
+Readings of the specification
+-----------------------------
+
+The bench takes these readings where the specification leaves a choice.
+
+- A copy of a packet that ended early holds at least every payload byte received. Its WQE request may give
+  either the copy's length or ``40 + L``.
+- The command count of a reply to a packet with a bad length (packet status 2) is taken from the reply, and its
+  status bytes must be 0x04 below that count.
+- A request already on the WQE port when a core reset comes, or presented in the five ``fab_clk`` edges after
+  it, may belong to any copy made before the reset, sent or not.
+- ``wqe_lost`` may count up to four requests that were read from the FIFO just before a fabric reset, because
+  the core side sees reads late. A request on the port when ``fab_rst_n`` falls is lost and not counted.
+- The outputs are not judged while their valid is low, because the specification gives no value for them.

@@ -1,0 +1,1606 @@
+`timescale 1ns/1ps
+
+module orthez_mcd_tb;
+
+  logic         core_clk = 0;
+  logic         core_rst_n = 1;
+  logic         fab_clk = 0;
+  logic         fab_rst_n = 1;
+  logic [255:0] s_axis_tdata = 0;
+  logic [31:0]  s_axis_tkeep = 0;
+  logic         s_axis_tlast = 0;
+  logic         s_axis_tuser = 0;
+  logic         s_axis_tvalid = 0;
+  logic         s_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [31:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic [127:0] m_axis_tuser;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1;
+  logic [63:0]  wqe_req_data;
+  logic         wqe_req_valid;
+  logic         wqe_req_ready = 1;
+  logic [511:0] ft_in_data = 0;
+  logic [63:0]  ft_in_side = 0;
+  logic [511:0] ft_out_data;
+  logic [63:0]  ft_out_side;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+  logic         scan_en = 0;
+
+  orthez_mcd dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .wqe_req_data  (wqe_req_data),
+    .wqe_req_valid (wqe_req_valid),
+    .wqe_req_ready (wqe_req_ready),
+    .ft_in_data    (ft_in_data),
+    .ft_in_side    (ft_in_side),
+    .ft_out_data   (ft_out_data),
+    .ft_out_side   (ft_out_side),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en)
+  );
+
+  reference_model model ();
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  string test_name;
+  real core_period = 0.909;
+  real core_high;
+  longint core_cycle = 0;
+  int errors = 0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - core_high) core_clk = 1;
+      #(core_high) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #0.23;
+    forever begin
+      #0.5 fab_clk = 1;
+      #0.5 fab_clk = 0;
+    end
+  end
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL: cycle %0d (%0t ps): %s", core_cycle, $time, text);
+    $error("orthez_mcd bench check failed");
+    $finish;
+  endfunction
+
+  // watchdog
+  longint watchdog_cycles = 60000;
+
+  always @(posedge core_clk) begin
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
+    end
+  end
+
+  // ingress jobs
+  typedef byte unsigned byte_queue_t[$];
+
+  typedef struct {
+    byte unsigned data[$];
+    bit tuser;
+    bit paced;
+    int idle_percent;
+  } job_t;
+
+  job_t jobs[$];
+  job_t job;
+  bit job_active = 0;
+  int beat_index;
+  int beat_count;
+  int model_index;
+  int packets_taken = 0;
+
+  // keys and members touched by configuration packets that have not been answered
+  int busy_keys[bit [43:0]];
+  int busy_members[int];
+
+  // reset state
+  bit powered_up = 0;
+  bit core_reset_seen = 0;
+  bit fab_reset_seen = 0;
+  bit ingress_ready_seen = 0;
+  int clear_edges = 0;
+  int max_clear_edges = 0;
+  bit packet_since_reset = 0;
+  int fab_edges_since_release = 0;
+  int fab_edges_since_core_reset = 100;
+  bit wqe_held_through_reset = 0;
+  bit [63:0] wqe_held_data;
+  int fab_port_lost = 0;
+
+  // egress state
+  bit egress_waiting = 0;
+  logic [255:0] egress_data;
+  logic [31:0] egress_keep;
+  logic egress_last;
+  logic [127:0] egress_user;
+  int egress_ready_mode = READY_HIGH;
+  int egress_ready_percent = 100;
+  int egress_gap_cycles = 0;
+  longint egress_gap_log[$];
+  bit log_gaps = 0;
+  bit first_beat_at_rise = 0;
+
+  // wqe state
+  bit wqe_waiting = 0;
+  logic [63:0] wqe_data_held;
+  int wqe_ready_mode = READY_HIGH;
+  int wqe_ready_percent = 100;
+  int wqe_taken_count = 0;
+
+  // feedthrough history, newest first
+  logic [575:0] ft_history [3];
+  int ft_edges = 0;
+
+  initial begin
+    ft_history[0] = 0;
+    ft_history[1] = 0;
+    ft_history[2] = 0;
+  end
+
+  function automatic logic [575:0] random_wide();
+    logic [575:0] value;
+    for (int i = 0; i < 18; i++) begin
+      value[32 * i +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[32 * i +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  // core clock domain: checks first, then drives
+  always @(posedge core_clk) begin
+    core_cycle++;
+    check_feedthrough();
+    if (core_reset_seen) begin
+      check_reset_ports();
+      monitor_egress();
+      drive_ingress();
+    end
+    drive_egress_ready();
+  end
+
+  task automatic check_feedthrough();
+    if (ft_edges >= 2 && {ft_out_data, ft_out_side} !== ft_history[2]) begin
+      fail($sformatf("feedthrough: ft_out is not ft_in of two cycles before (first differing bit %0d)",
+                     first_difference({ft_out_data, ft_out_side}, ft_history[2])));
+    end
+    ft_history[2] = ft_history[1];
+    ft_history[1] = ft_history[0];
+    ft_history[0] = random_wide();
+    {ft_in_data, ft_in_side} <= ft_history[0];
+    scan_in <= $urandom;
+    ft_edges++;
+  endtask
+
+  function automatic int first_difference(input logic [575:0] a, input logic [575:0] b);
+    for (int i = 0; i < 576; i++) begin
+      if (a[i] !== b[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_reset_ports();
+    if (!core_rst_n) begin
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("core reset: s_axis_tready %b m_axis_tvalid %b while core_rst_n is low", s_axis_tready,
+                       m_axis_tvalid));
+      end
+      return;
+    end
+    if (!ingress_ready_seen) begin
+      clear_edges++;
+      if (s_axis_tready === 1'b1) begin
+        ingress_ready_seen = 1;
+        first_beat_at_rise = s_axis_tvalid;
+        if (clear_edges - 1 > max_clear_edges) begin
+          max_clear_edges = clear_edges - 1;
+        end
+      end else if (clear_edges > 264) begin
+        fail("core reset: s_axis_tready has not risen 264 core_clk edges after core_rst_n rose");
+      end
+    end else if (s_axis_tready !== 1'b1) begin
+      fail("s_axis_tready low outside reset and table clear");
+    end
+    if (!packet_since_reset && m_axis_tvalid !== 1'b0) begin
+      fail("m_axis_tvalid high after core reset before any packet was taken");
+    end
+  endtask
+
+  task automatic monitor_egress();
+    if (!core_rst_n) begin
+      egress_waiting = 0;
+      return;
+    end
+    if (egress_waiting) begin
+      if (m_axis_tvalid !== 1'b1) begin
+        fail("m_axis_tvalid fell before its beat was taken");
+      end else if (m_axis_tdata !== egress_data || m_axis_tkeep !== egress_keep || m_axis_tlast !== egress_last
+                   || m_axis_tuser !== egress_user) begin
+        fail("m_axis beat changed before it was taken");
+      end
+    end
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      model.egress_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser, core_cycle);
+    end
+    if (m_axis_tvalid !== 1'b1 && log_gaps) begin
+      egress_gap_log.push_back(core_cycle);
+    end
+    egress_waiting = m_axis_tvalid === 1'b1 && !m_axis_tready;
+    egress_data = m_axis_tdata;
+    egress_keep = m_axis_tkeep;
+    egress_last = m_axis_tlast;
+    egress_user = m_axis_tuser;
+  endtask
+
+  task automatic drive_egress_ready();
+    case (egress_ready_mode)
+      READY_HIGH: m_axis_tready <= 1;
+      READY_LOW: m_axis_tready <= 0;
+      default: m_axis_tready <= ($urandom_range(99) < egress_ready_percent);
+    endcase
+  endtask
+
+  task automatic drive_ingress();
+    if (!core_rst_n) begin
+      return;
+    end
+
+    // the beat presented in the last cycle
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (beat_index == 0) begin
+        model_index = model.ingress_packet(job.data, job.tuser, core_cycle);
+        packets_taken++;
+        packet_since_reset = 1;
+      end
+      if (beat_index == beat_count - 1) begin
+        model.packet_last(model_index, core_cycle);
+        job_active = 0;
+      end
+      beat_index++;
+    end
+
+    // the next beat
+    if (!job_active && jobs.size() > 0) begin
+      if (!jobs[0].paced || model.room(model.segments_needed(jobs[0].data), core_cycle + 1)) begin
+        job = jobs.pop_front();
+        job_active = 1;
+        beat_index = 0;
+        beat_count = (job.data.size() + 31) / 32;
+      end
+    end
+    if (job_active && !(beat_index > 0 && $urandom_range(99) < job.idle_percent)) begin
+      logic [255:0] beat = random_beat();
+      logic [31:0] keep = 0;
+      for (int i = 0; i < 32; i++) begin
+        if (32 * beat_index + i < job.data.size()) begin
+          beat[8 * i +: 8] = job.data[32 * beat_index + i];
+          keep[i] = 1;
+        end
+      end
+      s_axis_tdata <= beat;
+      s_axis_tkeep <= keep;
+      s_axis_tlast <= (beat_index == beat_count - 1);
+      s_axis_tuser <= (beat_index == beat_count - 1) ? job.tuser : 1'($urandom);
+      s_axis_tvalid <= 1;
+    end else begin
+      s_axis_tdata <= random_beat();
+      s_axis_tkeep <= $urandom;
+      s_axis_tlast <= 1'($urandom);
+      s_axis_tuser <= 1'($urandom);
+      s_axis_tvalid <= 0;
+    end
+  endtask
+
+  // fabric clock domain
+  always @(posedge fab_clk) begin
+    if (fab_edges_since_core_reset < 100) begin
+      fab_edges_since_core_reset++;
+      if (fab_edges_since_core_reset == 6) begin
+        model.end_stale_window();
+      end
+    end
+    if (fab_reset_seen) begin
+      monitor_wqe();
+    end
+    case (wqe_ready_mode)
+      READY_HIGH: wqe_req_ready <= 1;
+      READY_LOW: wqe_req_ready <= 0;
+      default: wqe_req_ready <= ($urandom_range(99) < wqe_ready_percent);
+    endcase
+  end
+
+  task automatic monitor_wqe();
+    if (!fab_rst_n) begin
+      wqe_waiting = 0;
+      fab_edges_since_release = 0;
+      if (wqe_req_valid !== 1'b0) begin
+        fail("fabric reset: wqe_req_valid high while fab_rst_n is low");
+      end
+      return;
+    end
+    if (fab_edges_since_release < 1000) begin
+      fab_edges_since_release++;
+    end
+    if (fab_edges_since_release <= 3 && wqe_req_valid !== 1'b0) begin
+      fail($sformatf("fabric reset: wqe_req_valid high at fab_clk edge %0d after fab_rst_n rose", fab_edges_since_release - 1));
+    end
+    if (wqe_waiting) begin
+      if (wqe_req_valid !== 1'b1) begin
+        fail("wqe_req_valid fell before its request was taken");
+      end else if (wqe_req_data !== wqe_data_held) begin
+        fail($sformatf("wqe_req_data changed from 0x%016h to 0x%016h before it was taken", wqe_data_held, wqe_req_data));
+      end
+    end
+    if (wqe_req_valid === 1'b1 && wqe_req_ready) begin
+      wqe_taken_count++;
+      if (wqe_held_through_reset && wqe_req_data === wqe_held_data) begin
+        wqe_held_through_reset = 0;
+      end else begin
+        model.wqe_taken(wqe_req_data, fab_edges_since_core_reset < 6, core_cycle);
+      end
+    end
+    wqe_waiting = wqe_req_valid === 1'b1 && !wqe_req_ready;
+    wqe_data_held = wqe_req_data;
+  endtask
+
+  // asynchronous reset responses
+  always @(negedge core_rst_n) begin
+    core_reset_seen = 1;
+    ingress_ready_seen = 0;
+    clear_edges = 0;
+    packet_since_reset = 0;
+    job_active = 0;
+    s_axis_tvalid = 0;
+    egress_waiting = 0;
+    model.core_reset();
+    if (wqe_req_valid === 1'b1 && powered_up && fab_rst_n) begin
+      wqe_held_through_reset = 1;
+      wqe_held_data = wqe_req_data;
+      model.wqe_check_held(wqe_req_data);
+    end
+    jobs.delete();
+    busy_keys.delete();
+    busy_members.delete();
+    fab_edges_since_core_reset = 0;
+    #0.05;
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("core reset: s_axis_tready %b m_axis_tvalid %b in the cycle core_rst_n fell", s_axis_tready,
+                     m_axis_tvalid));
+    end
+  end
+
+  always @(negedge fab_rst_n) begin
+    fab_reset_seen = 1;
+    if (wqe_req_valid === 1'b1 && powered_up) begin
+      fab_port_lost++;
+    end
+    wqe_waiting = 0;
+    #0.05;
+    if (wqe_req_valid !== 1'b0) begin
+      fail("fabric reset: wqe_req_valid still high in the cycle fab_rst_n fell");
+    end
+  end
+
+  // reset pulses, asserted and released away from the clock edges
+  task automatic fab_reset_pulse(input int cycles);
+    @(posedge fab_clk);
+    #0.3;
+    fab_rst_n = 0;
+    repeat (cycles) @(posedge fab_clk);
+    #0.3;
+    fab_rst_n = 1;
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(0.1 + 0.001 * $urandom_range(600));
+    core_rst_n = 0;
+    #0.06;
+  endtask
+
+  task automatic core_reset_release(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1;
+  endtask
+
+  task automatic wait_ingress_ready();
+    while (!ingress_ready_seen) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // packet building
+  typedef struct {
+    int ihl;
+    bit [43:0] key;
+    int opcode;
+    int pad;
+    int length;
+    bit solicited;
+    bit [23:0] dest_qp;
+    int version;
+    int protocol;
+    int udp_port;
+    bit [31:0] address;
+    int total_adjust;
+    int send_adjust;
+  } data_options_t;
+
+  bit [15:0] next_id = 16'h0100;
+
+  function automatic bit [31:0] group_address(input bit [43:0] key);
+    return {4'he, key[43:16]};
+  endfunction
+
+  function automatic data_options_t data_options(input bit [43:0] key, input int length);
+    data_options_t o;
+    o.ihl = 5;
+    o.key = key;
+    o.opcode = 8'h64;
+    o.pad = 0;
+    o.length = length;
+    o.solicited = $urandom;
+    o.dest_qp = 24'hffffff;
+    o.version = 4;
+    o.protocol = 17;
+    o.udp_port = 4791;
+    o.address = group_address(key);
+    o.total_adjust = 0;
+    o.send_adjust = 0;
+    return o;
+  endfunction
+
+  function automatic void put16(inout byte unsigned data[$], input int at, input int value);
+    data[at] = value >> 8;
+    data[at + 1] = value;
+  endfunction
+
+  function automatic void build_data(input data_options_t o, output byte unsigned data[$]);
+    int header_length = 4 * o.ihl;
+    int immediate = (o.opcode == 8'h65);
+    int total_length = header_length + 28 + 4 * immediate + o.length + o.pad + 4 + o.total_adjust;
+    int sent = total_length + o.send_adjust;
+    data.delete();
+    for (int i = 0; i < sent || i < header_length + 32; i++) begin
+      data.push_back($urandom);
+    end
+    data[0] = {o.version[3:0], o.ihl[3:0]};
+    put16(data, 2, total_length);
+    put16(data, 4, next_id);
+    next_id++;
+    data[6] = 8'h40;
+    data[7] = 0;
+    data[8] = 64;
+    data[9] = o.protocol;
+    {data[16], data[17], data[18], data[19]} = o.address;
+    put16(data, header_length + 2, o.udp_port);
+    put16(data, header_length + 4, total_length - header_length);
+    data[header_length + 8] = o.opcode;
+    data[header_length + 9] = {o.solicited, 1'($urandom), o.pad[1:0], 4'h0};
+    put16(data, header_length + 10, o.key[15:0]);
+    data[header_length + 12] = 0;
+    {data[header_length + 13], data[header_length + 14], data[header_length + 15]} = o.dest_qp;
+    while (data.size() > sent && data.size() > 0) begin
+      void'(data.pop_back());
+    end
+  endfunction
+
+  function automatic bit [127:0] command_add(input bit [43:0] key, input int base, input int count, input bit bad);
+    bit [127:0] c = 0;
+    c[7:0] = 8'h01;
+    c[15:8] = bad;
+    {c[39:32], c[47:40], c[55:48], c[63:56]} = group_address(key);
+    {c[71:64], c[79:72]} = key[15:0];
+    {c[87:80], c[95:88]} = base;
+    c[103:96] = count;
+    return c;
+  endfunction
+
+  function automatic bit [127:0] command_delete(input bit [43:0] key);
+    bit [127:0] c = 0;
+    c[7:0] = 8'h02;
+    {c[39:32], c[47:40], c[55:48], c[63:56]} = group_address(key);
+    {c[71:64], c[79:72]} = key[15:0];
+    return c;
+  endfunction
+
+  function automatic bit [127:0] command_member(input int index, input bit [23:0] qp, input bit [7:0] flags,
+                                                input bit valid, input bit bad);
+    bit [127:0] c = 0;
+    c[7:0] = 8'h03;
+    c[15:8] = bad;
+    {c[39:32], c[47:40]} = index;
+    c[71:64] = flags;
+    {c[79:72], c[87:80], c[95:88]} = qp;
+    c[103:96] = valid;
+    return c;
+  endfunction
+
+  function automatic void build_config(input bit [127:0] commands[$], input int ihl, input int total_adjust,
+                                       input int send_adjust, input bit [31:0] address, output byte unsigned data[$],
+                                       output bit [15:0] tag);
+    int header_length = 4 * ihl;
+    int total_length = header_length + 8 + 16 * commands.size() + total_adjust;
+    int sent = total_length + send_adjust;
+    data.delete();
+    for (int i = 0; i < header_length + 8; i++) begin
+      data.push_back($urandom);
+    end
+    foreach (commands[i]) begin
+      for (int j = 0; j < 16; j++) begin
+        data.push_back(commands[i][8 * j +: 8]);
+      end
+    end
+    while (data.size() < sent) begin
+      data.push_back($urandom);
+    end
+    while (data.size() > sent) begin
+      void'(data.pop_back());
+    end
+    data[0] = {4'h4, ihl[3:0]};
+    put16(data, 2, total_length);
+    tag = next_id;
+    put16(data, 4, next_id);
+    next_id++;
+    data[6] = 8'h40;
+    data[8] = 64;
+    data[9] = 17;
+    {data[16], data[17], data[18], data[19]} = address;
+    put16(data, header_length + 2, 4792);
+    put16(data, header_length + 4, total_length - header_length);
+  endfunction
+
+  task automatic push_job(input byte unsigned data[$], input bit tuser, input bit paced, input int idle_percent);
+    job_t j;
+    j.data = data;
+    j.tuser = tuser;
+    j.paced = paced;
+    j.idle_percent = idle_percent;
+    jobs.push_back(j);
+  endtask
+
+  task automatic send_data(input data_options_t o, input bit tuser = 0, input bit paced = 1, input int idle_percent = 0);
+    byte unsigned data[$];
+    build_data(o, data);
+    push_job(data, tuser, paced, idle_percent);
+  endtask
+
+  task automatic mark_busy(input bit [127:0] commands[$], input int delta);
+    foreach (commands[i]) begin
+      bit [43:0] key = {commands[i][35:32], commands[i][47:40], commands[i][55:48], commands[i][63:56],
+                        commands[i][71:64], commands[i][79:72]};
+      int member = {commands[i][39:32], commands[i][47:40]};
+      if (commands[i][7:0] == 8'h01 || commands[i][7:0] == 8'h02) begin
+        busy_keys[key] = (busy_keys.exists(key) ? busy_keys[key] : 0) + delta;
+      end
+      if (commands[i][7:0] == 8'h03) begin
+        busy_members[member] = (busy_members.exists(member) ? busy_members[member] : 0) + delta;
+      end
+    end
+  endtask
+
+  function automatic bit group_quiet(input bit [43:0] key);
+    if (busy_keys.exists(key) && busy_keys[key] > 0) begin
+      return 0;
+    end
+    if (model.groups.exists(key)) begin
+      for (int i = 0; i < model.groups[key].count; i++) begin
+        int member = model.groups[key].base + i;
+        if (busy_members.exists(member) && busy_members[member] > 0) begin
+          return 0;
+        end
+      end
+    end
+    return model.group_steady(key);
+  endfunction
+
+  // send one configuration packet and wait for its reply; a packet refused for a full command queue is sent again
+  task automatic configure(input bit [127:0] commands[$], input int ihl = 5);
+    byte unsigned data[$];
+    bit [15:0] tag;
+    int attempts = 0;
+    mark_busy(commands, 1);
+    do begin
+      build_config(commands, ihl, 0, 0, 32'he000_0001, data, tag);
+      push_job(data, 0, 1, 0);
+      wait_reply(tag);
+      attempts++;
+    end while (model.last_reply_packet_status == 3 && attempts < 8);
+    if (model.last_reply_packet_status != 0) begin
+      fail($sformatf("configuration packet refused with packet status %0d", model.last_reply_packet_status));
+    end
+    mark_busy(commands, -1);
+  endtask
+
+  task automatic wait_reply(input bit [15:0] tag);
+    longint start = core_cycle;
+    while (!model.reply_seen_for(tag)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 40000) begin
+        fail($sformatf("no reply to configuration packet id 0x%04h", tag));
+      end
+    end
+  endtask
+
+  task automatic read_counters();
+    bit [127:0] none[$];
+    configure(none);
+  endtask
+
+  // member entries with qps spread over the eight lanes
+  task automatic write_members(input int first, input int count, input bit [23:0] qp_base = 24'h000100);
+    bit [127:0] commands[$];
+    for (int i = first; i < first + count; i++) begin
+      bit [23:0] qp = qp_base + 24'(i * 8) + 24'($urandom_range(7));
+      commands.push_back(command_member(i, {qp[23:3], 3'(i)}, $urandom, 1, 0));
+      if (commands.size() == 16 || i == first + count - 1) begin
+        configure(commands);
+        commands.delete();
+      end
+    end
+  endtask
+
+  task automatic add_group(input bit [43:0] key, input int base, input int count, input bit bad = 0);
+    bit [127:0] commands[$];
+    commands.push_back(command_add(key, base, count, bad));
+    configure(commands);
+  endtask
+
+  function automatic bit [43:0] random_key();
+    return {28'($urandom), 16'($urandom)};
+  endfunction
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_jobs();
+    while (jobs.size() > 0 || job_active) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // everything sent has left and been checked
+  task automatic wait_quiet(input int limit = 60000);
+    longint start = core_cycle;
+    int quiet = 0;
+    while (quiet < 100) begin
+      @(posedge core_clk);
+      if (jobs.size() == 0 && !job_active && model.idle() && m_axis_tvalid !== 1'b1 && wqe_req_valid !== 1'b1) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (core_cycle - start > limit) begin
+        fail($sformatf("outputs still outstanding %0d cycles after the last packet", limit));
+      end
+    end
+    model.settle_quiet(core_cycle);
+  endtask
+
+  task automatic finish_run();
+    egress_ready_mode = READY_HIGH;
+    wqe_ready_mode = READY_HIGH;
+    wait_quiet();
+    model.settle_all(core_cycle);
+    if (errors == 0 && model.errors == 0) begin
+      $display("run %s: %0d packets in, %0d copies, %0d replies, %0d drops, %0d wqe requests, %0d core cycles",
+               test_name, packets_taken, model.copies_observed, model.replies_observed, model.packets_dropped,
+               wqe_taken_count, core_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // power-up: both resets, then the table clear
+  task automatic power_up();
+    #0.3;
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    repeat (8) @(posedge core_clk);
+    #0.3;
+    fab_rst_n = 1;
+    repeat (4) @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1;
+    wait_ingress_ready();
+    powered_up = 1;
+  endtask
+
+  // background traffic to groups that no unanswered configuration packet touches
+  bit [43:0] traffic_keys[$];
+  bit traffic_stop = 0;
+  int traffic_max_length = 64;
+
+  task automatic traffic_loop();
+    data_options_t o;
+    while (!traffic_stop) begin
+      if (jobs.size() < 2 && traffic_keys.size() > 0) begin
+        bit [43:0] key = traffic_keys[$urandom_range(traffic_keys.size() - 1)];
+        if (group_quiet(key)) begin
+          o = data_options(key, $urandom_range(traffic_max_length));
+          o.ihl = 5 + $urandom_range(2);
+          send_data(o);
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // sustained 1,024-byte packets to four members, offered faster than egress sends them
+  task automatic test_workload();
+    bit [43:0] key = random_key();
+    longint start;
+    longint first;
+    longint last;
+    int delivered;
+    int gaps = 0;
+    int figure;
+    write_members(0, 4);
+    add_group(key, 0, 4);
+    wait_quiet();
+
+    log_gaps = 1;
+    start = core_cycle;
+    while (core_cycle - start < 2600) begin
+      if (jobs.size() < 2) begin
+        send_data(data_options(key, 1024), 0, 0);
+      end
+      @(posedge core_clk);
+    end
+    wait_quiet();
+    log_gaps = 0;
+
+    delivered = model.delivered_start.size();
+    if (delivered < 8) begin
+      fail($sformatf("workload: only %0d packets delivered", delivered));
+    end
+    first = model.delivered_start[1];
+    last = model.delivered_start[delivered - 1];
+    foreach (egress_gap_log[i]) begin
+      if (egress_gap_log[i] > first && egress_gap_log[i] <= last) begin
+        gaps++;
+      end
+    end
+    figure = int'((last - first + delivered - 3) / (delivered - 2));
+    $display("FIGURE egress_cycles_per_packet %0d", figure);
+    $display("workload: %0d packets delivered and %0d dropped, %0d cycles from the second to the last, %0d idle egress cycles",
+             delivered, model.packets_dropped, last - first, gaps);
+    if (model.packets_dropped == 0) begin
+      fail("workload: the offered load never exceeded egress");
+    end
+    if (figure > 136) begin
+      fail($sformatf("workload: %0d core cycles per packet, the specification gives 136", figure));
+    end
+    read_counters();
+  endtask
+
+  // first copy from an idle block, IHL 5 and IHL 15
+  task automatic test_latency();
+    bit [43:0] key = random_key();
+    data_options_t o;
+    int latency_short;
+    int latency_long;
+    write_members(0, 2);
+    add_group(key, 0, 2);
+    wait_quiet();
+
+    o = data_options(key, 256);
+    send_data(o);
+    wait_quiet();
+    latency_short = model.last_latency();
+
+    o = data_options(key, 256);
+    o.ihl = 15;
+    o.opcode = 8'h65;
+    o.pad = 3;
+    send_data(o);
+    wait_quiet();
+    latency_long = model.last_latency();
+
+    $display("FIGURE first_copy_cycles %0d", latency_short);
+    $display("latency: first copy %0d core cycles after the first beat for IHL 5, %0d for IHL 15", latency_short,
+             latency_long);
+    if (latency_short > 11 || latency_long > 11) begin
+      fail($sformatf("latency: first copy after %0d (IHL 5) and %0d (IHL 15) cycles, the specification gives 11",
+                     latency_short, latency_long));
+    end
+    read_counters();
+  endtask
+
+  // table fill past 768 groups until the stash is full, lookups of every key, deletes, then a core reset
+  bit [43:0] table_keys[$];
+
+  task automatic add_random_groups(input int count, input int member_span);
+    bit [127:0] commands[$];
+    for (int i = 0; i < count; i++) begin
+      bit [43:0] key = random_key();
+      int size = ($urandom_range(9) == 0) ? 0 : 1 + $urandom_range(2);
+      table_keys.push_back(key);
+      commands.push_back(command_add(key, $urandom_range(member_span - size), size, 0));
+    end
+    configure(commands);
+  endtask
+
+  task automatic look_up_all(input int absent);
+    send_lookups(absent);
+    read_counters();
+  endtask
+
+  task automatic send_lookups(input int absent);
+    foreach (table_keys[i]) begin
+      data_options_t o = data_options(table_keys[i], $urandom_range(40));
+      send_data(o);
+    end
+    for (int i = 0; i < absent; i++) begin
+      send_data(data_options(random_key(), $urandom_range(40)));
+    end
+  endtask
+
+  task automatic test_table();
+    bit [127:0] commands[$];
+    byte unsigned data[$];
+    bit [15:0] tag;
+    int attempts = 0;
+    int held;
+    watchdog_cycles = 80000;
+    write_members(0, 256);
+
+    // fill under traffic to the groups already placed
+    traffic_keys = table_keys;
+    traffic_stop = 0;
+    fork
+      traffic_loop();
+      begin
+        while (model.groups.size() < 768 || (model.refused_adds == 0 && table_keys.size() < 1100)) begin
+          add_random_groups(16, 256);
+          traffic_keys = table_keys;
+        end
+        traffic_stop = 1;
+      end
+    join
+    held = model.groups.size();
+    $display("table: %0d adds, %0d groups held, %0d refused with status 0x01", table_keys.size(), held,
+             model.refused_adds);
+    if (model.refused_adds == 0) begin
+      fail("table: no add was refused, so the stash was never seen full");
+    end
+    look_up_all(256);
+
+    // deletes and adds under traffic
+    traffic_stop = 0;
+    fork
+      traffic_loop();
+      begin
+        for (int round = 0; round < 6; round++) begin
+          commands.delete();
+          for (int i = 0; i < 12; i++) begin
+            commands.push_back(command_delete(table_keys[$urandom_range(table_keys.size() - 1)]));
+          end
+          commands.push_back(command_delete(random_key()));
+          for (int i = 0; i < 3; i++) begin
+            bit [43:0] key = table_keys[$urandom_range(table_keys.size() - 1)];
+            commands.push_back(command_add(key, $urandom_range(250), 1 + $urandom_range(2), 0));
+          end
+          configure(commands);
+        end
+        traffic_stop = 1;
+      end
+    join
+    look_up_all(64);
+
+    // core reset with a full stash, adds under way and counters above zero
+    commands.delete();
+    for (int i = 0; i < 16; i++) begin
+      commands.push_back(command_add(random_key(), $urandom_range(250), 2, 0));
+    end
+    build_config(commands, 5, 0, 0, 32'he000_0001, data, tag);
+    push_job(data, 0, 1, 0);
+    for (int i = 0; i < 3; i++) begin
+      send_data(data_options(table_keys[$urandom_range(table_keys.size() - 1)], 100));
+    end
+    while (jobs.size() > 1) begin
+      @(posedge core_clk);
+    end
+    wait_cycles($urandom_range(12));
+    core_reset_assert();
+    wait_cycles(2);
+
+    // the first packet after the reset waits for s_axis_tready, then every key misses
+    send_lookups(0);
+    core_reset_release(6);
+    read_counters();
+    if (!first_beat_at_rise) begin
+      fail("core reset: the first beat was not taken with s_axis_tready's rise");
+    end
+    if (model.last_counters[3] != table_keys.size() || model.last_counters[0] != 0) begin
+      fail("table: groups found after core reset");
+    end
+
+    // the member list was cleared too
+    add_group(table_keys[0], 0, 3);
+    send_data(data_options(table_keys[0], 20));
+    read_counters();
+  endtask
+
+  // configuration packets refused whole, command statuses, and the command queue
+  task automatic send_config(input bit [127:0] commands[$], input bit tuser, input int ihl, input int total_adjust,
+                             input int send_adjust, input bit [31:0] address);
+    byte unsigned data[$];
+    bit [15:0] tag;
+    build_config(commands, ihl, total_adjust, send_adjust, address, data, tag);
+    push_job(data, tuser, 1, 0);
+    wait_reply(tag);
+  endtask
+
+  task automatic check_effects(input bit [43:0] present, input bit [43:0] absent);
+    send_data(data_options(present, $urandom_range(80)));
+    send_data(data_options(absent, $urandom_range(80)));
+    read_counters();
+  endtask
+
+  task automatic test_config();
+    bit [43:0] present = random_key();
+    bit [43:0] absent = random_key();
+    bit [43:0] updated = random_key();
+    bit [43:0] spare = random_key();
+    bit [43:0] zero = random_key();
+    bit [127:0] effects[$];
+    bit [127:0] commands[$];
+    bit [127:0] nop = 0;
+    bit [15:0] tags[$];
+    int queue_full = 0;
+    write_members(0, 16);
+    add_group(present, 0, 2);
+    add_group(updated, 2, 2);
+
+    // refused packets change nothing
+    effects = '{command_add(absent, 4, 2, 0), command_delete(present), command_member(0, 24'h123456, 8'h11, 0, 0)};
+    send_config(effects, 1, 5, 0, 0, 32'he000_0001);
+    check_effects(present, absent);
+    send_config(effects, 0, 5, 0, -8, 32'he000_0001);
+    check_effects(present, absent);
+    send_config(effects, 0, 5, 0, 16, 32'he000_0001);
+    check_effects(present, absent);
+    send_config(effects, 0, 5, 8, 0, 32'he000_0001);
+    check_effects(present, absent);
+    commands = effects;
+    while (commands.size() < 17) begin
+      commands.push_back(nop);
+    end
+    send_config(commands, 0, 5, 0, 0, 32'he000_0001);
+    check_effects(present, absent);
+    send_config(commands, 0, 5, 0, 0, 32'he000_0001);
+
+    // command statuses
+    commands = '{nop, {120'h0, 8'h07}, {120'h0, 8'hff}, command_add(spare, 0, 65, 0), command_add(spare, 2000, 49, 0),
+                 command_add(spare, 1984, 64, 0), command_delete(random_key()), command_add(updated, 4, 3, 0),
+                 command_add(absent, 6, 2, 0), command_delete(absent), command_delete(absent),
+                 command_add(absent, 8, 1, 0)};
+    send_config(commands, 0, 9, 0, 0, 32'h0a00_0001);
+    send_data(data_options(updated, 50));
+    send_data(data_options(absent, 50));
+    send_data(data_options(spare, 50));
+    send_config('{}, 0, 5, 0, 0, 32'he000_0001);
+    send_config('{command_delete(absent)}, 0, 15, 0, 0, 32'he000_0001);
+    send_config('{command_add(absent, 9, 2, 0)}, 0, 6, 0, 0, 32'he000_0001);
+    send_data(data_options(absent, 50));
+    read_counters();
+
+    // a group of count 0 is held like any other
+    send_config('{command_add(spare, 10, 0, 0)}, 0, 5, 0, 0, 32'he000_0001);
+    send_data(data_options(spare, 50));
+    send_config('{command_add(spare, 10, 2, 0)}, 0, 5, 0, 0, 32'he000_0001);
+    send_data(data_options(spare, 50));
+    send_config('{command_add(spare, 10, 0, 0), command_delete(spare), command_delete(spare)}, 0, 5, 0, 0,
+                32'he000_0001);
+    send_config('{command_add(zero, 11, 0, 0)}, 0, 5, 0, 0, 32'he000_0001);
+    send_data(data_options(zero, 50));
+    send_config('{command_delete(zero), command_add(zero, 11, 0, 0)}, 0, 5, 0, 0, 32'he000_0001);
+    send_config('{command_add(zero, 11, 1, 0)}, 0, 5, 0, 0, 32'he000_0001);
+    send_data(data_options(zero, 50));
+    read_counters();
+
+    // back-to-back packets of sixteen no-operations may find the command queue full
+    commands.delete();
+    for (int i = 0; i < 16; i++) begin
+      commands.push_back(nop);
+    end
+    for (int i = 0; i < 8; i++) begin
+      byte unsigned data[$];
+      bit [15:0] tag;
+      build_config(commands, 5, 0, 0, 32'he000_0001, data, tag);
+      push_job(data, 0, 1, 0);
+      tags.push_back(tag);
+    end
+    foreach (tags[i]) begin
+      wait_reply(tags[i]);
+      if (model.last_reply_packet_status == 3) begin
+        queue_full++;
+      end
+    end
+    $display("config: %0d of 8 back-to-back packets found the command queue full", queue_full);
+    wait_quiet();
+    check_effects(present, absent);
+  endtask
+
+  // IHL 5 to 15, with and without immediate data, every pad count, back to back
+  task automatic test_headers();
+    bit [43:0] keys[2];
+    int lengths[] = '{0, 1, 2, 3, 4, 7, 8, 11, 12, 13, 23, 24, 25, 31, 32, 33, 63, 64, 255, 256, 257};
+    data_options_t o;
+    keys[0] = random_key();
+    keys[1] = random_key();
+    write_members(0, 8);
+    add_group(keys[0], 0, 2);
+    add_group(keys[1], 2, 3);
+    for (int ihl = 5; ihl <= 15; ihl++) begin
+      for (int immediate = 0; immediate < 2; immediate++) begin
+        for (int pad = 0; pad < 4; pad++) begin
+          o = data_options(keys[$urandom_range(1)], ($urandom_range(2) == 0) ? $urandom_range(600)
+                                                                                : lengths[$urandom_range(lengths.size() - 1)]);
+          o.ihl = ihl;
+          o.opcode = immediate ? 8'h65 : 8'h64;
+          o.pad = pad;
+          send_data(o, $urandom_range(9) == 0);
+        end
+      end
+    end
+
+    // short packets whose lookups fall in adjacent cycles
+    for (int i = 0; i < 8; i++) begin
+      o = data_options(keys[i % 2], 0);
+      o.ihl = 15 - i;
+      send_data(o);
+      o = data_options(keys[1 - i % 2], 0);
+      o.ihl = 5 + i % 2;
+      send_data(o);
+    end
+
+    // a 1,022-byte payload with two pad bytes, and the longest payload
+    o = data_options(keys[0], 1022);
+    o.pad = 2;
+    send_data(o);
+    o = data_options(keys[1], 4096);
+    o.ihl = 15;
+    o.opcode = 8'h65;
+    o.pad = 3;
+    send_data(o);
+    read_counters();
+  endtask
+
+  // every header check, short and long frames, and a group of count 0
+  task automatic test_malformed();
+    bit [43:0] key = random_key();
+    bit [43:0] empty = random_key();
+    data_options_t o;
+    data_options_t bad[$];
+    write_members(0, 4);
+    add_group(key, 0, 2);
+    add_group(empty, 2, 0);
+
+    o = data_options(key, 40);
+    o.version = 6;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.ihl = 4;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.protocol = 6;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.address = 32'hc0a8_0101;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.address = 32'hf000_0001 | key[43:16];
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.opcode = 8'h04;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.opcode = 8'h66;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.dest_qp = 24'h000001;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.dest_qp = 24'hfffffe;
+    o.ihl = 15;
+    bad.push_back(o);
+    o = data_options(key, 0);
+    o.total_adjust = -1;
+    bad.push_back(o);
+    o = data_options(key, 4096);
+    o.total_adjust = 1;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.udp_port = 4790;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.udp_port = 4791 + 256;
+    o.ihl = 12;
+    bad.push_back(o);
+    o = data_options(key, 40);
+    o.opcode = 8'h64 + 8'h80;
+    o.ihl = 14;
+    bad.push_back(o);
+    foreach (bad[i]) begin
+      send_data(bad[i]);
+      send_data(data_options(key, $urandom_range(60)));
+    end
+    read_counters();
+
+    // frames shorter and longer than their IPv4 total length, with and without the error flag
+    for (int error = 0; error < 2; error++) begin
+      o = data_options(key, 600);
+      o.send_adjust = -400;
+      send_data(o, error);
+      o = data_options(key, 100);
+      o.send_adjust = -4;
+      send_data(o, error);
+      o = data_options(key, 100);
+      o.send_adjust = 60;
+      send_data(o, error);
+      o = data_options(key, 100);
+      o.send_adjust = 700;
+      send_data(o, error);
+      o = data_options(key, 300);
+      o.send_adjust = -1;
+      send_data(o, error);
+      for (int i = 0; i < 4; i++) begin
+        send_data(data_options(key, $urandom_range(300)));
+      end
+      send_data(data_options(key, 64), 1);
+    end
+    read_counters();
+
+    // a group of count 0 gives back its room
+    for (int i = 0; i < 20; i++) begin
+      send_data(data_options(empty, 1024));
+    end
+    for (int i = 0; i < 20; i++) begin
+      send_data(data_options(key, 1024));
+    end
+    read_counters();
+  endtask
+
+  // packet queue and payload buffer full while egress is held
+  task automatic test_drops();
+    bit [43:0] key = random_key();
+    int unsigned first_drops;
+    write_members(0, 4);
+    add_group(key, 0, 4);
+    wait_quiet();
+
+    egress_ready_mode = READY_LOW;
+    for (int i = 0; i < 8; i++) begin
+      send_data(data_options(key, 1024), 0, 0);
+    end
+    send_data(data_options(key, 100), 0, 0);
+    wait_jobs();
+    wait_cycles(100);
+    egress_ready_mode = READY_HIGH;
+    wait_quiet();
+    read_counters();
+    first_drops = model.last_counters[2];
+
+    egress_ready_mode = READY_LOW;
+    for (int i = 0; i < 4; i++) begin
+      send_data(data_options(key, 4096), 0, 0);
+    end
+    send_data(data_options(key, 1024), 0, 0);
+    send_data(data_options(key, 1024), 0, 0);
+    wait_jobs();
+    wait_cycles(100);
+    egress_ready_mode = READY_RANDOM;
+    egress_ready_percent = 50;
+    wait_cycles(400);
+    egress_ready_mode = READY_HIGH;
+    wait_quiet();
+    read_counters();
+
+    // The model decides each packet that the queues' sizes force; these only make sure both phases drop some.
+    if (first_drops == 0) begin
+      fail("drops: no packet was dropped while the packet queue was full");
+    end
+    if (model.last_counters[2] == first_drops) begin
+      fail("drops: no packet was dropped while the payload buffer was full");
+    end
+  endtask
+
+  // random ready on both outputs, gaps inside packets, and a slow wqe port that fills the lanes
+  task automatic test_backpressure();
+    bit [43:0] keys[8];
+    data_options_t o;
+    write_members(0, 64);
+    for (int i = 0; i < 8; i++) begin
+      keys[i] = random_key();
+      add_group(keys[i], 8 * i, 1 + i);
+    end
+    for (int phase = 0; phase < 3; phase++) begin
+      egress_ready_mode = READY_RANDOM;
+      wqe_ready_mode = READY_RANDOM;
+      egress_ready_percent = (phase == 2) ? 90 : 50;
+      wqe_ready_percent = (phase == 1) ? 3 : 50;
+      for (int i = 0; i < 70; i++) begin
+        o = data_options(keys[$urandom_range(7)], $urandom_range(700));
+        o.ihl = 5 + $urandom_range(3);
+        o.opcode = $urandom_range(1) ? 8'h65 : 8'h64;
+        o.pad = $urandom_range(3);
+        send_data(o, $urandom_range(19) == 0, 1, 10);
+        while (jobs.size() > 2) begin
+          @(posedge core_clk);
+        end
+      end
+      wait_jobs();
+    end
+    egress_ready_mode = READY_HIGH;
+    wqe_ready_mode = READY_HIGH;
+    wait_quiet();
+    read_counters();
+  endtask
+
+  // deletes, updates and member writes under traffic, and a 64-member group deleted while it is walked
+  task automatic test_changes();
+    bit [43:0] keys[$];
+    bit [43:0] wide = random_key();
+    bit [43:0] renewed = random_key();
+    bit [127:0] commands[$];
+    byte unsigned data[$];
+    bit [15:0] tag;
+    write_members(0, 128);
+    for (int i = 0; i < 12; i++) begin
+      keys.push_back(random_key());
+      add_group(keys[i], $urandom_range(112), 1 + $urandom_range(7));
+    end
+
+    traffic_keys = keys;
+    traffic_stop = 0;
+    fork
+      traffic_loop();
+      begin
+        for (int round = 0; round < 30; round++) begin
+          bit [43:0] key = keys[$urandom_range(keys.size() - 1)];
+          commands.delete();
+          case ($urandom_range(3))
+            0: commands.push_back(command_delete(key));
+            1: commands.push_back(command_add(key, $urandom_range(112), 1 + $urandom_range(7), 0));
+            2: begin
+              for (int i = 0; i < 4; i++) begin
+                int member = $urandom_range(127);
+                if (model.member_free(member)) begin
+                  commands.push_back(command_member(member, $urandom, $urandom, $urandom_range(3) != 0, 0));
+                end
+              end
+            end
+            default: begin
+              commands.push_back(command_delete(key));
+              commands.push_back(command_add(key, $urandom_range(112), 1 + $urandom_range(7), 0));
+            end
+          endcase
+          configure(commands);
+        end
+        traffic_stop = 1;
+      end
+    join
+    wait_quiet();
+
+    // 64 members walked while the delete of their group is answered, then the region is rewritten
+    write_members(1024, 64, 24'h400000);
+    add_group(wide, 1024, 64);
+    for (int i = 0; i < 3; i++) begin
+      send_data(data_options(wide, 200));
+    end
+    build_config('{command_delete(wide)}, 5, 0, 0, 32'he000_0001, data, tag);
+    push_job(data, 0, 1, 0);
+    wait_reply(tag);
+    write_members(1024, 64, 24'h800000);
+    add_group(renewed, 1024, 64);
+    send_data(data_options(renewed, 100));
+    send_data(data_options(wide, 100));
+    wait_quiet();
+
+    // groups moved by new adds while their traffic runs
+    traffic_keys = keys;
+    traffic_keys.push_back(renewed);
+    traffic_max_length = 16;
+    traffic_stop = 0;
+    fork
+      traffic_loop();
+      begin
+        for (int round = 0; round < 4; round++) begin
+          commands.delete();
+          for (int i = 0; i < 16; i++) begin
+            commands.push_back(command_add(random_key(), $urandom_range(120), 1 + $urandom_range(3), 0));
+          end
+          configure(commands);
+        end
+        traffic_stop = 1;
+      end
+    join
+    read_counters();
+  endtask
+
+  // slots and member entries written with inverted parity
+  task automatic test_parity();
+    bit [43:0] keys[4];
+    data_options_t o;
+    write_members(0, 16);
+    for (int i = 0; i < 4; i++) begin
+      keys[i] = random_key();
+      add_group(keys[i], 4 * i, 4, i == 2);
+    end
+    configure('{command_member(2, 24'h000a02, 8'h5a, 1, 1), command_member(5, 24'h000b05, 8'ha5, 0, 0)});
+    for (int i = 0; i < 12; i++) begin
+      send_data(data_options(keys[i % 4], $urandom_range(100)));
+    end
+    read_counters();
+    configure('{command_member(2, 24'h000c02, 8'h3c, 1, 0)});
+    for (int i = 0; i < 12; i++) begin
+      send_data(data_options(keys[i % 4], $urandom_range(100)));
+    end
+    read_counters();
+    add_group(keys[3], 12, 4, 1);
+    for (int i = 0; i < 12; i++) begin
+      send_data(data_options(keys[i % 4], $urandom_range(100)));
+    end
+    read_counters();
+  endtask
+
+  // core reset alone: full lanes with wqe_req_ready low, a copy cut off, a packet cut off
+  task automatic test_core_reset();
+    bit [43:0] key = random_key();
+    longint start;
+    longint stalled;
+    int copies;
+    write_members(0, 8);
+    add_group(key, 0, 8);
+
+    // fill the lanes, the fifo and the port
+    wqe_ready_mode = READY_LOW;
+    start = core_cycle;
+    stalled = core_cycle;
+    copies = 0;
+    while (core_cycle - stalled < 300) begin
+      if (jobs.size() < 2) begin
+        send_data(data_options(key, $urandom_range(40)));
+      end
+      @(posedge core_clk);
+      if (model.copies_observed != copies) begin
+        copies = model.copies_observed;
+        stalled = core_cycle;
+      end
+      if (core_cycle - start > 30000) begin
+        fail("core_reset: copies never stopped with wqe_req_ready low");
+      end
+    end
+    $display("core_reset: %0d copies sent before the full lanes held egress", copies);
+    if (copies < 136) begin
+      fail($sformatf("core_reset: egress stopped after %0d copies, before eight lanes of 16 and the fifo of 8 were full",
+                     copies));
+    end
+    jobs.delete();
+    send_data(data_options(key, 600), 0, 0);
+    while (!job_active) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(4);
+    core_reset_assert();
+    if (!wqe_held_through_reset) begin
+      fail("core_reset: no wqe request was presented when the core reset came");
+    end
+
+    // the first packet waits for s_axis_tready's rise
+    wait_cycles(3);
+    push_job(config_bytes('{command_member(0, 24'h000010, 8'h01, 1, 0), command_member(1, 24'h000021, 8'h02, 1, 0),
+                            command_add(key, 0, 2, 0)}), 0, 1, 0);
+    core_reset_release(5);
+    wait_ingress_ready();
+    repeat (40) @(posedge fab_clk);
+    if (!wqe_held_through_reset) begin
+      fail("core_reset: the presented wqe request was not held until wqe_req_ready");
+    end
+    wqe_ready_mode = READY_HIGH;
+    repeat (4) @(posedge fab_clk);
+    if (wqe_held_through_reset) begin
+      fail("core_reset: the held wqe request was not taken");
+    end
+    wait_quiet();
+    if (!first_beat_at_rise) begin
+      fail("core_reset: the first beat was not taken with s_axis_tready's rise");
+    end
+    for (int i = 0; i < 6; i++) begin
+      send_data(data_options(key, $urandom_range(100)));
+    end
+    read_counters();
+
+    // a copy cut off by the reset
+    egress_ready_mode = READY_RANDOM;
+    egress_ready_percent = 70;
+    for (int i = 0; i < 3; i++) begin
+      send_data(data_options(key, 600));
+    end
+    while (!(model.frame_active && m_axis_tvalid === 1'b1)) begin
+      @(posedge core_clk);
+    end
+    core_reset_assert();
+    wait_cycles(3);
+    egress_ready_mode = READY_HIGH;
+    core_reset_release(3);
+    wait_ingress_ready();
+    wait_cycles(50);
+    read_counters();
+
+    // a packet cut off by the reset, then the first beat with s_axis_tready's rise
+    configure('{command_member(0, 24'h000030, 8'h03, 1, 0), command_add(key, 0, 1, 0)});
+    send_data(data_options(key, 2000));
+    while (!(job_active && beat_index > 10)) begin
+      @(posedge core_clk);
+    end
+    core_reset_assert();
+    wait_cycles(2);
+    send_data(data_options(key, 30));
+    core_reset_release(2);
+    wait_quiet();
+    if (!first_beat_at_rise) begin
+      fail("core_reset: the first beat was not taken with s_axis_tready's rise");
+    end
+    read_counters();
+    if (model.last_counters[3] != 1) begin
+      fail("core_reset: the packet after the reset did not miss");
+    end
+    $display("core_reset: s_axis_tready rose at most %0d core_clk edges after core_rst_n", max_clear_edges);
+  endtask
+
+  function automatic byte_queue_t config_bytes(input bit [127:0] commands[$]);
+    byte unsigned data[$];
+    bit [15:0] tag;
+    build_config(commands, 5, 0, 0, 32'he000_0001, data, tag);
+    return data;
+  endfunction
+
+  // fabric reset alone in mid-traffic, with the port idle, holding a request, and idle
+  int lost_low = 0;
+  int lost_high = 0;
+
+  task automatic check_lost(input int port_lost_before, input int missing_before);
+    int missing;
+    int port;
+    wait_quiet();
+    model.wqe_settle();
+    missing = model.wqe_missing - missing_before;
+    port = fab_port_lost - port_lost_before;
+    lost_low += (missing - port > 0) ? missing - port : 0;
+    lost_high += missing - port + 4;
+    model.wqe_lost_min = lost_low;
+    model.wqe_lost_max = lost_high;
+    $display("fab_reset: %0d requests lost, %0d of them on the port", missing, port);
+    read_counters();
+    lost_low = model.last_counters[7];
+    lost_high = model.last_counters[7];
+    model.wqe_lost_min = lost_low;
+    model.wqe_lost_max = lost_high;
+  endtask
+
+  task automatic fab_reset_in_traffic(input int hold_cycles, input bit ready_low);
+    int port_before = fab_port_lost;
+    int missing_before = model.wqe_missing;
+    traffic_stop = 0;
+    fork
+      traffic_loop();
+      begin
+        wait_cycles(300);
+        if (ready_low) begin
+          wqe_ready_mode = READY_LOW;
+          while (wqe_req_valid !== 1'b1) begin
+            @(posedge fab_clk);
+          end
+          wait_cycles(20);
+        end
+        model.wqe_loss_allowed = 1;
+        model.wqe_loss_cutoff = 64'h7fff_ffff_ffff;
+        model.wqe_lost_max = 100000;
+        @(posedge fab_clk);
+        #(0.1 + 0.001 * $urandom_range(700));
+        fab_rst_n = 0;
+        repeat (hold_cycles) @(posedge fab_clk);
+        #(0.1 + 0.001 * $urandom_range(700));
+        wqe_ready_mode = READY_HIGH;
+        fab_rst_n = 1;
+        wait_cycles(64);
+        model.wqe_loss_cutoff = core_cycle;
+        wait_cycles(300);
+        traffic_stop = 1;
+      end
+    join
+    check_lost(port_before, missing_before);
+  endtask
+
+  task automatic test_fab_reset();
+    bit [43:0] key = random_key();
+    write_members(0, 8);
+    add_group(key, 0, 8);
+    traffic_keys = '{key};
+    traffic_max_length = 40;
+    fab_reset_in_traffic(30, 0);
+    fab_reset_in_traffic(200, 0);
+    fab_reset_in_traffic(4, 1);
+
+    // idle: nothing is lost
+    fab_reset_pulse(3);
+    wait_cycles(20);
+    read_counters();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "table": test_table();
+      "config": test_config();
+      "headers": test_headers();
+      "malformed": test_malformed();
+      "drops": test_drops();
+      "backpressure": test_backpressure();
+      "changes": test_changes();
+      "parity": test_parity();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
