@@ -20,7 +20,8 @@ module copy_queue
   localparam int POINTER_BITS = $clog2(STORAGE);
 
   copy_descriptor_t        entries [STORAGE];
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [STORAGE-1:0]      read_slot;
+  copy_descriptor_t        read_entry;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0]   stored;
   logic                    storage_empty;
@@ -66,11 +67,19 @@ module copy_queue
     end
   end
 
+  // The read position is one-hot, so that the entry select is a single AND-OR level.
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer <= '0;
+      read_slot <= STORAGE'(1);
     end else if (head_from_storage) begin
-      read_pointer <= (read_pointer == POINTER_BITS'(STORAGE - 1)) ? '0 : read_pointer + 1'b1;
+      read_slot <= {read_slot[STORAGE-2:0], read_slot[STORAGE-1]};
+    end
+  end
+
+  always_comb begin
+    read_entry = '0;
+    for (int i = 0; i < STORAGE; i++) begin
+      read_entry = read_entry | (read_slot[i] ? entries[i] : '0);
     end
   end
 
@@ -82,7 +91,8 @@ module copy_queue
     end
   end
 
-  // output register, written straight from the input when the queue is empty
+  // Output register, written straight from the input when the queue is empty. The select needs only
+  // whether the storage is empty, because the gate decides whether the register loads at all.
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -99,7 +109,7 @@ module copy_queue
   );
 
   always_ff @(posedge head_clk) begin
-    descriptor <= head_from_storage ? entries[read_pointer] : write_descriptor;
+    descriptor <= storage_empty ? write_descriptor : read_entry;
   end
 
   assign descriptor_valid = head_valid;

@@ -34,8 +34,10 @@ module cuckoo_lookup
   logic              hit;
   logic              parity_error;
   logic [10:0]       base;
+  logic [10:0]       matched_base [7];
+  logic [6:0]        matched_count [7];
   logic [6:0]        count;
-  logic              key_parity;
+  logic              key_odd;
   logic              result_load;
   logic              result_clk;
 
@@ -56,8 +58,11 @@ module cuckoo_lookup
     .gated_clk   (key_clk)
   );
 
+  // The key's parity is registered with the key, inverted for the valid bit, so that the slot parity tree
+  // takes it as a register input at its deepest level.
   always_ff @(posedge key_clk) begin
     key <= lookup_key;
+    key_odd <= ~^lookup_key;
     read_row <= key_row;
   end
 
@@ -89,25 +94,31 @@ module cuckoo_lookup
   // A slot's parity counts only when its key matches, and then its key bits equal the lookup key and its
   // valid bit is set, so the parity of the read slots is taken over the other bits and the key's parity.
   // That tree is one level shallower than the one over the whole slot.
-  assign key_parity = ^key;
-
   for (genvar i = 0; i < 4; i++) begin : g_slot_parity
-    assign parity_bad[i] = ^{candidate[i].base, candidate[i].count, candidate[i].parity} ^ key_parity ^ 1'b1;
+    assign parity_bad[i] = ^{candidate[i].base, candidate[i].count, candidate[i].parity, key_odd};
   end
 
   for (genvar i = 4; i < 7; i++) begin : g_register_parity
     assign parity_bad[i] = ^candidate[i];
   end
 
-  // compare and select
+  // Compare and select. Each candidate's fields are masked by its key match first and by its parity
+  // last, since the parity tree is the deeper of the two.
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      matched_base[i] = match[i] ? candidate[i].base : 11'd0;
+      matched_count[i] = match[i] ? candidate[i].count : 7'd0;
+    end
+  end
+
   always_comb begin
     hit = 1'b0;
     base = 11'd0;
     count = 7'd0;
     for (int i = 0; i < 7; i++) begin
       hit = hit | (match[i] && !parity_bad[i]);
-      base = base | (match[i] && !parity_bad[i] ? candidate[i].base : 11'd0);
-      count = count | (match[i] && !parity_bad[i] ? candidate[i].count : 7'd0);
+      base = base | (parity_bad[i] ? 11'd0 : matched_base[i]);
+      count = count | (parity_bad[i] ? 7'd0 : matched_count[i]);
     end
   end
 

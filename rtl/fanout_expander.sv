@@ -13,9 +13,12 @@ module fanout_expander
   output logic                  reply_ready,
   input  reply_t                reply,
   output logic                  record_done,
-  output logic                  read_valid,
+  output logic [7:0]            read_select,
   output logic [10:0]           read_index,
-  input  member_entry_t         read_entry,
+  input  logic [23:0]           read_qp,
+  input  logic [7:0]            read_user_flags,
+  input  logic                  read_good,
+  input  logic [7:0]            read_lane,
   input  logic [COUNT_BITS-1:0] queue_count,
   output logic                  descriptor_write,
   output copy_descriptor_t      descriptor,
@@ -39,6 +42,7 @@ module fanout_expander
   logic             stored;
   logic             source_valid;
   logic [10:0]      source_index;
+  logic [7:0]       source_banks;
   logic [6:0]       source_remaining;
   logic             source_reply;
   logic             source_last;
@@ -52,11 +56,11 @@ module fanout_expander
   logic             stage_b_reply;
   logic             stage_c_valid;
   logic [2:0]       stage_c_pointer;
+  logic [3:0]       stage_c_slot;
   logic [10:0]      stage_c_index;
   logic [6:0]       stage_c_remaining;
   logic             stage_c_reply;
   packet_record_t   stage_c_record;
-  logic             entry_good;
   descriptor_kind_t kind;
   logic [2:0]       lane;
   logic             blocked;
@@ -95,27 +99,32 @@ module fanout_expander
     .start_base   (start_base),
     .start_count  (start_count),
     .start_reply  (start_reply),
-    .read_slot    (stage_c_pointer[1:0]),
+    .read_slot    (stage_c_slot),
     .read_record  (stage_c_record)
   );
 
   // next entry to read: the walk in progress, a waiting record, or an arriving one
   assign stored = tail_pointer != walk_pointer;
 
+  // The bank of each source is decoded before the select, which keeps a compare off the path from an
+  // arriving record to the member bank enables.
   always_comb begin
     if (walk_started) begin
       source_valid = 1'b1;
       source_index = walk_index;
+      source_banks = 8'(1) << walk_index[10:8];
       source_remaining = walk_remaining;
       source_reply = 1'b0;
     end else if (stored) begin
       source_valid = 1'b1;
       source_index = start_base;
+      source_banks = 8'(1) << start_base[10:8];
       source_remaining = start_count;
       source_reply = start_reply;
     end else begin
       source_valid = arrival;
       source_index = record.base;
+      source_banks = 8'(1) << record.base[10:8];
       source_remaining = record.count;
       source_reply = arrival_reply;
     end
@@ -128,31 +137,29 @@ module fanout_expander
   assign lane_waiting = wait_valid & lane_full[wait_lane];
   // A reply reads no bank, so a waiting member write lands in the reply's issue cycle at the latest.
   assign issue = source_valid & credit & ~lane_waiting;
-  assign read_valid = issue & ~source_reply;
+  assign read_select = (issue & ~source_reply) ? source_banks : 8'd0;
   assign read_index = source_index;
 
   // descriptor of the captured entry
-  assign entry_good = read_entry.valid & ~(^read_entry);
-
   always_comb begin
     if (stage_c_reply) begin
       kind = DESCRIPTOR_REPLY;
-    end else if (entry_good) begin
+    end else if (read_good) begin
       kind = DESCRIPTOR_COPY;
     end else begin
       kind = DESCRIPTOR_VOID;
     end
   end
 
-  assign lane = read_entry.qp[2:0];
-  assign blocked = stage_c_valid & (kind == DESCRIPTOR_COPY) & lane_full[lane];
+  assign lane = read_qp[2:0];
+  assign blocked = stage_c_valid & ~stage_c_reply & read_good & |(read_lane & lane_full);
   assign descriptor_write = stage_c_valid & ~blocked;
   assign descriptor.kind = kind;
-  assign descriptor.qp = read_entry.qp;
-  assign descriptor.user_flags = read_entry.user_flags;
+  assign descriptor.qp = read_qp;
+  assign descriptor.user_flags = read_user_flags;
   assign descriptor.packet = stage_c_record;
   assign request_push = descriptor_write & (kind == DESCRIPTOR_COPY);
-  assign request = {read_entry.user_flags, 14'd40 + 14'(stage_c_record.payload_length), read_entry.qp};
+  assign request = {read_user_flags, 14'd40 + 14'(stage_c_record.payload_length), read_qp};
   assign void_copy = descriptor_write & (kind == DESCRIPTOR_VOID);
   assign record_done = descriptor_write & (stage_c_reply | (stage_c_remaining == 7'd1));
 
@@ -217,6 +224,7 @@ module fanout_expander
     stage_b_remaining <= source_remaining;
     stage_b_reply <= source_reply;
     stage_c_pointer <= stage_b_pointer;
+    stage_c_slot <= 4'(1) << stage_b_pointer[1:0];
     stage_c_index <= stage_b_index;
     stage_c_remaining <= stage_b_remaining;
     stage_c_reply <= stage_b_reply;

@@ -5,9 +5,12 @@ module member_list
   input  logic          reset,
   input  logic          scan_enable,
   output logic          clear_done,
-  input  logic          read_valid,
+  input  logic [7:0]    read_select,
   input  logic [10:0]   read_index,
-  output member_entry_t read_entry,
+  output logic [23:0]   read_qp,
+  output logic [7:0]    read_user_flags,
+  output logic          read_good,
+  output logic [7:0]    read_lane,
   input  logic          write_valid,
   output logic          write_ready,
   input  logic [10:0]   write_index,
@@ -22,13 +25,12 @@ module member_list
   member_entry_t pending_entry;
   logic          pending_clk;
   logic          write_accept;
-  logic          pending_blocked;
   logic          pending_write;
-  logic [2:0]    read_bank;
-  logic [2:0]    pending_bank;
+  logic [7:0]    pending_banks;
   logic [33:0]   bank_write_data;
   logic [33:0]   bank_read_data [8];
   logic [2:0]    capture_bank;
+  member_entry_t selected_entry;
   logic          capture_enable;
   logic          capture_clk;
 
@@ -51,10 +53,8 @@ module member_list
   // one waiting member write
   assign write_ready = ~pending_valid & ~clearing;
   assign write_accept = write_valid & write_ready;
-  assign read_bank = read_index[10:8];
-  assign pending_bank = pending_index[10:8];
-  assign pending_blocked = read_valid & (read_bank == pending_bank);
-  assign pending_write = pending_valid & ~pending_blocked;
+  assign pending_banks = pending_valid ? 8'(1) << pending_index[10:8] : 8'd0;
+  assign pending_write = |(pending_banks & ~read_select);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -86,8 +86,8 @@ module member_list
     logic       write_here;
     logic [7:0] address;
 
-    assign read_here = read_valid & (read_bank == 3'(b));
-    assign write_here = pending_write & (pending_bank == 3'(b));
+    assign read_here = read_select[b];
+    assign write_here = pending_banks[b] & ~read_select[b];
     assign address = read_here ? read_index[7:0] : (clearing ? clear_row : pending_index[7:0]);
 
     member_bank u_bank (
@@ -105,12 +105,12 @@ module member_list
     if (reset) begin
       capture_enable <= 1'b0;
     end else begin
-      capture_enable <= read_valid;
+      capture_enable <= |read_select;
     end
   end
 
   always_ff @(posedge clk) begin
-    capture_bank <= read_bank;
+    capture_bank <= read_index[10:8];
   end
 
   clock_gate u_capture_gate (
@@ -120,8 +120,15 @@ module member_list
     .gated_clk   (capture_clk)
   );
 
+  // Parity and the lane decode are taken before the capture register, where the macro path has time to
+  // spare, so that the descriptor decision behind it starts from registers.
+  assign selected_entry = bank_read_data[capture_bank];
+
   always_ff @(posedge capture_clk) begin
-    read_entry <= bank_read_data[capture_bank];
+    read_qp <= selected_entry.qp;
+    read_user_flags <= selected_entry.user_flags;
+    read_good <= selected_entry.valid & ~(^selected_entry);
+    read_lane <= 8'(1) << selected_entry.qp[2:0];
   end
 
 endmodule

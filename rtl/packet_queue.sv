@@ -11,7 +11,7 @@ module packet_queue
   output logic [10:0]    start_base,
   output logic [6:0]     start_count,
   output logic           start_reply,
-  input  logic [1:0]     read_slot,
+  input  logic [3:0]     read_slot,
   output packet_record_t read_record
 );
 
@@ -44,6 +44,12 @@ module packet_queue
   assign start_base = start_record.base;
   assign start_count = start_record.count;
   assign start_reply = replies[start_slot];
-  assign read_record = records[read_slot];
+  // the read slot is one-hot, so that the record select is a single AND-OR level
+  always_comb begin
+    read_record = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      read_record = read_record | (read_slot[i] ? records[i] : '0);
+    end
+  end
 
 endmodule

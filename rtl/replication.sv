@@ -36,9 +36,12 @@ module replication
 
   localparam int COUNT_BITS = $clog2(COPY_QUEUE_DEPTH + 1);
 
-  logic                  read_valid;
+  logic [7:0]            read_select;
   logic [10:0]           read_index;
-  member_entry_t         read_entry;
+  logic [23:0]           read_qp;
+  logic [7:0]            read_user_flags;
+  logic                  read_good;
+  logic [7:0]            read_lane;
   logic [COUNT_BITS-1:0] queue_count;
   logic                  descriptor_write;
   copy_descriptor_t      new_descriptor;
@@ -67,9 +70,12 @@ module replication
     .reply_ready          (reply_ready),
     .reply                (reply),
     .record_done          (record_done),
-    .read_valid           (read_valid),
+    .read_select          (read_select),
     .read_index           (read_index),
-    .read_entry           (read_entry),
+    .read_qp              (read_qp),
+    .read_user_flags      (read_user_flags),
+    .read_good            (read_good),
+    .read_lane            (read_lane),
     .queue_count          (queue_count),
     .descriptor_write     (descriptor_write),
     .descriptor           (new_descriptor),
@@ -80,17 +86,20 @@ module replication
   );
 
   member_list u_member_list (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_enable   (scan_enable),
-    .clear_done    (member_clear_done),
-    .read_valid    (read_valid),
-    .read_index    (read_index),
-    .read_entry    (read_entry),
-    .write_valid   (member_write_valid),
-    .write_ready   (member_write_ready),
-    .write_index   (member_write_index),
-    .write_entry   (member_write_entry)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_enable     (scan_enable),
+    .clear_done      (member_clear_done),
+    .read_select     (read_select),
+    .read_index      (read_index),
+    .read_qp         (read_qp),
+    .read_user_flags (read_user_flags),
+    .read_good       (read_good),
+    .read_lane       (read_lane),
+    .write_valid     (member_write_valid),
+    .write_ready     (member_write_ready),
+    .write_index     (member_write_index),
+    .write_entry     (member_write_entry)
   );
 
   copy_queue #(
