@@ -8,11 +8,11 @@ module copy_egress (
   input  orthez_mcd_pkg::copy_descriptor_t descriptor,
   input  logic [255:0] counter_values,
 
-  output logic [5:0]   walk_segment,
-  input  logic         walk_written,
-  input  logic         walk_last,
-  input  logic [3:0]   walk_rows,
-  input  logic [5:0]   walk_link,
+  output logic [2:0][5:0] walk_segment,
+  input  logic [2:0]   walk_written,
+  input  logic [2:0]   walk_last,
+  input  logic [2:0][3:0] walk_rows,
+  input  logic [2:0][5:0] walk_link,
   output logic [5:0]   next_segment,
   input  logic         next_written,
   input  logic         next_last,
@@ -55,12 +55,16 @@ module copy_egress (
   logic [5:0]   push_last_bytes;
   logic [31:0]  push_keep;
   logic         entry_read [2];
+  logic         entry_unread [2];
   logic [5:0]   entry_final [2];
-  logic         head;
   logic [1:0]   used;
   logic         push;
-  logic         push_index;
   logic         pop;
+  logic         mark_read;
+  logic         read_marked [2];
+  logic [5:0]   final_written [2];
+  logic         load_head;
+  logic         load_second;
 
   logic         reader_has;
   logic         reader_index;
@@ -69,7 +73,11 @@ module copy_egress (
   logic [7:0]   reader_row;
   logic [3:0]   reader_row_in_segment;
   descriptor_kind_t reader_kind;
-  logic [5:0]   reader_first_segment;
+  logic [1:0]   walk_choice;
+  logic         segment_written;
+  logic         segment_last;
+  logic [3:0]   segment_rows;
+  logic [5:0]   segment_link;
   logic [7:0]   reader_rows;
   logic         reader_start;
   logic [5:0]   current_segment;
@@ -80,6 +88,7 @@ module copy_egress (
   logic         void_active;
   logic         can_request;
   logic         rows_left;
+  logic         rows_left_walk;
   logic         at_boundary;
   logic         issue_here;
   logic         issue_next;
@@ -112,7 +121,8 @@ module copy_egress (
   logic         current_valid;
   copy_descriptor_t current;
   logic [7:0]   beat;
-  logic [7:0]   beat_index;
+  logic         beat_zero;
+  logic         beat_one;
   logic [7:0]   copy_rows;
   logic [7:0]   copy_last_beat;
   logic         current_read;
@@ -122,14 +132,32 @@ module copy_egress (
   logic         need_row;
   logic         is_last;
   logic         send;
+  logic         form_ready;
+  logic [255:0] form_data;
+  logic [31:0]  form_keep;
+  logic [127:0] form_user;
   logic [127:0] copy_user;
   logic [127:0] reply_user;
   logic [255:0] reply_data;
+  logic         stage_valid;
+  logic         stage_clock;
+  logic [255:0] stage_data;
+  logic [31:0]  stage_keep;
+  logic         stage_last;
+  logic [127:0] stage_user;
+  logic         stage_copy_last;
+  logic         stage_taken;
+  logic         input_copy;
+  logic         input_reply;
+  logic [255:0] input_data;
+  logic [127:0] input_user;
 
-  // two descriptors: the one being sent and the one whose rows are being read ahead
+  // Two descriptors: slot 0 holds the one being sent and slot 1 the next, so that the beat being formed reads
+  // slot 0 straight from its register. Slot 1 moves into slot 0 when slot 0 is done.
   assign descriptor_ready = used != 2'd2;
   assign push = descriptor_valid & descriptor_ready;
-  assign push_index = head ^ (used == 2'd1);
+  assign load_head = (push & (used == 2'd0)) | (pop & ((used == 2'd2) | push));
+  assign load_second = push & (used == 2'd1) & ~pop;
 
   // row count, last beat and last keep of a copy are worked out as its descriptor is taken
   assign push_rows = 8'((descriptor.packet.payload_length + 13'd31) >> 5);
@@ -145,73 +173,104 @@ module copy_egress (
     end
   end
 
-  for (genvar index = 0; index < 2; index++) begin : g_entry
-    logic             entry_clock;
-    copy_descriptor_t entry_q;
-    logic [7:0]       rows_q;
-    logic [7:0]       last_beat_q;
-    logic [31:0]      keep_q;
+  logic             second_clock;
+  copy_descriptor_t second_q;
+  logic [7:0]       second_rows_q;
+  logic [7:0]       second_last_beat_q;
+  logic [31:0]      second_keep_q;
+  logic             head_clock;
+  copy_descriptor_t head_q;
+  logic [7:0]       head_rows_q;
+  logic [7:0]       head_last_beat_q;
+  logic [31:0]      head_keep_q;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (push & (push_index == 1'(index))),
-      .scan_enable (scan_enable),
-      .gated_clk   (entry_clock)
-    );
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load_second),
+    .scan_enable (scan_enable),
+    .gated_clk   (second_clock)
+  );
 
-    always_ff @(posedge entry_clock) begin
-      entry_q <= descriptor;
-      rows_q <= push_rows;
-      last_beat_q <= push_last_beat;
-      keep_q <= push_keep;
-    end
-
-    assign entry[index] = entry_q;
-    assign entry_rows[index] = rows_q;
-    assign entry_last_beat[index] = last_beat_q;
-    assign entry_keep[index] = keep_q;
+  always_ff @(posedge second_clock) begin
+    second_q <= descriptor;
+    second_rows_q <= push_rows;
+    second_last_beat_q <= push_last_beat;
+    second_keep_q <= push_keep;
   end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load_head),
+    .scan_enable (scan_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_q <= (used == 2'd2) ? second_q : descriptor;
+    head_rows_q <= (used == 2'd2) ? second_rows_q : push_rows;
+    head_last_beat_q <= (used == 2'd2) ? second_last_beat_q : push_last_beat;
+    head_keep_q <= (used == 2'd2) ? second_keep_q : push_keep;
+  end
+
+  assign entry[0] = head_q;
+  assign entry[1] = second_q;
+  assign entry_rows[0] = head_rows_q;
+  assign entry_rows[1] = second_rows_q;
+  assign entry_last_beat[0] = head_last_beat_q;
+  assign entry_last_beat[1] = second_last_beat_q;
+  assign entry_keep[0] = head_keep_q;
+  assign entry_keep[1] = second_keep_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= 1'b0;
       used <= '0;
     end else begin
-      head <= head ^ pop;
       used <= used + {1'b0, push} - {1'b0, pop};
     end
   end
 
   // reader: walks the segments of the oldest descriptor not yet read
-  always_comb begin
-    reader_has = 1'b0;
-    reader_index = head;
-    if ((used != 2'd0) && !entry_read[head]) begin
-      reader_has = 1'b1;
-    end else if ((used == 2'd2) && !entry_read[~head]) begin
-      reader_has = 1'b1;
-      reader_index = ~head;
-    end
-  end
+  assign reader_has = entry_unread[0] | entry_unread[1];
+  assign reader_index = ~entry_unread[0];
 
   assign reader_kind = entry[reader_index].kind;
-  assign reader_first_segment = entry[reader_index].packet.first_segment;
   assign reader_rows = entry_rows[reader_index];
   assign reader_start = reader_has & ~reader_busy;
 
   // a descriptor is started in the cycle after the previous one issued its last row, with no idle cycle
-  assign current_segment = reader_start ? reader_first_segment : reader_segment;
+  assign current_segment = reader_start ? entry[reader_index].packet.first_segment : reader_segment;
   assign current_row = reader_start ? 8'd0 : reader_row;
   assign current_row_in_segment = reader_start ? 4'd0 : reader_row_in_segment;
   assign reader_active = reader_start ? reader_kind != DESCRIPTOR_REPLY : reader_busy;
   assign copy_active = reader_active & (reader_kind == DESCRIPTOR_COPY);
   assign void_active = reader_active & (reader_kind == DESCRIPTOR_VOID);
-  assign walk_segment = current_segment;
+
+  // The segment state is looked up for the segment being walked and for the first segment of both descriptors,
+  // each from its register, and the one that the reader uses is chosen after the lookup.
+  assign walk_segment[0] = reader_segment;
+  assign walk_segment[1] = entry[0].packet.first_segment;
+  assign walk_segment[2] = entry[1].packet.first_segment;
+  assign walk_choice = reader_start ? {reader_index, ~reader_index} : 2'd0;
+
+  always_comb begin
+    segment_written = walk_written[0];
+    segment_last = walk_last[0];
+    segment_rows = walk_rows[0];
+    segment_link = walk_link[0];
+    for (int choice = 1; choice < 3; choice++) begin
+      if (walk_choice == 2'(choice)) begin
+        segment_written = walk_written[choice];
+        segment_last = walk_last[choice];
+        segment_rows = walk_rows[choice];
+        segment_link = walk_link[choice];
+      end
+    end
+  end
 
   assign request_taken = request_valid & (request_dummy | read_grant);
   assign request_free = ~request_valid | request_taken;
   assign can_request = request_free & ((outstanding != 3'(ROWS_AHEAD)) | row_pop);
-  assign rows_left = current_row != reader_rows;
+  assign rows_left = reader_start ? entry_rows[reader_index] != 8'd0 : rows_left_walk;
   assign at_boundary = current_row_in_segment == 4'd8;
 
   // At a segment boundary the next segment's row 0 is requested in the same cycle as the step to it. The link
@@ -219,18 +278,27 @@ module copy_egress (
   // looked up through one select tree only. A segment is walked for at least eight cycles before its boundary.
   assign reader_advance = copy_active & rows_left & at_boundary & link_ready;
   assign issue_here = copy_active & rows_left & can_request &
-                      (at_boundary ? walk_written & walk_last :
-                                     (current_row_in_segment < walk_rows) | (walk_written & walk_last));
+                      (at_boundary ? segment_written & segment_last :
+                                     (current_row_in_segment < segment_rows) | (segment_written & segment_last));
   assign issue_next = reader_advance & can_request & ((next_rows != 4'd0) | (next_written & next_last));
   assign reader_issue = issue_here | issue_next;
-  assign reader_issue_read = issue_next ? next_rows != 4'd0 : ~at_boundary & (current_row_in_segment < walk_rows);
+  assign reader_issue_read = issue_next ? next_rows != 4'd0 : ~at_boundary & (current_row_in_segment < segment_rows);
   assign copy_done = copy_active & (~rows_left | (reader_issue & (current_row + 8'd1 == reader_rows)));
-  assign void_step = void_active & walk_written;
-  assign void_done = void_step & walk_last;
+  assign void_step = void_active & segment_written;
+  assign void_done = void_step & segment_last;
 
   // every copy and void releases each segment once, a copy its last segment with its last beat
   assign release_walk_valid = reader_advance | void_step;
   assign release_walk_segment = current_segment;
+
+  // read marks and final segments follow their descriptor when slot 1 moves into slot 0
+  assign mark_read = (reader_start & (reader_kind == DESCRIPTOR_REPLY)) | copy_done | void_done;
+
+  for (genvar index = 0; index < 2; index++) begin : g_mark
+    assign read_marked[index] = entry_read[index] | (mark_read & (reader_index == 1'(index)));
+    assign final_written[index] = (copy_active & (reader_index == 1'(index))) ?
+                                  (issue_next ? next_segment : current_segment) : entry_final[index];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -238,19 +306,44 @@ module copy_egress (
       entry_read[0] <= 1'b0;
       entry_read[1] <= 1'b0;
     end else begin
-      if (push) begin
-        entry_read[push_index] <= 1'b0;
-      end
       reader_busy <= reader_active & ~copy_done & ~void_done;
-      if ((reader_start & (reader_kind == DESCRIPTOR_REPLY)) | copy_done | void_done) begin
-        entry_read[reader_index] <= 1'b1;
+      if (pop) begin
+        entry_read[0] <= (used == 2'd2) & read_marked[1];
+      end else if (push & (used == 2'd0)) begin
+        entry_read[0] <= 1'b0;
+      end else begin
+        entry_read[0] <= read_marked[0];
       end
+      entry_read[1] <= load_second ? 1'b0 : read_marked[1];
     end
   end
 
+  // a slot that holds a descriptor not yet read, so that the reader finds its next descriptor in one step
   always_ff @(posedge clk) begin
-    if (reader_advance | (void_step & ~walk_last)) begin
-      reader_segment <= reader_advance ? next_segment : walk_link;
+    if (reset) begin
+      entry_unread[0] <= 1'b0;
+      entry_unread[1] <= 1'b0;
+    end else begin
+      if (pop) begin
+        entry_unread[0] <= (used == 2'd2) ? ~read_marked[1] : push;
+      end else if (push & (used == 2'd0)) begin
+        entry_unread[0] <= 1'b1;
+      end else begin
+        entry_unread[0] <= entry_unread[0] & ~read_marked[0];
+      end
+      entry_unread[1] <= load_second | (~pop & entry_unread[1] & ~read_marked[1]);
+    end
+  end
+
+  // written in every cycle of a copy's walk, so that its last write is the segment where the walk ends
+  always_ff @(posedge clk) begin
+    entry_final[0] <= pop ? final_written[1] : final_written[0];
+    entry_final[1] <= final_written[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_advance | (void_step & ~segment_last)) begin
+      reader_segment <= reader_advance ? next_segment : segment_link;
     end else begin
       reader_segment <= current_segment;
     end
@@ -262,22 +355,23 @@ module copy_egress (
     end else begin
       reader_row_in_segment <= current_row_in_segment;
     end
-    // written in every cycle of a copy's walk, so that its last write is the segment where the walk ends
-    if (copy_active) begin
-      entry_final[reader_index] <= issue_next ? next_segment : current_segment;
-    end
+  end
+
+  // whether rows are left after this cycle is compared for both outcomes of the late issue
+  always_ff @(posedge clk) begin
+    rows_left_walk <= reader_issue ? current_row + 8'd1 != reader_rows : current_row != reader_rows;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       link_ready <= 1'b0;
     end else begin
-      link_ready <= walk_written & ~walk_last;
+      link_ready <= segment_written & ~segment_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    next_segment <= walk_link;
+    next_segment <= segment_link;
   end
 
   // read request: a row past the end of a short packet passes as a token with no read
@@ -291,7 +385,12 @@ module copy_egress (
         request_valid <= reader_issue;
       end
       in_flight <= request_taken;
-      outstanding <= outstanding + {2'd0, reader_issue} - {2'd0, row_pop};
+      // both counts are worked out from the register, so that the late issue and pop only select one
+      if (reader_issue & ~row_pop) begin
+        outstanding <= outstanding + 3'd1;
+      end else if (~reader_issue & row_pop) begin
+        outstanding <= outstanding - 3'd1;
+      end
     end
   end
 
@@ -354,36 +453,44 @@ module copy_egress (
     tail <= row_head[255:192];
   end
 
-  // beats: beat 0 of a descriptor that finds the queue empty is formed straight from the input
-  assign bypass = (used == 2'd0) & descriptor_valid;
-  assign current_valid = bypass | (used != 2'd0);
-  assign current = bypass ? descriptor : entry[head];
-  assign current_read = ~bypass & entry_read[head];
-  assign beat_index = bypass ? 8'd0 : beat;
-  assign copy_rows = entry_rows[head];
-  assign copy_last_beat = entry_last_beat[head];
+  // beats are formed into the stage register one cycle ahead of the register slice
+  assign current_valid = used != 2'd0;
+  assign current = entry[0];
+  assign current_read = entry_read[0];
+  assign copy_rows = entry_rows[0];
+  assign copy_last_beat = entry_last_beat[0];
   assign kind_copy = current.kind == DESCRIPTOR_COPY;
   assign kind_reply = current.kind == DESCRIPTOR_REPLY;
   assign kind_void = current.kind == DESCRIPTOR_VOID;
-  assign final_segment = entry_final[head];
+  assign final_segment = entry_final[0];
 
-  assign need_row = kind_copy & ~bypass & (beat_index != 8'd0) & ((beat_index - 8'd1) < copy_rows);
-  assign is_last = kind_copy ? ~bypass & (beat_index == copy_last_beat) : kind_reply ? (beat_index == 8'd1) : 1'b1;
-  assign send = current_valid & (kind_copy | kind_reply) & beat_ready & (~need_row | row_available) &
+  assign form_ready = ~stage_valid | beat_ready;
+  assign need_row = kind_copy & ~beat_zero & ((beat - 8'd1) < copy_rows);
+  assign is_last = kind_copy ? beat == copy_last_beat : kind_reply ? beat_one : 1'b1;
+  assign send = current_valid & (kind_copy | kind_reply) & form_ready & (~need_row | row_available) &
                 (~is_last | (current_read & (kind_reply | final_ended)));
   assign pop = (send & is_last) | (current_valid & kind_void & current_read);
   assign row_pop = send & need_row;
   assign release_final_valid = send & is_last & kind_copy;
-  assign release_final_segment = entry_final[head];
-  assign copy_sent = send & is_last & kind_copy;
+  assign release_final_segment = entry_final[0];
+
+  // Beat 0 of a descriptor that finds egress empty goes to the register slice straight from the descriptor
+  // input, so that it reaches the output register at the edge after the copy queue presents it.
+  assign bypass = (used == 2'd0) & ~stage_valid & descriptor_valid & (descriptor.kind != DESCRIPTOR_VOID);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat <= '0;
+      beat_zero <= 1'b1;
+      beat_one <= 1'b0;
     end else if (pop) begin
       beat <= '0;
-    end else if (send) begin
-      beat <= beat_index + 8'd1;
+      beat_zero <= 1'b1;
+      beat_one <= 1'b0;
+    end else if (send | (bypass & beat_ready)) begin
+      beat <= beat + 8'd1;
+      beat_zero <= 1'b0;
+      beat_one <= beat_zero;
     end
   end
 
@@ -392,21 +499,63 @@ module copy_egress (
   assign reply_user = {1'b1, 106'd0, current.packet.ipv4_header[134:130], current.packet.ipv4_header[150:135]};
   assign reply_data = {120'd0, 6'd0, current.packet.ipv4_header[129:128], current.packet.ipv4_header[127:0]};
 
-  assign beat_valid = send;
-  assign beat_last = is_last;
-
   always_comb begin
-    beat_data = {row_head[191:0], (beat_index == 8'd1) ? current.packet.ipv4_header[159:96] : tail};
-    beat_keep = is_last ? entry_keep[head] : '1;
-    beat_user = is_last ? {126'd0, final_flags} : '0;
+    form_data = {row_head[191:0], beat_one ? current.packet.ipv4_header[159:96] : tail};
+    form_keep = is_last ? entry_keep[0] : '1;
+    form_user = is_last ? {126'd0, final_flags} : '0;
     if (kind_reply) begin
-      beat_data = (beat_index == 8'd0) ? reply_data : counter_values;
-      beat_keep = '1;
-      beat_user = (beat_index == 8'd0) ? reply_user : '0;
-    end else if (beat_index == 8'd0) begin
-      beat_data = {current.packet.ipv4_header[95:0], 160'd0};
-      beat_user = copy_user;
+      form_data = beat_zero ? reply_data : counter_values;
+      form_keep = '1;
+      form_user = beat_zero ? reply_user : '0;
+    end else if (beat_zero) begin
+      form_data = {current.packet.ipv4_header[95:0], 160'd0};
+      form_user = copy_user;
     end
   end
+
+  // stage register: the next beat for the register slice
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (send),
+    .scan_enable (scan_enable),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_data <= form_data;
+    stage_keep <= form_keep;
+    stage_last <= is_last;
+    stage_user <= form_user;
+    stage_copy_last <= is_last & kind_copy;
+  end
+
+  assign stage_taken = stage_valid & beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+    end else if (form_ready) begin
+      stage_valid <= send;
+    end
+  end
+
+  assign copy_sent = stage_taken & stage_copy_last;
+
+  // beat 0 straight from the descriptor input, a copy or a reply
+  assign input_copy = descriptor.kind == DESCRIPTOR_COPY;
+  assign input_reply = descriptor.kind == DESCRIPTOR_REPLY;
+  assign input_data = {{96{input_copy}} & descriptor.packet.ipv4_header[95:0], 30'd0,
+                       {130{input_reply}} & descriptor.packet.ipv4_header[129:0]};
+  assign input_user = input_reply ?
+                      {1'b1, 106'd0, descriptor.packet.ipv4_header[134:130], descriptor.packet.ipv4_header[150:135]} :
+                      {1'b0, 5'd0, descriptor.packet.solicited, descriptor.packet.immediate_present,
+                       descriptor.user_flags, descriptor.packet.immediate, descriptor.packet.qkey,
+                       descriptor.packet.source_qp, descriptor.qp};
+
+  assign beat_valid = stage_valid | bypass;
+  assign beat_data = stage_valid ? stage_data : input_data;
+  assign beat_keep = stage_valid ? stage_keep : '1;
+  assign beat_last = stage_valid & stage_last;
+  assign beat_user = stage_valid ? stage_user : input_user;
 
 endmodule

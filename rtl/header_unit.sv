@@ -222,12 +222,22 @@ module header_unit (
   assign first = in_valid & ~in_packet;
   assign beat_index = in_packet ? beat_count : 2'd0;
 
-  bit_count #(
-    .LEVELS (5)
-  ) u_keep_count (
-    .bits  (in_keep),
-    .count (kept_bytes)
-  );
+  // The keep bits of a beat are contiguous from bit 0, so their count is decoded like a thermometer code: bit b
+  // of the count is set when the count lies in the upper half of a block of 2^(b+1), which two keep bits show.
+  always_comb begin
+    kept_bytes = '0;
+    for (int count_bit = 0; count_bit < 6; count_bit++) begin
+      for (int position = 0; position < 32; position++) begin
+        if ((position % (2 << count_bit)) == ((1 << count_bit) - 1)) begin
+          if (position + (1 << count_bit) < 32) begin
+            kept_bytes[count_bit] = kept_bytes[count_bit] | (in_keep[position] & ~in_keep[position + (1 << count_bit)]);
+          end else begin
+            kept_bytes[count_bit] = kept_bytes[count_bit] | in_keep[position];
+          end
+        end
+      end
+    end
+  end
 
   assign beat_bytes = in_last ? kept_bytes : 6'd32;
 

@@ -150,11 +150,13 @@ module packet_context (
     assign slot_qkey[slot] = qkey_q;
     assign slot_immediate[slot] = immediate_q;
 
+    // A free slot loads the admission values in every cycle, so that the admission reaches only its busy flag.
+    // Only the write pointer's slot is admitted, and a free slot's other state is not read.
     always_ff @(posedge clk) begin
       if (source_qp_valid && (packet_slot == 2'(slot))) begin
         slot_source_qp[slot] <= source_qp;
       end
-      if (admit_data && (write_pointer == 2'(slot))) begin
+      if (!busy[slot]) begin
         slot_first_segment[slot] <= admit_first_segment;
       end
       if (final_valid && (packet_slot == 2'(slot))) begin
@@ -172,8 +174,8 @@ module packet_context (
         lookup_issued[slot] <= 1'b0;
         resolved[slot] <= 1'b0;
         writer_ended[slot] <= 1'b0;
-      end else if (admit_data && (write_pointer == 2'(slot))) begin
-        busy[slot] <= 1'b1;
+      end else if (!busy[slot]) begin
+        busy[slot] <= admit_data & (write_pointer == 2'(slot));
         header_final[slot] <= final_valid;
         header_good[slot] <= final_good;
         lookup_issued[slot] <= lookup_request_valid;

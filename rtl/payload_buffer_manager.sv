@@ -25,11 +25,11 @@ module payload_buffer_manager (
   input  logic [1:0]   resolve_slot,
   input  logic [6:0]   resolve_count,
 
-  input  logic [5:0]   walk_segment,
-  output logic         walk_written,
-  output logic         walk_last,
-  output logic [3:0]   walk_rows,
-  output logic [5:0]   walk_link,
+  input  logic [2:0][5:0] walk_segment,
+  output logic [2:0]   walk_written,
+  output logic [2:0]   walk_last,
+  output logic [2:0][3:0] walk_rows,
+  output logic [2:0][5:0] walk_link,
   input  logic [5:0]   next_segment,
   output logic         next_written,
   output logic         next_last,
@@ -62,6 +62,8 @@ module payload_buffer_manager (
 
   logic [6:0]          available;
   logic [4:0]          pending_need;
+  logic [6:0]          available_next;
+  logic [6:0]          available_less;
   logic [5:0]          last_free_segment;
   logic                slot_resolved [4];
   logic [6:0]          slot_count [4];
@@ -69,7 +71,6 @@ module payload_buffer_manager (
   logic [6:0]          pop_count;
 
   logic                admit_q;
-  logic [5:0]          admit_segment_q;
   logic [1:0]          admit_slot_q;
   logic                resolve_q;
   logic [1:0]          resolve_slot_q;
@@ -83,8 +84,8 @@ module payload_buffer_manager (
   logic [SEGMENTS-1:0] search_map [2];
   logic [5:0]          lowest_free [2];
   logic [5:0]          highest_free;
-  logic [3:0]          freed_group [8];
-  logic [3:0]          freed_group_q [8];
+  logic [4:0]          freed_group [4];
+  logic [4:0]          freed_group_q [4];
 
   logic                writer_active;
   logic [5:0]          writer_segment;
@@ -100,19 +101,29 @@ module payload_buffer_manager (
   logic                end_first;
   logic                end_pop;
   logic                end_writer;
+  logic [SEGMENTS-1:0] pop_map;
+  logic [SEGMENTS-1:0] leave_map;
+  logic [SEGMENTS-1:0] end_map;
+  logic [1:0]          pop_slot;
+  logic [5:0]          pop_segment;
+  logic [3:0]          end_rows_q;
+  logic [1:0]          end_flags_q;
 
   // Admission, resolution and releases take effect one cycle after they are signalled, off the first-copy
   // path. The segment for the next admission is chosen a cycle ahead and held in a register: the lowest free
-  // segment that no admission is waiting to take, skipping the present candidate when it is admitted now.
+  // segment that no admission is waiting to take, skipping the present candidate when it is admitted now. The
+  // admitted segment is held as a one-hot map, so that neither the search nor the segment state decodes it.
   always_ff @(posedge clk) begin
     if (reset) begin
       admit_q <= 1'b0;
+      pending_map <= '0;
       resolve_q <= 1'b0;
       release_walk_q <= 1'b0;
       release_final_q <= 1'b0;
       candidate <= '0;
     end else begin
       admit_q <= admit_valid;
+      pending_map <= admit_valid ? SEGMENTS'(1) << candidate : '0;
       resolve_q <= resolve_valid;
       release_walk_q <= release_walk_valid;
       release_final_q <= release_final_valid;
@@ -121,7 +132,6 @@ module payload_buffer_manager (
   end
 
   always_ff @(posedge clk) begin
-    admit_segment_q <= candidate;
     admit_slot_q <= admit_slot;
     resolve_slot_q <= resolve_slot;
     resolve_count_q <= resolve_count;
@@ -130,7 +140,6 @@ module payload_buffer_manager (
   end
 
   assign first_free_segment = candidate;
-  assign pending_map = admit_q ? SEGMENTS'(1) << admit_segment_q : '0;
   assign search_map[0] = free_map & ~pending_map;
   assign search_map[1] = search_map[0] & ~(SEGMENTS'(1) << candidate);
 
@@ -182,15 +191,17 @@ module payload_buffer_manager (
     last_free_segment <= highest_free;
   end
 
-  // segments free and not reserved; the need of last cycle's admission is taken off here
-  assign segments_available = available - {2'd0, pending_need};
+  // Segments free and not reserved. The count less this cycle's need is registered beside the count, and the
+  // admission flag of the cycle before picks one, so that the admission test compares against a register.
+  assign available_next = available - {2'd0, pending_need} + returned + {2'd0, unused};
+  assign segments_available = admit_q ? available_less : available;
 
-  // freed segments are counted in two steps, eight groups of eight and then their sum
-  for (genvar group = 0; group < 8; group++) begin : g_freed
+  // freed segments are counted in two steps, four groups of sixteen and then their sum
+  for (genvar group = 0; group < 4; group++) begin : g_freed
     bit_count #(
-      .LEVELS (3)
+      .LEVELS (4)
     ) u_freed (
-      .bits  (freeing_q[8*group +: 8]),
+      .bits  (freeing_q[16*group +: 16]),
       .count (freed_group[group])
     );
   end
@@ -203,20 +214,21 @@ module payload_buffer_manager (
     end
   end
 
-  assign freed = (7'(freed_group_q[0]) + 7'(freed_group_q[1])) + (7'(freed_group_q[2]) + 7'(freed_group_q[3])) +
-                 ((7'(freed_group_q[4]) + 7'(freed_group_q[5])) + (7'(freed_group_q[6]) + 7'(freed_group_q[7])));
+  assign freed = (7'(freed_group_q[0]) + 7'(freed_group_q[1])) + (7'(freed_group_q[2]) + 7'(freed_group_q[3]));
 
   // segments that come back are counted three cycles late, which only delays an admission
   always_ff @(posedge clk) begin
     if (reset) begin
       freeing_q <= '0;
       available <= 7'd64;
+      available_less <= 7'd64;
       pending_need <= '0;
       returned <= '0;
       unused <= '0;
     end else begin
       freeing_q <= freeing;
-      available <= available - {2'd0, pending_need} + returned + {2'd0, unused};
+      available <= available_next;
+      available_less <= available_next - {2'd0, admit_need};
       pending_need <= admit_valid ? admit_need : 5'd0;
       returned <= freed;
       unused <= end_valid ? end_return : 5'd0;
@@ -235,8 +247,8 @@ module payload_buffer_manager (
     end
   end
 
-  assign pop_resolved = (resolve_q & (resolve_slot_q == row_slot)) | slot_resolved[row_slot];
-  assign pop_count = (resolve_q & (resolve_slot_q == row_slot)) ? resolve_count_q : slot_count[row_slot];
+  assign pop_resolved = (resolve_q & (resolve_slot_q == pop_slot)) | slot_resolved[pop_slot];
+  assign pop_count = (resolve_q & (resolve_slot_q == pop_slot)) ? resolve_count_q : slot_count[pop_slot];
 
   // ingress writer: row 0 goes to the first segment, every eighth row to a new one
   assign row_first = row_valid & (row_index == 8'd0);
@@ -274,6 +286,39 @@ module payload_buffer_manager (
     end
   end
 
+  // Row and end events reach the segment state a cycle late, as registered one-hot maps, so that the ingress
+  // beat decode does not fan out into the 64 segments in its own cycle. The writer itself is not delayed, and
+  // copy egress only sees a segment written one cycle later.
+  for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_event
+    logic first_hit;
+    logic pop_hit;
+    logic writer_hit;
+
+    // the segment compares come from registers, and the row and end events only select among them
+    assign first_hit = row_first_segment == 6'(segment);
+    assign pop_hit = last_free_segment == 6'(segment);
+    assign writer_hit = writer_segment == 6'(segment);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pop_map[segment] <= 1'b0;
+        leave_map[segment] <= 1'b0;
+        end_map[segment] <= 1'b0;
+      end else begin
+        pop_map[segment] <= row_pop & pop_hit;
+        leave_map[segment] <= row_pop & writer_hit;
+        end_map[segment] <= (end_first & first_hit) | (end_pop & pop_hit) | (end_writer & writer_hit);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pop_slot <= row_slot;
+    pop_segment <= last_free_segment;
+    end_rows_q <= end_rows_value;
+    end_flags_q <= end_flags;
+  end
+
   // segment state
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
     logic admit_here;
@@ -282,18 +327,11 @@ module payload_buffer_manager (
     logic end_here;
     logic resolve_here;
     logic [1:0] releases;
-    logic first_hit;
-    logic pop_hit;
-    logic writer_hit;
 
-    assign admit_here = admit_q & (admit_segment_q == 6'(segment));
-    // the segment compares come from registers, and the row and end events only select among them
-    assign first_hit = row_first_segment == 6'(segment);
-    assign pop_hit = last_free_segment == 6'(segment);
-    assign writer_hit = writer_segment == 6'(segment);
-    assign pop_here = row_pop & pop_hit;
-    assign leave_here = row_pop & writer_hit;
-    assign end_here = (end_first & first_hit) | (end_pop & pop_hit) | (end_writer & writer_hit);
+    assign admit_here = pending_map[segment];
+    assign pop_here = pop_map[segment];
+    assign leave_here = leave_map[segment];
+    assign end_here = end_map[segment];
     assign resolve_here = resolve_q & held[segment] & ~free_map[segment] & (tag[segment] == resolve_slot_q);
     assign releases = {1'b0, release_walk_q & (release_walk_segment_q == 6'(segment))} +
                       {1'b0, release_final_q & (release_final_segment_q == 6'(segment))};
@@ -341,25 +379,27 @@ module payload_buffer_manager (
       if (admit_here) begin
         tag[segment] <= admit_slot_q;
       end else if (pop_here) begin
-        tag[segment] <= row_slot;
+        tag[segment] <= pop_slot;
       end
       if (leave_here) begin
         end_rows[segment] <= 4'd8;
-        link[segment] <= last_free_segment;
+        link[segment] <= pop_segment;
       end
       if (end_here) begin
-        end_rows[segment] <= end_rows_value;
-        flags[segment] <= end_flags;
+        end_rows[segment] <= end_rows_q;
+        flags[segment] <= end_flags_q;
       end
     end
   end
 
   // what copy egress sees of a segment: the rows it may read, whether the packet ended in it, and its link
-  assign walk_written = written[walk_segment];
-  assign walk_last = last[walk_segment];
-  assign walk_link = link[walk_segment];
-  assign walk_rows = written[walk_segment] ? end_rows[walk_segment] :
-                     (writer_active & (writer_segment == walk_segment)) ? writer_rows : 4'd0;
+  for (genvar lookup = 0; lookup < 3; lookup++) begin : g_walk
+    assign walk_written[lookup] = written[walk_segment[lookup]];
+    assign walk_last[lookup] = last[walk_segment[lookup]];
+    assign walk_link[lookup] = link[walk_segment[lookup]];
+    assign walk_rows[lookup] = written[walk_segment[lookup]] ? end_rows[walk_segment[lookup]] :
+                               (writer_active & (writer_segment == walk_segment[lookup])) ? writer_rows : 4'd0;
+  end
   assign next_written = written[next_segment];
   assign next_last = last[next_segment];
   assign next_rows = written[next_segment] ? end_rows[next_segment] :

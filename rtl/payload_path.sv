@@ -112,11 +112,11 @@ module payload_path (
   logic         resolve_miss;
   logic         resolve_parity;
 
-  logic [5:0]   walk_segment;
-  logic         walk_written;
-  logic         walk_last;
-  logic [3:0]   walk_rows;
-  logic [5:0]   walk_link;
+  logic [2:0][5:0] walk_segment;
+  logic [2:0]   walk_written;
+  logic [2:0]   walk_last;
+  logic [2:0][3:0] walk_rows;
+  logic [2:0][5:0] walk_link;
   logic [5:0]   next_segment;
   logic         next_written;
   logic         next_last;
