@@ -460,7 +460,7 @@ include every event counted before copy egress forms its second beat.
      - data packets that hit a group with a count above 0
    * - 1
      - ``copies_sent``
-     - copies whose last beat has been loaded into the ``m_axis`` register slice (replies not counted)
+     - copies whose last beat copy egress has formed for the ``m_axis`` register slice (replies not counted)
    * - 2
      - ``drop_no_space``
      - packets dropped for want of a packet-queue record or of segments

@@ -145,7 +145,6 @@ module copy_egress (
   logic [31:0]  stage_keep;
   logic         stage_last;
   logic [127:0] stage_user;
-  logic         stage_copy_last;
   logic         stage_taken;
   logic         input_copy;
   logic         input_reply;
@@ -526,7 +525,6 @@ module copy_egress (
     stage_keep <= form_keep;
     stage_last <= is_last;
     stage_user <= form_user;
-    stage_copy_last <= is_last & kind_copy;
   end
 
   assign stage_taken = stage_valid & beat_ready;
@@ -539,7 +537,8 @@ module copy_egress (
     end
   end
 
-  assign copy_sent = stage_taken & stage_copy_last;
+  // counted as the last beat is formed, so that a reply formed two cycles later already holds it
+  assign copy_sent = send & is_last & kind_copy;
 
   // beat 0 straight from the descriptor input, a copy or a reply
   assign input_copy = descriptor.kind == DESCRIPTOR_COPY;
