@@ -92,7 +92,11 @@ an earlier configuration packet is still unanswered. Every other status is predi
 
 The traffic of a run never reaches a key or a member entry that an unanswered configuration packet touches, and
 member entries are rewritten only when no group reads them, as the specification asks of the management core.
-The result of every packet is then fixed by the specification.
+The result of every packet is then fixed by the specification. The only exceptions are the ``config`` run's packets
+sent during an update of their own group, which may see the group before or after the update. For such a packet
+the model keeps both member lists, which differ in their first QP. The first copy decides which one the lookup saw,
+and a reply that leaves before any copy means that the lookup saw the update. A packet that saw the group before
+the update must send all its copies before the reply.
 
 Runs
 ----
@@ -119,25 +123,38 @@ Runs
    * - ``table``
      - 256 member entries, then adds of random keys under traffic to groups already placed, past 768 groups until
        an add is refused for a full stash, a lookup of every key and 256 absent ones, deletes and re-adds under
-       traffic, then a core reset a few cycles after a packet of 16 adds with traffic in flight
+       traffic, then a core reset a few cycles after a packet of 16 adds with traffic in flight. After the reset,
+       on rows that the one group then held does not use, six groups whose keys share both candidate rows, so
+       that two are left in the stash, and a seventh on the same rows, then the six each added again with a new
+       count and deleted one at a time, and the add of a fifth group on two full rows while back-to-back
+       two-beat packets go to the four groups held in them for 200 cycles
      - every held group found and every other key missed, statuses 0x00, 0x01 and 0x02, then after the reset
        every key missed, counters from zero, the member list cleared (void copies), the first beat taken with
-       ``s_axis_tready``'s rise
-     - table fill, kicks and stash, moves under lookup, R6
+       ``s_axis_tready``'s rise. Six adds done and the seventh refused with status 0x01, which shows that the
+       bench's row hashes match the block's, the new count of copies for all six groups, after each
+       delete its group missed and counted in ``drop_miss`` and the others found, no packet during the
+       eviction counted in ``drop_miss`` (these packets are unpaced, so the model may let some be dropped for
+       room), and the fifth add done
+     - table fill, kicks and stash, moves under lookup, R6, add of a stashed group, lookup during an eviction
    * - ``config``
      - configuration packets with an error at ``tlast``, eight bytes short, sixteen bytes long, a length that is
        not a whole number of commands, and 17 commands, each carrying an add, a delete and a member write, then
-       every command status, IHL 6 to 15, a unicast destination, no commands, count-0 groups, and eight packets of
-       16 commands back to back
+       every command status, IHL 6 to 15, a unicast destination, no commands, count-0 groups, twelve updates of a
+       one-member group to two other members, each followed by a two-beat packet to the group after a gap of 0
+       to 11 cycles, and eight packets of 16 commands back to back
      - packet status 1, 2 or 3, command status 0x04, and traffic after each refused packet showing that nothing
-       changed, command statuses 0x00 to 0x03, adds and deletes in order within and across packets
-     - second review case 3
+       changed, command statuses 0x00 to 0x03, adds and deletes in order within and across packets, the copies
+       of the member list before or after the update, and before the reply when the packet saw the list before
+       it. Prints how many packets saw each
+     - second review case 3, reply after a hit in mid-configuration, errored configuration packet
    * - ``headers``
      - IHL 5 to 15, with and without immediate data, pad counts 0 to 3, random lengths and edge lengths, back to
-       back, short packets whose lookups fall in adjacent cycles, a 1,022-byte payload with two pad bytes, and a
-       4,096-byte payload at IHL 15
-     - every copy, the 1,022-byte case with exactly 1,022 payload bytes and no error flag
-     - R2, second review case 1
+       back, short packets whose lookups fall in adjacent cycles, a two-beat packet with an 8-byte payload to a
+       group of two followed at once by 72 two-beat packets to an absent group, a 1,022-byte payload with two
+       pad bytes, and a 4,096-byte payload at IHL 15
+     - every copy, both copies of the two-beat packet with its own payload, the 1,022-byte case with exactly
+       1,022 payload bytes and no error flag
+     - R2, second review case 1, short packet before its lookup result
    * - ``malformed``
      - one packet failing each header check (version, IHL, protocol, address, opcode, destination QP, ``L`` below 0
        and above 4,096, UDP port, checks in beats 1 and 2), each followed by a good packet, frames shorter and
@@ -164,7 +181,7 @@ Runs
        traffic
      - the reply after all 192 copies, no copy or request to a new member from an old packet, traffic to deleted,
        updated and moved groups
-     - R3
+     - R3, reply before a walk
    * - ``parity``
      - a slot and member entries written with inverted parity, an invalid member entry, an entry repaired, a slot
        replaced in place with inverted parity
@@ -190,6 +207,39 @@ Runs
      - R7, R8
 
 Every run also checks the feedthrough in every cycle, through both resets.
+
+Protocol model cases
+--------------------
+
+Each counterexample of the protocol models (the protocol models document, section Directed testbench cases)
+is a sequence in one run. The table cases choose their keys from the two row hashes that the specification
+gives in its section Memories.
+
+- Lookup during an eviction: ``table``, after the core reset. Keys C and D share A's h0 row as well as its h1 row,
+  because an add fills way 0 first and would otherwise place them in way 0.
+- Add of a stashed group: ``table``, after the core reset. Six groups are placed on the two rows instead of
+  five, so that both stash entries are in use and a seventh add is refused. An update of a stashed group that
+  the block took for a new key would then be refused as well.
+- Reply before a walk: ``changes``, the sequence in which a 64-member group is walked by three packets while the
+  delete of the group is answered, its entries are rewritten with new QPs and a new group is added on them.
+  It covers the case in full, with payloads of 200 bytes instead of 1,024, which the order of the reply does not
+  depend on, so it is not repeated.
+- Reply after a hit in mid-configuration: ``config``, the twelve updates at growing gaps. In the last run on the
+  committed RTL, 8 of the 12 packets saw the group before the update and 4 after it.
+- Short packet before its lookup result: ``headers``, after the short packets whose lookups fall in adjacent
+  cycles. Egress runs freely, so the two copies are read within a few cycles of the packet. The case therefore
+  finds a segment freed before the lookup result only if a following packet takes it at once. Holding
+  ``m_axis_tready`` low until the 64 segments have cycled would find any such free, but the model then takes
+  every packet without copies as holding its record behind the held walk, so the following packets could not
+  be paced.
+- Errored configuration packet: ``config``, the first refused packet, whose add of an absent group, delete and
+  member write end with ``s_axis_tuser``, followed by a packet to the absent group that must miss. It covers
+  the case in full, so it is not repeated.
+
+Each check that these cases added was seen to fail once, in a copy of the bench built outside the repository
+with one fault switched on at a time: the model given the wrong member list for the update, the reply order
+check applied to a packet that saw the update, one delete of the stashed-row groups left out, the eviction's
+miss count off by one, and h1 computed with the polynomial 0x1B, after which the seventh add was accepted.
 
 Readings of the specification
 -----------------------------

@@ -692,6 +692,41 @@ module orthez_mcd_tb;
     return {28'($urandom), 16'($urandom)};
   endfunction
 
+  // candidate rows of a key, CRC-8 fed most significant bit first from 0, h0 on polynomial 0x07 and h1 on 0x1D
+  function automatic bit [7:0] row_hash(input bit [43:0] key, input bit [7:0] polynomial);
+    bit [7:0] crc = 0;
+    for (int i = 43; i >= 0; i--) begin
+      bit feedback = crc[7] ^ key[i];
+      crc = {crc[6:0], 1'b0};
+      if (feedback) begin
+        crc ^= polynomial;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic bit [7:0] row_h0(input bit [43:0] key);
+    return row_hash(key, 8'h07);
+  endfunction
+
+  function automatic bit [7:0] row_h1(input bit [43:0] key);
+    return row_hash(key, 8'h1d);
+  endfunction
+
+  // keys near a given one with its h0 row, and with its h1 row too or with another h1 row
+  function automatic void keys_on_rows(input bit [43:0] key, input bit same_h1, input int count, inout bit [43:0] found[$]);
+    int wanted = found.size() + count;
+    for (int step = 1; step < (1 << 24) && found.size() < wanted; step++) begin
+      bit [43:0] candidate = key ^ 44'(step);
+      if (row_h0(candidate) == row_h0(key) && (row_h1(candidate) == row_h1(key)) == same_h1) begin
+        found.push_back(candidate);
+      end
+    end
+    if (found.size() < wanted) begin
+      fail("no keys found on the requested table rows");
+    end
+  endfunction
+
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -965,6 +1000,107 @@ module orthez_mcd_tb;
     add_group(table_keys[0], 0, 3);
     send_data(data_options(table_keys[0], 20));
     read_counters();
+
+    stashed_group_case();
+    eviction_lookup_case();
+  endtask
+
+  // a key whose two rows differ from those of a key already in the table
+  function automatic bit [43:0] key_off_rows(input bit [43:0] held);
+    bit [43:0] key;
+    do begin
+      key = random_key();
+    end while (row_h0(key) == row_h0(held) || row_h1(key) == row_h1(held));
+    return key;
+  endfunction
+
+  // add of a stashed group: six keys on the same two rows fill the four slots and the stash, a seventh is refused,
+  // which shows that they share their rows, then each of the six is updated and deleted
+  task automatic stashed_group_case();
+    bit [43:0] keys[$];
+    bit [127:0] commands[$];
+    int misses;
+    keys.push_back(key_off_rows(table_keys[0]));
+    keys_on_rows(keys[0], 1, 6, keys);
+    write_members(16, 24);
+    foreach (keys[i]) begin
+      add_group(keys[i], 16 + 3 * i, 1);
+      if (model.last_reply_status[0] != ((i < 6) ? 8'h00 : 8'h01)) begin
+        fail($sformatf("table: add %0d of seven keys on one pair of rows answered with status 0x%02h", i,
+                       model.last_reply_status[0]));
+      end
+    end
+    void'(keys.pop_back());
+    foreach (keys[i]) begin
+      commands.push_back(command_add(keys[i], 16 + 3 * i, 3, 0));
+    end
+    configure(commands);
+    foreach (keys[i]) begin
+      send_data(data_options(keys[i], $urandom_range(40)));
+    end
+    read_counters();
+    misses = model.last_counters[3];
+
+    // after each delete its key misses and the others still hit
+    foreach (keys[i]) begin
+      configure('{command_delete(keys[i])});
+      for (int j = i; j < keys.size(); j++) begin
+        send_data(data_options(keys[j], $urandom_range(40)));
+      end
+    end
+    read_counters();
+    if (model.last_counters[3] != misses + 6) begin
+      fail($sformatf("table: %0d packets to deleted stashed-row groups counted in drop_miss, expected 6",
+                     model.last_counters[3] - misses));
+    end
+  endtask
+
+  // lookup during an eviction: A and B share an h0 row, C, D and E share both of A's rows, so that the add of E
+  // finds all four slots full. C and D share A's h0 row too, because an add fills way 0 first.
+  task automatic eviction_lookup_case();
+    bit [43:0] keys[$];
+    byte unsigned data[$];
+    bit [15:0] tag;
+    longint start;
+    int dropped;
+    int misses;
+    int sent = 0;
+    keys.push_back(key_off_rows(table_keys[0]));
+    keys_on_rows(keys[0], 0, 1, keys);
+    keys_on_rows(keys[0], 1, 3, keys);
+    write_members(32, 8);
+    for (int i = 0; i < 4; i++) begin
+      add_group(keys[i], 32 + i, 1);
+    end
+    read_counters();
+    misses = model.last_counters[3];
+    dropped = model.packets_dropped;
+
+    // back-to-back two-beat packets to A, B, C and D from the cycle the add of E is sent
+    build_config('{command_add(keys[4], 36, 1, 0)}, 5, 0, 0, 32'he000_0001, data, tag);
+    push_job(data, 0, 0, 0);
+    start = core_cycle;
+    while (core_cycle - start < 200) begin
+      if (jobs.size() < 2) begin
+        send_data(data_options(keys[sent % 4], $urandom_range(12)), 0, 0);
+        sent++;
+      end
+      @(posedge core_clk);
+    end
+    wait_reply(tag);
+    if (model.last_reply_status[0] != 8'h00) begin
+      fail($sformatf("table: add of a fifth key on two full rows answered with status 0x%02h", model.last_reply_status[0]));
+    end
+    wait_quiet();
+    $display("table: %0d packets sent during the eviction, %0d dropped for room", sent,
+             model.packets_dropped - dropped);
+    for (int i = 0; i < 5; i++) begin
+      send_data(data_options(keys[i], $urandom_range(40)));
+    end
+    read_counters();
+    if (model.last_counters[3] != misses) begin
+      fail($sformatf("table: %0d packets missed during or after the eviction", model.last_counters[3] - misses));
+    end
   endtask
 
   // configuration packets refused whole, command statuses, and the command queue
@@ -989,6 +1125,7 @@ module orthez_mcd_tb;
     bit [43:0] updated = random_key();
     bit [43:0] spare = random_key();
     bit [43:0] zero = random_key();
+    bit [43:0] racing = random_key();
     bit [127:0] effects[$];
     bit [127:0] commands[$];
     bit [127:0] nop = 0;
@@ -1045,6 +1182,27 @@ module orthez_mcd_tb;
     send_data(data_options(zero, 50));
     read_counters();
 
+    // reply after a hit in mid-configuration: a two-beat packet follows an update of its group at growing gaps
+    for (int gap = 0; gap < 12; gap++) begin
+      byte unsigned data[$];
+      bit [15:0] tag;
+      send_config('{command_add(racing, 4, 1, 0)}, 0, 5, 0, 0, 32'he000_0001);
+      wait_quiet();
+      build_config('{command_add(racing, 6, 2, 0)}, 5, 0, 0, 32'he000_0001, data, tag);
+      model.expect_race(racing, 6, 2, tag);
+      push_job(data, 0, 1, 0);
+      while (jobs.size() > 0) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(gap);
+      send_data(data_options(racing, 8));
+      wait_reply(tag);
+    end
+    wait_quiet();
+    $display("config: %0d packets sent during an update of their group saw it before the update, %0d after it",
+             model.races_before, model.races_after);
+    read_counters();
+
     // back-to-back packets of sixteen no-operations may find the command queue full
     commands.delete();
     for (int i = 0; i < 16; i++) begin
@@ -1072,6 +1230,7 @@ module orthez_mcd_tb;
   task automatic test_headers();
     bit [43:0] keys[2];
     int lengths[] = '{0, 1, 2, 3, 4, 7, 8, 11, 12, 13, 23, 24, 25, 31, 32, 33, 63, 64, 255, 256, 257};
+    bit [43:0] missing;
     data_options_t o;
     keys[0] = random_key();
     keys[1] = random_key();
@@ -1100,6 +1259,15 @@ module orthez_mcd_tb;
       o.ihl = 5 + i % 2;
       send_data(o);
     end
+
+    // short packet before its lookup result: a two-beat packet, then two-beat misses through all 64 segments
+    wait_quiet();
+    send_data(data_options(keys[0], 8));
+    missing = random_key();
+    for (int i = 0; i < 72; i++) begin
+      send_data(data_options(missing, $urandom_range(12)));
+    end
+    wait_quiet();
 
     // a 1,022-byte payload with two pad bytes, and the longest payload
     o = data_options(keys[0], 1022);

@@ -66,6 +66,12 @@ module reference_model;
     byte unsigned commands[$];
     bit reply_seen;
     longint reply_last;
+    int racing_config;
+    bit racing;
+    bit saw_after;
+    bit [23:0] after_qp[$];
+    bit [7:0] after_flags[$];
+    int after_voids;
   } packet_t;
 
   packet_t packets[$];
@@ -115,6 +121,15 @@ module reference_model;
   bit [15:0] last_reply_tag;
   int refused_adds;
   bit [31:0] last_counters[8];
+  int races_before;
+  int races_after;
+
+  // a lookup that the bench sends while a configuration packet changes its group's base or count
+  bit race_armed;
+  bit [43:0] race_key;
+  int race_base;
+  int race_count;
+  bit [15:0] race_tag;
 
   function automatic void fail(input string text);
     errors++;
@@ -209,6 +224,9 @@ module reference_model;
     p.last_copy_start = NEVER;
     p.copy_starts.delete();
     p.reply_last = NEVER;
+    p.racing_config = -1;
+    p.racing = 0;
+    p.saw_after = 0;
     p.received = data.size();
     version = data[0] >> 4;
     header_length = 4 * (data[0] & 8'h0f);
@@ -315,7 +333,72 @@ module reference_model;
     end
 
     packets.push_back(p);
+    if (race_armed && p.kind == KIND_DATA && p.key == race_key) begin
+      race_armed = 0;
+      race_start(packets.size() - 1);
+    end
     return packets.size() - 1;
+  endfunction
+
+  // The packet may see its group before or after the racing command. Both copy lists are kept, and the first
+  // copy, or a reply that leaves before any copy, decides which one the lookup saw.
+  function automatic void expect_race(input bit [43:0] key, input int base, input int count, input bit [15:0] tag);
+    race_armed = 1;
+    race_key = key;
+    race_base = base;
+    race_count = count;
+    race_tag = tag;
+  endfunction
+
+  function automatic void race_start(input int packet);
+    int config_index = -1;
+    for (int k = packets.size() - 1; k >= 0; k--) begin
+      if (packets[k].kind == KIND_CONFIG && packets[k].id == race_tag) begin
+        config_index = k;
+        break;
+      end
+    end
+    if (config_index < 0 || packets[packet].outcome != OUT_HIT || race_count == 0) begin
+      fail($sformatf("bench sequencing: racing packet id 0x%04h has no configuration packet or no hit before and after",
+                     packets[packet].id));
+      return;
+    end
+    packets[packet].racing_config = config_index;
+    packets[packet].after_voids = 0;
+    for (int i = 0; i < race_count; i++) begin
+      int index = race_base + i;
+      if (member_valid[index] && !member_bad[index]) begin
+        packets[packet].after_qp.push_back(member_qp[index]);
+        packets[packet].after_flags.push_back(member_flags[index]);
+      end else begin
+        packets[packet].after_voids++;
+      end
+    end
+    if (packets[packet].after_qp.size() == 0 || packets[packet].after_qp[0] == packets[packet].copy_qp[0]) begin
+      fail($sformatf("bench sequencing: racing packet id 0x%04h cannot tell the two states apart", packets[packet].id));
+    end
+
+    // a packet whose first beat comes after the reply's first beat sees the command
+    if (packets[config_index].reply_seen) begin
+      return;
+    end
+    packets[packet].racing = 1;
+    if (frame_active && frame_is_reply && reply_beat0_user[15:0] == race_tag) begin
+      race_resolve(packet, 1);
+    end
+  endfunction
+
+  function automatic void race_resolve(input int packet, input bit after);
+    packets[packet].racing = 0;
+    packets[packet].saw_after = after;
+    if (after) begin
+      packets[packet].copy_qp = packets[packet].after_qp;
+      packets[packet].copy_flags = packets[packet].after_flags;
+      packets[packet].voids = packets[packet].after_voids;
+      races_after++;
+    end else begin
+      races_before++;
+    end
   endfunction
 
   function automatic void packet_last(input int index, input longint cycle);
@@ -754,6 +837,9 @@ module reference_model;
     end
 
     // sideband
+    if (frame_beat == 0 && copy == 0 && packets[index].racing) begin
+      race_resolve(index, user[23:0] == packets[index].after_qp[0]);
+    end
     expected_user = 0;
     if (frame_beat == 0) begin
       expected_user = packets[index].descriptor;
@@ -925,6 +1011,19 @@ module reference_model;
     last_reply_packet_status = packet_status;
     for (int i = 0; i < 16; i++) begin
       last_reply_status[i] = status[i];
+    end
+
+    // a packet looked up before the command sends every copy before the reply
+    for (int k = index + 1; k < packets.size(); k++) begin
+      if (packets[k].racing_config != index || packets[k].state == STATE_DROPPED) begin
+        continue;
+      end
+      if (packets[k].racing) begin
+        race_resolve(k, 1);
+      end else if (!packets[k].saw_after && packets[k].copies_seen < packets[k].copy_qp.size()) begin
+        fail($sformatf("%s leaves before copy %0d of packet id 0x%04h, which saw the group before the command",
+                       where, packets[k].copies_seen, packets[k].id));
+      end
     end
 
     // counters
