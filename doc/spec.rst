@@ -295,10 +295,42 @@ walks the chain and releases each segment once ingress has written it. A segment
 it is not held, is marked written and its count is 0, so a dropped packet's segments are freed only after its
 last beat has been written.
 
+Copy egress forms each beat one cycle ahead in a stage register that holds the realigned bytes, the GRH bytes,
+``tkeep``, ``tlast`` and ``tuser``, so the ``m_axis`` output register loads from a short select of registered
+data. When egress is empty, beat 0 of a copy is built straight from the copy queue's output register, which
+keeps the first copy's beat 0 in the output register at E8. The manager looks up the segment being walked and
+the first segment of each waiting descriptor from registers, and copy egress picks among them afterwards, so
+it sees a segment as written one cycle after ingress wrote it. A copy is counted in ``copies_sent`` when its
+last beat is formed, two cycles before a following reply forms the beat that carries the counters.
+
 Copy egress reads up to four rows ahead. Three rows were not enough in the partition's simulation, because an
 ingress gap and a copy boundary can both put a read on the bank being written, and each cost one cycle a copy
 (140 cycles a packet). ``m_axis_tready`` drives only the enables of the two clock gates and the two valid flops of
 the egress register slice, about six loads.
+
+Replication
+-----------
+
+The member walk reads one entry a cycle. The member banks take a one-hot bank select, and the parity check and
+the decode of QP bits 2 to 0 into a one-hot WQE lane are made before the capture register, which stores the
+entry's QP, user flags, a good bit and the lane. That keeps exactly one bank select and one capture register
+between the banks and the descriptor, with about 400 ps of the 909 ps used (synthesized netlist, typical-only
+SRAM view, an estimate). A copy whose lane is full is not written: the walk rewinds to that entry, drops the
+younger reads and reads it again once the lane has room, which costs about three cycles each time.
+
+The copy queue holds ``COPY_QUEUE_DEPTH`` descriptors, 8 in this build, which brings the block nearest its
+planned 50,000 cells. It is an output register and ``COPY_QUEUE_DEPTH − 1`` entries, each behind its own
+clock gate, read through a one-hot ring pointer. The packet queue is read through a one-hot slot register too.
+
+Each 32-bit counter is a 12-bit low half and a 20-bit high half. When the low half wraps, the high half loads a
+value incremented in advance, which is always ready since an increment adds at most 15 and wraps are at least
+273 increments apart. The counters clear from a local copy of the reset one cycle late, and the last clearing
+edge loads that cycle's increment, so no event is lost in the first cycle after reset.
+
+On a reset of either side, the WQE FIFO's two sides pass a four-phase handshake through the bit synchronizers,
+each acknowledge rising at the edge that clears its side's pointer, and both pointers stay at zero until it has
+finished. Each side's copy of the other side's pointer passes two more registers after its synchronizer, so a
+reset is always seen before the cleared pointer.
 
 Sizes and margins
 -----------------
