@@ -364,10 +364,10 @@ Sizes and margins
      - about 600 ps for wire and two mux levels
    * - payload buffer
      - 64 segments of 256 bytes
-     - 16 KB, fifteen 1,076-byte packets in 5 segments each
+     - 16 KB, sixteen 1,024-byte payloads in 4 segments each
    * - copy queue
      - ``COPY_QUEUE_DEPTH`` entries of about 320 bits
-     - 8 to 20 entries, set after the first synthesis
+     - 8 entries, the nearest to 50,000 cells of the range 8 to 20
    * - SLVT cells
      - share of all cells
      - at most 32%

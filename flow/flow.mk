@@ -6,24 +6,38 @@ FLOW_DESIGN ?= design.json
 FLOW_RTL ?= $(shell python3 flow/design_files.py $(FLOW_DESIGN) files 2>/dev/null)
 FLOW_RTL_INCLUDE ?= $(shell python3 flow/design_files.py $(FLOW_DESIGN) inc 2>/dev/null)
 
-# Runs repeat exactly only at a fixed thread count.
-FLOW_THREADS := 8
+# Runs repeat exactly only at a fixed thread count, so the default is one fixed
+# count, and a run at another count says so on make's command line.
+FLOW_THREADS ?= 8
 
-export FLOW_BUILD FLOW_RTL FLOW_RTL_INCLUDE FLOW_HOME
+export FLOW_BUILD FLOW_RTL FLOW_RTL_INCLUDE FLOW_HOME FLOW_THREADS
 
 PLACED_ODB := $(FLOW_BUILD)/place.odb
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_RUN = sh flow/run.sh
+FLOW_TOP := orthez_mcd
+FLOW_STAGE_INPUTS = flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/interface.sdc \
+  setting:$(FLOW_THREADS)
 
-.PHONY: setup synth floorplan pdn place check-floorplan place-image FORCE
+# timing of a stage at one corner, in a session of its own
+flow_report = env REPORT_STAGE=$(1) REPORT_CORNER=$(2) $(FLOW_RUN) report_$(1)_$(2) $(FLOW_OPENROAD) flow/report.tcl
+
+.PHONY: setup synth floorplan pdn place cts grt route final views check-floorplan check-slvt \
+  place-image final-image signoff-timing signoff-layout signoff-decks FORCE
 
 setup: $(FLOW_BUILD)/platform.done
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/$(FLOW_TOP)_fast.lib
 place-image: $(FLOW_BUILD)/place.png
+final-image: $(FLOW_BUILD)/final.png
 
 FORCE:
 
@@ -57,14 +71,65 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_STAMPS)/pdn
 	$(FLOW_RUN) pdn $(FLOW_OPENROAD) flow/pdn.tcl
 
 $(FLOW_STAMPS)/place: FORCE $(FLOW_BUILD)/pdn.odb
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/interface.sdc
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/interface.sdc \
+	  setting:$(FLOW_THREADS)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place
 	$(FLOW_RUN) place $(FLOW_OPENROAD) flow/place.tcl
+
+# clock tree, repaired at both corners, then reported at each
+$(FLOW_STAMPS)/cts: FORCE $(FLOW_BUILD)/place.odb
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/place.odb flow/cts.tcl flow/scan.tcl flow/report.tcl $(FLOW_STAGE_INPUTS)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts
+	$(FLOW_RUN) cts $(FLOW_OPENROAD) flow/cts.tcl
+	$(call flow_report,cts,slow)
+	$(call flow_report,cts,fast)
+
+# global route with repair; detailed route and fill
+$(FLOW_STAMPS)/grt: FORCE $(FLOW_BUILD)/cts.odb
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/cts.odb flow/grt.tcl $(FLOW_STAGE_INPUTS)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_STAMPS)/grt
+	$(FLOW_RUN) grt $(FLOW_OPENROAD) flow/grt.tcl
+
+$(FLOW_STAMPS)/route: FORCE $(FLOW_BUILD)/grt.odb
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/grt.odb flow/route.tcl $(FLOW_STAGE_INPUTS)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
+	$(FLOW_RUN) route $(FLOW_OPENROAD) flow/route.tcl
+
+# final database, DEF, netlist, SPEF and GDS, then timing on the extracted parasitics
+$(FLOW_STAMPS)/final: FORCE $(FLOW_BUILD)/route.odb
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb flow/final.tcl flow/gds.sh flow/report.tcl $(FLOW_STAGE_INPUTS)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final
+	$(FLOW_RUN) final $(FLOW_OPENROAD) flow/final.tcl
+	$(FLOW_RUN) gds sh flow/gds.sh $(FLOW_BUILD)
+	$(call flow_report,final,slow)
+	$(call flow_report,final,fast)
+
+# timing models, one corner a session, the abstract and the feedthrough pin order
+$(FLOW_STAMPS)/views: FORCE $(FLOW_BUILD)/final.gds
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl $(FLOW_STAGE_INPUTS)
+
+$(FLOW_BUILD)/$(FLOW_TOP)_fast.lib: $(FLOW_STAMPS)/views
+	env VIEW_CORNER=slow $(FLOW_RUN) views_slow $(FLOW_OPENROAD) flow/views.tcl
+	env VIEW_CORNER=fast $(FLOW_RUN) views_fast $(FLOW_OPENROAD) flow/views.tcl
 
 # the floorplan and scan targets, held against the placed database
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(FLOW_RUN) image $(FLOW_OPENROAD) flow/image.tcl
+# the specification's SLVT share, on the latest stage's database or on CHECK_ODB
+check-slvt:
+	$(FLOW_OPENROAD) scripts/slvt_share.tcl
+
+# sign-off groups on this build's layout; -D stage=place judges an earlier database
+SIGNOFF_STAGE ?= final
+signoff-timing signoff-layout signoff-decks: signoff-%:
+	signoff run signoff/orthez_mcd.toml --only $* -D build=$(FLOW_BUILD) -D stage=$(SIGNOFF_STAGE) \
+	  --out $(FLOW_BUILD)/signoff_$*
+
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$* $(FLOW_RUN) image_$* $(FLOW_OPENROAD) flow/image.tcl

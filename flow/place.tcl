@@ -8,8 +8,9 @@ set_parasitic_estimates
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The scan enable is left free while the design is repaired, so that its net gets a
-# buffer tree and the shift paths are repaired too; the report at the end holds it again.
+# The scan enable is left free while ports are buffered and the design is repaired for
+# slew and load, so that its net gets a buffer tree. Setup repair and the report hold it
+# at 0, as the functional mode does.
 unset_case_analysis [get_ports scan_en]
 
 # taps, clear of the macros' halos
@@ -28,6 +29,7 @@ repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # port buffers, so that each port sees one buffer beside its pin
 set_dont_use $dont_use
+set_dont_use [repair_only_cells]
 buffer_ports -inputs -outputs
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -40,12 +42,20 @@ global_connect
 
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# setup repair in functional mode, the only one with a tight clock, with SLVT allowed
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use [repair_only_cells]
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -verbose
+puts [format "place: after setup repair, WNS %.1f ps, TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+set_dont_use [repair_only_cells]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # timing in functional mode at the slow corner, clocks still ideal
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout input} -digits 1 \
   > $build/reports/place_setup.rpt
@@ -59,9 +69,12 @@ set hold_wns [sta::worst_slack_cmd min]
 set summary [format "place: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d instances, utilization %.1f%%" \
   [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold_wns] [llength [$block getInsts]] \
   [expr {100 * [placed_utilization $block]}]]
+set vt_line [vt_summary place $block]
 puts $summary
+puts $vt_line
 set handle [open $build/reports/place_summary.txt w]
 puts $handle $summary
+puts $handle $vt_line
 close $handle
 
 save_stage place

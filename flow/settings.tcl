@@ -1,11 +1,16 @@
 set design_top orthez_mcd
 set build $::env(FLOW_BUILD)
 set platform $build/platform
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # libraries
-# The first threshold voltage named gives the flops, ties and clock buffers.
-set vt_list {LVT RVT}
+# The first threshold voltage named gives the flops, ties and clock buffers. Synthesis
+# maps to LVT and RVT only, and SLVT is left to setup repair, which takes it only on
+# failing paths. The specification allows at most 32% of the cells in SLVT.
+set vt_list {LVT RVT SLVT}
+set synth_vt_list {LVT RVT}
+set repair_only_vt SLVT
+set slvt_limit 0.32
 set macro_masters {fakeram_256x128 fakeram7_256x34 fakeram7_256x256 fakeram7_128x64}
 set withdrawn_macro fakeram7_2048x39
 set site asap7sc7p5t
@@ -19,10 +24,13 @@ proc cell_suffix {vt} {
 }
 
 # SS, TT or FF views of every flavour in use, then the macros' single typical view
-proc liberty_files {corner} {
+proc liberty_files {corner {vts ""}} {
   global platform vt_list macro_masters
+  if {$vts eq ""} {
+    set vts $vt_list
+  }
   set files {}
-  foreach vt $vt_list {
+  foreach vt $vts {
     set tag [vt_tag $vt]
     foreach group {AO OA SIMPLE} {
       lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
@@ -79,3 +87,27 @@ set place_density 0.62
 set scan_chains 16
 set core_scan_chains 15
 set tap_distance 25
+
+# Setup repair at placement aims 20 ps past zero, for the wire that routing adds over the
+# placement estimate.
+set place_setup_margin 20
+
+# clock tree
+# The platform's clock wire estimate (51 ohm/um) is for thin layers, and the tree runs
+# on M5 and above.
+set clock_layer M5
+set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
+set cts_setup_margin 10
+set hold_margin 15
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+set corner_libraries {slow SS fast FF}
+
+# routing
+# Global route reserves this share of each layer's tracks; the platform's figure is 0.25
+# on every layer.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set droute_end_iteration 64
+
+# Fill cells hold no metal but the rails. The decap cells are left out, because cells
+# added after routing can break spacing to the wires.
+set fill_cells [list FILLER_ASAP7_75t_$primary_suffix FILLERxp5_ASAP7_75t_$primary_suffix]

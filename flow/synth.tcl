@@ -8,7 +8,7 @@ foreach dir [split [string trim $::env(FLOW_RTL_INCLUDE)]] {
     lappend include_dirs -I$dir
   }
 }
-set libraries [liberty_files SS]
+set libraries [liberty_files SS $synth_vt_list]
 set liberty_args {}
 foreach file $libraries {
   lappend liberty_args -liberty $file

@@ -1,20 +1,19 @@
 #!/usr/bin/env bash
-# The README's test command: the fast sign-off groups, the flow through global placement,
-# the early sign-off on the placed database and the floorplan and scan target check.
+# The README's test command: the fast sign-off groups, the flow through global placement, the early
+# sign-off on the placed database and the floorplan and scan target check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-THREADS=${THREADS:-8}
+mkdir -p "$BUILD/signoff"
 passed=0
 failed=0
 failures=()
 
-step() {
+record() {
   local name=$1
-  shift
-  echo "== $name"
-  if "$@"; then
+  local status=$2
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "== $name: passed"
   else
@@ -24,15 +23,33 @@ step() {
   fi
 }
 
-verdict() {
-  # signoff exits 0 on PASS, OPEN and PARTIAL; a failed check that is not pending exits 1
-  signoff run signoff/orthez_mcd.toml -j "$THREADS" "$@"
-}
+# The bench, its mutants and the flow use separate cores, so they run side by side:
+# four for the function checks, eight for the flow.
+signoff run signoff/orthez_mcd.toml -j 4 --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function" \
+  > "$BUILD/signoff/ci-function.log" 2>&1 &
+function_job=$!
 
-step function verdict --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function"
-step flow make -s place BUILD="$BUILD" THREADS="$THREADS"
-step early verdict --early "$BUILD/orthez_mcd/3_place.odb" --out "$BUILD/signoff/ci-early"
-step floorplan make -s check-floorplan BUILD="$BUILD"
+echo "== flow through placement"
+make -s place
+record flow $?
+
+echo "== early sign-off"
+signoff run signoff/orthez_mcd.toml -j 8 --early "$BUILD/orthez_mcd/place.odb" --out "$BUILD/signoff/ci-early"
+record early $?
+
+echo "== floorplan and scan targets"
+make -s check-floorplan
+record floorplan $?
+
+echo "== slvt share"
+make -s check-slvt
+record slvt $?
+
+wait "$function_job"
+status=$?
+echo "== function groups"
+cat "$BUILD/signoff/ci-function.log"
+record function "$status"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

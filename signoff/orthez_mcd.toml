@@ -1,15 +1,16 @@
 include = "signoff/orthez_mcd.limits.toml"
 design = "design.json"
 
-# The layout is the routed database; -D stage=place judges the placed one while
-# the later stages are not built.
+# The layout is the final database of the flow's build folder; -D build=FOLDER judges
+# another build, and -D stage=route or cts an earlier database of it.
 [vars]
+build = "build/orthez_mcd"
 stage = "final"
 
 [files]
-synth = "build/orthez_mcd/synth.v"
-odb = "build/orthez_mcd/$stage.odb"
-gds = "build/orthez_mcd/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
 
 # modes
 [[mode]]
