@@ -53,6 +53,14 @@ set_dont_use [repair_only_cells]
 
 detailed_placement
 optimize_mirroring
+
+# Legalization moves cells up to 36 um here, and a feedthrough output lost 75 ps between the repair
+# and the final report, so a second, incremental repair follows it.
+estimate_parasitics -placement
+unset_dont_use [repair_only_cells]
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+set_dont_use [repair_only_cells]
+detailed_placement
 check_placement -verbose
 
 # timing in functional mode at the slow corner, clocks still ideal
