@@ -21,9 +21,9 @@ found by reading the plan and the requirements, was worked through later and is 
      - With ``m_axis_tready`` registered at the port, the egress register learns of a refused beat one edge
        late, so a beat is lost or sent twice, or egress sends only one beat in two cycles (272 cycles for a
        four-copy 1,024-byte packet instead of 136). ``wqe_req_ready`` fails the same way.
-     - Each ready input drives its register slice's load enables directly, with a budget of 473 ps to about
-       420 loads on egress.
-     - RUN_BACKPRESSURE, RUN_WORKLOAD, placed timing of the ``m_axis_tready`` path
+     - Each ready input drives its register slice's load enables directly. On egress that is the enables of the
+       slice's two clock gates and two valid flops, about six loads, within the 473 ps budget.
+     - bench run backpressure, bench run workload, placed timing of the ``m_axis_tready`` path
    * - R2
      - high
      - With IPv4 options (IHL 6 to 15) the opcode and P_Key lie in beat 1 or 2. Taken from beat 0 they give a
@@ -31,7 +31,7 @@ found by reading the plan and the requirements, was worked through later and is 
      - Each field is taken from the beat that holds it, a lookup is issued after the beat that completes its
        key, and a one-entry holding register lets the second of two adjacent lookups wait a cycle. The first
        copy takes 11 cycles for IHL 15.
-     - RUN_HEADERS, RUN_LATENCY
+     - bench run headers, bench run latency
    * - R3
      - high
      - A delete or move of a group was answered while a packet to it still waited in the packet queue or was
@@ -39,7 +39,7 @@ found by reading the plan and the requirements, was worked through later and is 
        went to another group's QPs.
      - The reply enters the packet queue as a record with no members, after the commands are written and the
        lookup pipeline has drained past them, and leaves after every older walk has finished.
-     - RUN_CONFIG, the message-level model
+     - bench runs config and changes, the message-level model
    * - R4
      - high
      - A frame whose ``tlast`` comes before its IPv4 total length left cut-through egress waiting for a row that
@@ -47,26 +47,26 @@ found by reading the plan and the requirements, was worked through later and is 
      - Ingress records an end row at ``tlast`` or at the end of the reservation, marks the segments written and
        releases unused ones. Beats past the reservation are discarded, and copies end at the end row with the
        length error.
-     - RUN_ERRORS
+     - bench run malformed
    * - R5
      - high
      - A hit on a group with a count of 0 set reference counts to 0 and nothing freed the segments. Sixteen
        1,024-byte packets filled the buffer and everything after them was dropped.
      - A hit with a count of 0 is handled as a miss for the buffer, and counted.
-     - RUN_DROPS
+     - bench run malformed
    * - R6
      - high
      - A synchronous reset needs a clock edge, and a gated group whose enable was low got none. A stash valid
        bit, the in-hand register or a counter kept its value through ``core_rst_n``.
      - Every gated group with a reset value has the synchronized reset ORed into its gate enable.
-     - RUN_CORE_RESET, the four-state reset simulation
+     - bench run core_reset, the four-state reset simulation
    * - R7
      - medium
      - On a core reset the WQE port dropped a presented request before ``wqe_req_ready``, and up to 128 requests
        in the lanes were lost without a statement of it.
      - The fabric-side port register holds a presented request until ready, only the FIFO pointers are held in
        reset, and the interface specification states what a core reset loses and that it is not counted.
-     - RUN_CORE_RESET
+     - bench run core_reset
    * - R8
      - medium
      - Behind a two-flop synchronizer ``s_axis_tready`` stayed high for up to three edges after ``core_rst_n``
@@ -74,7 +74,7 @@ found by reading the plan and the requirements, was worked through later and is 
      - ``s_axis_tready`` is its register ANDed with the inverted synchronized reset, whose synchronizer clears
        asynchronously. A reset lasts at least two cycles of its clock, and the interface specification gives
        each port's response in cycles.
-     - RUN_CORE_RESET, RUN_FAB_RESET
+     - bench run core_reset, bench run fab_reset
    * - R9
      - medium
      - The 16.72 x 21.6 um WQE macro with its halos needs 20.7 um, and the east column is 11 um wide. The south
@@ -87,7 +87,7 @@ found by reading the plan and the requirements, was worked through later and is 
      - With the packet queue full, ingress restarts each packet at a fixed offset from an egress copy boundary.
        If its writes land on the bank that egress reads, every packet costs 137 cycles.
      - Copy egress reads two rows ahead, using the two beats of each copy that need no payload read.
-     - RUN_WORKLOAD (egress_cycles_per_packet)
+     - bench run workload (egress_cycles_per_packet)
    * - S1
      - high
      - A UD packet with IHL 5 and a 1,022-byte payload has 2 pad bytes and a 4-byte ICRC, so its total length is
@@ -96,21 +96,21 @@ found by reading the plan and the requirements, was worked through later and is 
      - The parser passes the ICRC. The payload length is the total length less the headers, the immediate data,
        the pad count and the ICRC, copies end there, and the received length is checked against the total
        length separately.
-     - RUN_HEADERS
+     - bench run headers
    * - S2
      - medium
      - After a core reset of this block alone in mid-packet, the parser's held beat was taken as a first beat
        and payload bytes were parsed as a header. The DMA write engine joined the cut copy to the next one.
      - The interface specification requires the receive parser and the DMA write engine to be reset with
        ``core_rst_n``, so both streams restart at a packet boundary.
-     - RUN_CORE_RESET
+     - bench run core_reset
    * - S3
      - high
      - A configuration packet with a corrupted group address deleted the wrong group several cycles before the
        packet error arrived with ``tlast``. No maximum command count or full-queue rule existed.
      - Commands are applied only after an error-free ``tlast``. A packet holds at most 16 commands, the command
        queue holds 16, and a packet that does not fit, or is errored, is refused whole and answered.
-     - RUN_ERRORS
+     - bench run config
    * - S4
      - medium
      - With ``m_axis_tready`` low, the copy queue and the packet queue filled while half the buffer was free,
@@ -118,7 +118,7 @@ found by reading the plan and the requirements, was worked through later and is 
        leak its segments.
      - A packet takes a packet-queue record together with its segments at its first beat. If either is missing,
        the whole packet is dropped and counted, and ``s_axis_tready`` stays high.
-     - RUN_DROPS
+     - bench run drops
 
 The reviewers also worked through the single-packet latency, per-QP order of copies and WQE requests, the
 in-hand and stash compares under interleaved inserts, the core area and outline, the pin counts on every edge,
