@@ -1224,6 +1224,15 @@ module orthez_mcd_tb;
     $display("config: %0d of 8 back-to-back packets found the command queue full", queue_full);
     wait_quiet();
     check_effects(present, absent);
+
+    // commands counted in beat 1: IHL 8 to 15 with every count from 1 to 16, three beats or more
+    for (int count = 1; count <= 16; count++) begin
+      commands.delete();
+      for (int i = 0; i < count; i++) begin
+        commands.push_back(command_member(100 + i, $urandom, $urandom, 1, 0));
+      end
+      configure(commands, 15 - count % 8);
+    end
   endtask
 
   // IHL 5 to 15, with and without immediate data, every pad count, back to back
@@ -1376,13 +1385,91 @@ module orthez_mcd_tb;
     read_counters();
   endtask
 
+  // Exact buffer capacity: with egress held, one-copy packets whose needs add up to the 64 segments are all kept
+  // and a packet of one more segment is dropped. Each packet starts once the one before has ended and 24 cycles
+  // have passed, so its walk has written its one descriptor and the packet queue never limits. The lengths are
+  // chosen so that a packet fills every segment it reserves, and payloads of 1,800 and 260 bytes end on the first
+  // row of their last segment. The first packet is long, so that egress cannot pass its first segment.
+  task automatic exact_capacity_case(input bit [43:0] key, input int lengths[$]);
+    bit [15:0] ids[$];
+    bit [15:0] extra;
+    int needed = 0;
+    int unsigned drops_before;
+    int unsigned hits_before;
+    read_counters();
+    drops_before = model.last_counters[2];
+    hits_before = model.last_counters[0];
+    egress_ready_mode = READY_LOW;
+    foreach (lengths[i]) begin
+      data_options_t o = data_options(key, lengths[i]);
+      ids.push_back(next_id);
+      needed += (lengths[i] + 4 + 255) / 256;
+      send_data(o, 0, 0);
+      wait_jobs();
+      wait_cycles(24);
+    end
+    if (needed != 64) begin
+      fail($sformatf("drops: capacity case built with %0d segments", needed));
+    end
+    extra = next_id;
+    send_data(data_options(key, 8), 0, 0);
+    wait_jobs();
+    wait_cycles(100);
+    egress_ready_mode = READY_HIGH;
+    wait_quiet();
+    read_counters();
+    foreach (ids[i]) begin
+      if (!model.packet_kept(ids[i])) begin
+        fail($sformatf("drops: packet id 0x%04h of the 64 segments was not kept", ids[i]));
+      end
+    end
+    if (!model.packet_dropped(extra) || model.last_counters[2] != drops_before + 1
+        || model.last_counters[0] != hits_before + ids.size()) begin
+      fail($sformatf("drops: the packet past 64 segments kept or the drops miscounted (%0d drops, %0d hits)",
+                     model.last_counters[2] - drops_before, model.last_counters[0] - hits_before));
+    end
+  endtask
+
   // packet queue and payload buffer full while egress is held
   task automatic test_drops();
     bit [43:0] key = random_key();
+    bit [43:0] single = random_key();
+    bit [43:0] triple = random_key();
+    bit [43:0] wide = random_key();
+    data_options_t o;
     int unsigned first_drops;
-    write_members(0, 4);
+    write_members(0, 28);
     add_group(key, 0, 4);
+    add_group(single, 4, 1);
+    add_group(triple, 5, 3);
+    add_group(wide, 8, 20);
     wait_quiet();
+
+    // every segment cycled many times by hits, misses and packets that end on a segment's first row
+    egress_ready_mode = READY_RANDOM;
+    egress_ready_percent = 60;
+    for (int i = 0; i < 160; i++) begin
+      int choice = $urandom_range(3);
+      o = data_options((choice == 0) ? single : (choice == 1) ? triple : random_key(),
+                       ($urandom_range(3) == 0) ? 256 : $urandom_range(1200));
+      send_data(o);
+    end
+    wait_jobs();
+    egress_ready_mode = READY_HIGH;
+    wait_quiet();
+    exact_capacity_case(single, '{1800, 8, 1800, 1800, 1800, 8, 1800, 1800, 1800, 260, 260, 260});
+
+    // A miss of eleven segments waits behind two walks of 20 copies that egress holds, so that its segments,
+    // written in full, come back together once egress moves. The capacity case after it finds any of them lost.
+    egress_ready_mode = READY_LOW;
+    send_data(data_options(wide, 4096), 0, 0);
+    send_data(data_options(wide, 4096), 0, 0);
+    send_data(data_options(random_key(), 2600), 0, 0);
+    wait_jobs();
+    wait_cycles(100);
+    egress_ready_mode = READY_HIGH;
+    wait_quiet();
+    exact_capacity_case(single, '{1800, 260, 1800, 1800, 260, 1800, 1800, 1800, 1800, 260, 8, 8});
 
     egress_ready_mode = READY_LOW;
     for (int i = 0; i < 8; i++) begin

@@ -42,6 +42,7 @@ module reference_model;
     longint last_cycle;
     bit ended;
     int segments;
+    int used;
     int received;
     bit [43:0] key;
     byte unsigned header[20];
@@ -301,6 +302,10 @@ module reference_model;
       for (int i = 0; i < p.received_payload; i++) begin
         p.payload.push_back(data[payload_start + i]);
       end
+      p.used = (p.received_payload == 0) ? 1 : segments_for(p.received_payload);
+      if (p.used > p.segments) begin
+        p.used = p.segments;
+      end
       p.descriptor = 0;
       p.descriptor[47:24] = bytes_to_int(data, header_length + 25, 3);
       p.descriptor[79:48] = bytes_to_int(data, header_length + 20, 4);
@@ -496,8 +501,10 @@ module reference_model;
         if (waiting > DESCRIPTORS_AHEAD) begin
           held++;
         end
+        // segments reserved and not filled come back at the packet's last beat
         if (packets[k].last_copy_start == NEVER || packets[k].last_copy_start - RELEASE_MARGIN > cycle) begin
-          segments += packets[k].segments;
+          segments += (packets[k].ended && packets[k].last_cycle + RELEASE_MARGIN < cycle) ? packets[k].used
+                                                                                          : packets[k].segments;
         end
       end
     end
@@ -1175,6 +1182,25 @@ module reference_model;
       end
     end
     return 1;
+  endfunction
+
+  // whether a packet, found by its identification, was kept or dropped for room once it has settled
+  function automatic bit packet_kept(input bit [15:0] id);
+    for (int k = packets.size() - 1; k >= 0; k--) begin
+      if (packets[k].id == id) begin
+        return packets[k].state == STATE_DONE;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit packet_dropped(input bit [15:0] id);
+    for (int k = packets.size() - 1; k >= 0; k--) begin
+      if (packets[k].id == id) begin
+        return packets[k].state == STATE_DROPPED;
+      end
+    end
+    return 0;
   endfunction
 
   // a member entry is free when no group in the table reads it
