@@ -1,0 +1,122 @@
+Orthez-MCD physical flow
+========================
+
+The flow takes ``orthez_mcd`` from the RTL to a routed layout, its GDS and its views, in OpenROAD, Yosys and
+KLayout on the ASAP7 kit. It is driven by ``flow/flow.mk``, which the top ``Makefile`` includes, and each stage
+reads the database of the stage before from the build folder ``FLOW_BUILD`` (``build/orthez_mcd`` by default)
+and writes its own. A stage runs again only when the content of its inputs, its scripts, the settings or the
+thread count changes. The floorplan and the power grid are described in the floorplan document (Orthez-MCD
+floorplan).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes
+     - what it does
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``synth.v``
+     - maps the RTL to LVT and RVT cells at the slow corner
+   * - ``floorplan``, ``pdn``
+     - ``flow/floorplan.tcl``, ``flow/pdn.tcl``
+     - ``floorplan.odb``, ``pdn.odb``
+     - outline, macros, pins and power grid
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/scan.tcl``
+     - ``place.odb``
+     - taps, scan swap, global placement, chains, repair of slew, load and setup, legalization
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+     - clock trees, SRAM clock pins on the register tree, setup and hold repair at both corners
+   * - ``grt``
+     - ``flow/grt.tcl``
+     - ``grt.odb``
+     - global route, repair on its parasitics at both corners, antenna check
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``route.odb``
+     - detailed route and fill, only from a global route without overflow
+   * - ``final``
+     - ``flow/final.tcl``, ``flow/gds.sh``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
+     - final database, netlist without physical cells, extraction and the stream
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``orthez_mcd_slow.lib``, ``orthez_mcd_fast.lib``, ``orthez_mcd.lef``, ``feedthrough_pins_final.txt``
+     - timing models, the abstract and the feedthrough pin order of the final layout
+
+The clock tree and the final stage are reported at the slow and the fast corner by ``flow/report.tcl``, one
+corner in each OpenROAD session, into ``reports/STAGE_CORNER_*.rpt`` and a one-line
+``reports/STAGE_CORNER_summary.txt`` with setup and hold slack, hold slack with ``scan_en`` free, and the
+insertion delay and skew of each clock. ``make place-image`` and ``make final-image`` draw the layout of a
+stage into ``place.png`` or ``final.png``.
+
+Runs repeat exactly only at one thread count. ``FLOW_THREADS`` is 8 unless make's command line sets another,
+and the count is part of each stage's content stamp from placement on.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT, with LVT first, so that flops, ties and clock buffers are LVT. SLVT is loaded from
+the floorplan on, but it is barred everywhere except in setup repair (``repair_timing -setup`` at placement, after
+the clock tree and after global route), which takes it only on failing paths. Hold repair never takes SLVT. The
+specification allows at most 32% of the logic cells in SLVT. Taps, fill and macros are not counted.
+``make check-slvt`` holds the latest stage's database, or ``CHECK_ODB``, to that limit and exits 1 above it;
+``SLVT_LIMIT`` replaces the limit to show the check failing.
+
+Synthesis with SLVT in the Vt list was tried and left out (run 005). Synthesis already follows the kit's
+notes on slow logic at this size: no adder map, ABC run once after Yosys's own mapping with the area script,
+which maps for delay, and LVT first.
+
+Clock tree
+----------
+
+The tree is built with ``BUFx12_ASAP7_75t_L`` at every level, and its wires are estimated as M5, where the
+tree is routed, instead of the platform's figure for thin layers. The SRAMs' clock pins are taken off their
+clock net before the tree is built, because the tree builder would put them on a macro tree of their own,
+clocked well before the registers. After the build each SRAM joins the leaf net of the register tree whose
+driver stands nearest to its clock pin, among the leaves that hang from the same clock port through buffers
+alone. ``reports/cts_sram_clocks.txt`` lists each macro, its leaf and the distance.
+
+The constraints are read again once the tree is built, with ``::clock_tree_built`` set, so that clocks are
+propagated and the port budgets count from the mean clock arrival. Setup is then repaired in the functional
+mode and hold at both corners, with ``scan_en`` free so that the shift paths are repaired too, with a margin
+of 15 ps. Hold repair after the tree may use the HB delay cells, which the platform otherwise bars, because
+plain buffers could not reach the misses that the late gated branches leave (run 006). Hold repair after
+global route uses plain buffers only, and setup is repaired again after it. The slow and the fast corner are
+loaded together only in the repairing sessions.
+
+Routing
+-------
+
+Signals use M2 to M7 and the clock M4 to M7; M8 and M9 carry only the supply mesh. Global route reserves a
+share of each layer's tracks (``routing_adjustments`` in ``flow/settings.tcl``) and writes its congestion map
+to ``reports/grt_congestion.rpt`` and, after repair, ``reports/grt_congestion_final.rpt``. The route stage
+refuses to start when the last congestion table in ``logs/grt.log`` shows overflow. ASAP7's LEFs carry no
+antenna rules and the kit has no diode, so the antenna check runs and can find nothing. Fill is
+``FILLER`` and ``FILLERxp5`` only, since decap cells added after routing can break spacing to the wires.
+
+The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
+``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'
+GDS. The fakeram macros have no GDS in the kit and stay empty cells.
+
+Views
+-----
+
+Each timing model is written in an OpenROAD session of its own, with one corner loaded, on the final SPEF.
+The constraints are read from a run-time copy of ``constraints/interface.sdc`` without its
+``set_driving_cell`` line, because ``write_timing_model`` would count the clock port's driver into every
+arc, and a top gives each pin its own driver.
+
+Sign-off
+--------
+
+``signoff/orthez_mcd.toml`` takes the synthesized netlist, the final database and the GDS of the build folder
+in ``[vars]``. ``make signoff-timing``, ``signoff-layout`` and ``signoff-decks`` run one group on this build's
+layout into ``FLOW_BUILD/signoff_GROUP``; ``SIGNOFF_STAGE`` names an earlier database.

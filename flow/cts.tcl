@@ -1,0 +1,132 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
+
+read_repair_corners
+read_db $build/place.odb
+read_constraints func
+set_parasitic_estimates
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_dont_use [repair_only_cells]
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well
+# before the registers. Their clock pins leave the net for the build and join the
+# register tree's nearest leaf after it.
+set sram_clocks {}
+foreach master_name $macro_masters {
+  foreach inst [instances_of $master_name] {
+    set pin [$inst findITerm clk]
+    set root [clock_root [$pin getNet]]
+    if {$root eq ""} {
+      error "cts: [$inst getName] has no clock port behind its clock pin"
+    }
+    lappend sram_clocks [list $inst $root]
+    $pin disconnect
+  }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets
+
+# the port behind a net through buffers alone, so never behind a clock gate
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [iterm_net $driver A]
+  }
+  return ""
+}
+
+# tree nets that drive register clock pins, by the port they hang from
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet* [$net getName]]} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[register_master [[$iterm getInst] getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || !$registers} continue
+  set root [ungated_root $net]
+  if {$root ne ""} {
+    dict lappend leaves $root [list $net [inst_center $driver]]
+  }
+}
+
+set handle [open $build/reports/cts_sram_clocks.txt w]
+puts $handle "# macro leaf_net distance_um"
+foreach entry $sram_clocks {
+  lassign $entry inst root
+  if {![dict exists $leaves $root]} {
+    error "cts: no leaf of the $root tree to clock [$inst getName]"
+  }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net location
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts $handle [format "%-48s %-24s %6.1f" [$inst getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+close $handle
+
+# constraints again with the tree: propagated clocks, and port budgets from the mean arrival
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [slack_ps [sta::worst_slack_cmd max]] [slack_ps [sta::total_negative_slack_cmd max]] \
+  [slack_ps [sta::worst_slack_cmd min]]]
+
+# setup in functional mode, with SLVT allowed
+unset_dont_use [repair_only_cells]
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
+set_dont_use [repair_only_cells]
+
+# hold at both corners, with the scan enable free so that the shift paths are repaired too.
+# The platform bars the HB delay cells (*xp*), which give the most delay for their area.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells $hold_cells]
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "cts: after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, both corners" \
+  [slack_ps [sta::worst_slack_cmd max]] [slack_ps [sta::total_negative_slack_cmd max]] \
+  [slack_ps [sta::worst_slack_cmd min]]]
+puts [vt_summary cts $block]
+report_cts -out_file $build/reports/cts_tree.txt
+
+save_stage cts

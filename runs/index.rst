@@ -1,0 +1,120 @@
+Run records
+===========
+
+Each record gives the tool lines, the cause, the fix and what went unchecked. Slack is at the slow corner
+for setup and the worse of the slow and the fast corner for hold, unless the record says otherwise; before the
+clock tree, clocks are ideal. Figures on paths to or from an SRAM are estimates, since the SRAMs have a
+typical view only. A dash is a figure the run did not produce. The commit is the one the run's scripts were
+taken from, with the named scripts, not yet committed then, on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC markers
+     - utilization
+     - commit
+   * - 001 early sign-off, port entries
+     - placement (placeholder netlist)
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+     - 3725d60
+   * - 002 scan enable and chain ends
+     - placement
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+     - 3725d60
+   * - 003 first placement of the RTL
+     - placement
+     - −297.2 ps
+     - −173,374 ps
+     - +0.1 ps
+     - −
+     - −
+     - 55.4%
+     - 3725d60
+   * - 004 floorplan check on a moved macro
+     - placement (check only)
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+     - 3725d60
+   * - 005 placement setup repair
+     - placement
+     - −61.2 ps
+     - −104.3 ps
+     - +0.3 ps
+     - −
+     - −
+     - 55.7%
+     - 423ea7c
+   * - 006 clock tree, run 1 (BUFx2 for hold)
+     - clock tree
+     - +7.0 ps
+     - 0
+     - −78.2 ps
+     - −
+     - −
+     - −
+     - 423ea7c and flow/cts.tcl
+   * - 006 clock tree, run 2 (HB cells for hold)
+     - clock tree
+     - −78.9 ps
+     - −7,486.5 ps
+     - −47.9 ps
+     - −
+     - −
+     - −
+     - 423ea7c and flow/cts.tcl
+   * - 007 RTL timing rounds and placement
+     - placement
+     - +15.1 ps
+     - 0
+     - −0.4 ps (ideal clocks)
+     - −
+     - −
+     - 54.7%
+     - 4cf542d
+   * - 008 global route, run 1 (HB cells for hold)
+     - global route
+     - −115.6 ps
+     - −18,757.4 ps
+     - +13.1 ps
+     - 0
+     - −
+     - 60.3%
+     - 423ea7c and flow/cts.tcl, flow/grt.tcl
+   * - 008 global route, run 2 (BUFx2 for hold)
+     - global route
+     - +4.0 ps
+     - 0
+     - +1.2 ps
+     - 0
+     - −
+     - 60.3%
+     - 423ea7c and flow/cts.tcl, flow/grt.tcl
+   * - 009 detailed route, first run
+     - detailed route, stopped in iteration 1
+     - −
+     - −
+     - −
+     - 0
+     - 22,655 after iteration 0
+     - 60.3%
+     - 423ea7c and flow/cts.tcl, flow/grt.tcl, flow/route.tcl

@@ -9,8 +9,8 @@ cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM ma
 ![orthez_mcd after placement](doc/images/orthez_mcd_place.png)
 
 The block is placed, with scan chains stitched, and meets its clock at placement. It is **not signed off**: the
-clock tree, routing, GDS and the full sign-off run are not yet part of `make`, and `signoff run` has not given
-SIGNOFF PASS. Open items stand in `signoff/pending` and in the table below.
+clock tree and global route scripts have run on an earlier placement (runs 006 and 008), detailed routing has not
+finished (run 009), and `signoff run` has not given SIGNOFF PASS. Open items stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -21,7 +21,8 @@ at the slow corner with ideal clocks and estimated wires, before the clock tree.
 |---|---|---|---|---|
 | core clock, setup at SS with OCV | 909 ps | WNS +15.1 ps, TNS 0 at placement | at placement only | runs 007, 4cf542d |
 | fabric clock | 1,000 ps | within the block's WNS of +15.1 ps at placement | at placement only | runs 007, 4cf542d |
-| hold at SS and FF | 8 ps uncertainty | not measured with a built tree in `make` | open | |
+| hold at SS and FF | 8 ps uncertainty | +1.2 ps FF, +19.1 ps SS at global route, on the placement before the second repair | open, not routed | runs 008 |
+| clock skew | (project's own check) | core_clk 203 ps at SS, from the clock gates' branches | open | runs 006 |
 | first copy descriptor, idle block | at most 11 cycles | 9 (IHL 5), 11 (IHL 15) | yes, bench | bench run latency, 2de7cd7 |
 | 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, 2de7cd7 |
 | feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run, 2de7cd7 |
@@ -31,7 +32,8 @@ at the slow corner with ideal clocks and estimated wires, before the clock tree.
 | static IR drop | 2.5% per rail | not analysed | open | |
 | scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops, clock-pure | stitched, shift not simulated | floorplan check, 4cf542d |
 | four-state reset | no control output unknown after reset | none on the synthesized netlist | yes | `make reset-check` |
-| mutants | 85% of 30, 70% of 20 control | 24 of 30, 11 of 20 | open | signoff/pending |
+| mutants | 85% of 30, 70% of 20 control | 25 of 30 (83%), 14 of 20 control (70%) | control closed, all open | signoff/pending |
+| configuration commands | as the interface specification gives them | a packet that ends in its admission beat, or follows a refused one, can apply a stale command | open, design fault | signoff/pending, doc/verification.rst |
 | coverage, gate simulation, equivalence, routing, DRC, LVS | sign-off | not run | open | |
 
 ## Use
