@@ -17,9 +17,15 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-# four-state reset simulation of the synthesized netlist
+# four-state reset simulation, of the synthesized netlist unless RESET_NETLIST names another
+RESET_NETLIST ?= $(BUILD)/orthez_mcd/synth.v
 reset-check:
-	BUILD=$(BUILD) bash scripts/reset_xcheck.sh $(BUILD)/orthez_mcd/synth.v
+	BUILD=$(BUILD) bash scripts/reset_xcheck.sh $(RESET_NETLIST)
+
+# gate-level scan shift through every chain of a stage's database, final unless SCAN_STAGE names another
+.PHONY: scan-check
+scan-check:
+	BUILD=$(BUILD) bash scripts/scan_shift.sh $(SCAN_STAGE)
 
 check:
 	bash scripts/check.sh
