@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/clock_gates.tcl
 
 read_repair_corners
 read_db $build/place.odb
@@ -10,6 +11,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_dont_use [repair_only_cells]
+
+puts "cts: [clone_clock_gates $block $gate_flop_limit $gate_master $build/reports/cts_gate_copies.txt] gates and copies"
+detailed_placement
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well
 # before the registers. Their clock pins leave the net for the build and join the
@@ -27,8 +31,16 @@ foreach master_name $macro_masters {
   }
 }
 
+# Trees only from the clock ports: the gates are sinks, and each drives its flops directly.
+# The gates form the builder's macro tree, which clusters them by tens within 40 um. Repeaters
+# every 60 um shorten the long branches to the east edge, which otherwise came 50 ps late.
+set root_nets {}
+foreach port {core_clk fab_clk} {
+  lappend root_nets [[[$block findBTerm $port] getNet] getName]
+}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -clk_nets $root_nets -macro_clustering_size 10 -macro_clustering_max_diameter 40 -distance_between_buffers 60 \
   -repair_clock_nets
 
 # the port behind a net through buffers alone, so never behind a clock gate
@@ -95,6 +107,11 @@ foreach entry $sram_clocks {
 }
 close $handle
 
+order_chains_by_clock $block $scan_chains [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix] \
+  $build/reports/scan_chains.txt $build/reports/cts_scan_order.txt
+puts "cts: [remove_unloaded_buffers $block] buffers left unloaded by the new chain order removed"
+global_connect
+
 # constraints again with the tree: propagated clocks, and port budgets from the mean arrival
 set ::clock_tree_built 1
 read_constraints func
@@ -110,12 +127,11 @@ unset_dont_use [repair_only_cells]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
 set_dont_use [repair_only_cells]
 
-# hold at both corners, with the scan enable free so that the shift paths are repaired too.
-# The platform bars the HB delay cells (*xp*), which give the most delay for their area.
+# Hold at both corners, with the scan enable free so that the shift paths are repaired too.
+# Plain buffers serve: the HB delay cells are slow at the slow corner and broke setup on
+# paths that also feed a register behind an earlier clock.
 unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use [get_lib_cells $hold_cells]
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -23,7 +23,7 @@ FLOW_STAGE_INPUTS = flow/settings.tcl flow/common.tcl constraints/func.sdc const
 # timing of a stage at one corner, in a session of its own
 flow_report = env REPORT_STAGE=$(1) REPORT_CORNER=$(2) $(FLOW_RUN) report_$(1)_$(2) $(FLOW_OPENROAD) flow/report.tcl
 
-.PHONY: setup synth floorplan pdn place cts grt route final views check-floorplan check-slvt \
+.PHONY: setup synth floorplan pdn place cts grt route final views check-floorplan check-slvt check-clocks \
   place-image final-image signoff-timing signoff-layout signoff-decks FORCE
 
 setup: $(FLOW_BUILD)/platform.done
@@ -79,7 +79,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place
 
 # clock tree, repaired at both corners, then reported at each
 $(FLOW_STAMPS)/cts: FORCE $(FLOW_BUILD)/place.odb
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/place.odb flow/cts.tcl flow/scan.tcl flow/report.tcl $(FLOW_STAGE_INPUTS)
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/scan.tcl flow/report.tcl $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts
 	$(FLOW_RUN) cts $(FLOW_OPENROAD) flow/cts.tcl
@@ -124,6 +124,11 @@ check-floorplan: $(FLOW_BUILD)/place.odb
 # the specification's SLVT share, on the latest stage's database or on CHECK_ODB
 check-slvt:
 	$(FLOW_OPENROAD) scripts/slvt_share.tcl
+
+# insertion delay, skew and port registers of each clock, one corner a session
+check-clocks:
+	CLOCK_CORNER=slow $(FLOW_OPENROAD) scripts/clock_report.tcl
+	CLOCK_CORNER=fast $(FLOW_OPENROAD) scripts/clock_report.tcl
 
 # sign-off groups on this build's layout; -D stage=place judges an earlier database
 SIGNOFF_STAGE ?= final

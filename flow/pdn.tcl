@@ -17,7 +17,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.8 -pitch 10.8 -offset 2.7
+
+# M8 carries no signals, so its straps stand every 2.7 um to shorten the resistive M5 runs
+# between via stacks. They are kept 0.4 um wide, because each stack's M6 landing is as tall
+# as the M8 strap and blocks M6 tracks.
+add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.4 -pitch 2.7 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -27,9 +31,21 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros: their M4 supply pins meet the M5 straps above them
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+set payload_masters {fakeram7_256x256}
+define_pdn_grid -name payload_macros -macro -cells $payload_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid payload_macros -layers {M4 M5}
+
+# The narrower macros draw their whole current through one or two core straps each, so
+# they get M5 straps of their own every 2.7 um. The payload pair keeps the core straps,
+# since the feedthrough runs over it on M5.
+set narrow_masters [lsearch -all -inline -not -exact $macro_masters $payload_masters]
+define_pdn_grid -name narrow_macros -macro -cells $narrow_masters -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid narrow_macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch 2.7 -offset 1.2
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M8} -cut_pitch {0.114 0.114}
 
 pdngen
 

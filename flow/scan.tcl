@@ -338,3 +338,111 @@ proc stitch_scan_chains {block core_chains buffer_master report} {
   puts [format "scan: %d chains, %d core_clk flops in %d, %d fab_clk flops in 1, %d captures of a crossing kept off chain ends" \
     [llength $chains] [llength $core_flops] $core_chains [llength $fabric_flops] [dict size $first_stage]]
 }
+
+# the flop that a chain net feeds, through any buffers that repair put on it
+proc chain_successor {net {depth 0}} {
+  if {$depth > 16} {
+    return ""
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach buffer $buffers {
+    set next [iterm_net $buffer Y]
+    if {$next eq "NULL"} continue
+    set flop [chain_successor $next [expr {$depth + 1}]]
+    if {$flop ne ""} {
+      return $flop
+    }
+  }
+  return ""
+}
+
+proc chain_flops {block index} {
+  set flops {}
+  set flop [chain_successor [port_net $block "scan_in\[$index\]"]]
+  while {$flop ne ""} {
+    lappend flops $flop
+    set flop [chain_successor [iterm_net $flop QN]]
+  }
+  return $flops
+}
+
+# After the clock tree, each chain keeps its flops but takes them a clock net at a time, in
+# the order in which each net's first flop came. Neighbours on one net see no skew, so
+# only the steps from net to net need hold buffers.
+proc order_chains_by_clock {block chain_count buffer_master chain_report order_report} {
+  set flops {}
+  set clock_of {}
+  foreach inst [$block getInsts] {
+    if {[flop_master [$inst getMaster]]} {
+      lappend flops $inst
+      dict set clock_of [$inst getName] [clock_root [iterm_net $inst CLK]]
+    }
+  }
+  set first_stage [first_stages $flops $clock_of]
+
+  set chains [open $chain_report w]
+  puts $chains "# chain clock flops first last"
+  set handle [open $order_report w]
+  puts $handle "# chain flops clock_nets steps_between_nets_before after"
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [chain_flops $block $index]
+    if {![llength $chain]} {
+      error "scan: chain $index has no flops"
+    }
+    set groups {}
+    set before 0
+    set previous ""
+    foreach flop $chain {
+      set net [[iterm_net $flop CLK] getName]
+      dict lappend groups $net $flop
+      if {$net ne $previous} {
+        incr before
+      }
+      set previous $net
+    }
+    set ordered {}
+    dict for {net members} $groups {
+      lappend ordered {*}$members
+    }
+    set ordered [stitch_chain $block $index $ordered $first_stage $buffer_master]
+    set after 0
+    set previous ""
+    foreach flop $ordered {
+      set net [[iterm_net $flop CLK] getName]
+      if {$net ne $previous} {
+        incr after
+      }
+      set previous $net
+    }
+    puts $handle [format "%2d %5d %4d %5d %5d" $index [llength $ordered] [dict size $groups] $before $after]
+    puts $chains [format "%2d %-8s %5d %s %s" $index [dict get $clock_of [[lindex $ordered 0] getName]] \
+      [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+  }
+  close $handle
+  close $chains
+}
+
+# buffers left driving nothing once the chains were stitched again
+proc remove_unloaded_buffers {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [iterm_net $inst Y]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}

@@ -99,7 +99,11 @@ set clock_layer M5
 set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
 set cts_setup_margin 10
 set hold_margin 15
-set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Clock gates are cloned so that each copy drives at most this many flops, the most that an
+# ICGx4 drives within the clock slew limit with room for wire.
+set gate_flop_limit 16
+set gate_master ICGx4_ASAP7_75t_$primary_suffix
 set corner_libraries {slow SS fast FF}
 
 # routing
