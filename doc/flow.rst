@@ -77,6 +77,16 @@ which maps for delay, and LVT first.
 Clock tree
 ----------
 
+The RTL gives one clock gate to each enable, and the largest gates drive 300 to 412 flops. The tree builder
+treats a gate's clock pin as one sink and builds a second tree below it, so those flops arrived up to 200 ps
+after the free registers at the slow corner (run 006). The clock tree stage therefore first clones every gate
+(``flow/clock_gates.tcl``). Each gate's flops are halved along the longer side of their bounding box until no
+group holds more than 16, and each group gets a copy of the gate, an ``ICGx4_ASAP7_75t_L`` at the group's
+centre, with the same enable and scan enable. ``reports/cts_gate_copies.txt`` lists each gate, its flops and its
+copies. The trees are then built from the clock ports alone, so that the copies are sinks that drive their
+flops directly. The builder clusters the copies ten at a time within 40 um, and repeaters every 60 um shorten
+the long branches.
+
 The tree is built with ``BUFx12_ASAP7_75t_L`` at every level, and its wires are estimated as M5, where the
 tree is routed, instead of the platform's figure for thin layers. The SRAMs' clock pins are taken off their
 clock net before the tree is built, because the tree builder would put them on a macro tree of their own,
@@ -84,13 +94,36 @@ clocked well before the registers. After the build each SRAM joins the leaf net 
 driver stands nearest to its clock pin, among the leaves that hang from the same clock port through buffers
 alone. ``reports/cts_sram_clocks.txt`` lists each macro, its leaf and the distance.
 
+Once the tree stands, each scan chain keeps its flops but takes them one clock net at a time, in the order in
+which each net's first flop came, and ends off a synchronizer's first stage as before. Neighbours on one net
+see no skew, so only the steps between nets can miss hold. The new order is written to
+``reports/scan_chains.txt``, and ``reports/cts_scan_order.txt`` gives the steps between nets before and after.
+
 The constraints are read again once the tree is built, with ``::clock_tree_built`` set, so that clocks are
 propagated and the port budgets count from the mean clock arrival. Setup is then repaired in the functional
 mode and hold at both corners, with ``scan_en`` free so that the shift paths are repaired too, with a margin
-of 15 ps. Hold repair after the tree may use the HB delay cells, which the platform otherwise bars, because
-plain buffers could not reach the misses that the late gated branches leave (run 006). Hold repair after
-global route uses plain buffers only, and setup is repaired again after it. The slow and the fast corner are
-loaded together only in the repairing sessions.
+of 15 ps. Hold repair uses plain buffers, at the tree stage and after global route, since the HB delay cells
+are slow at the slow corner and broke setup on paths that also feed an earlier-clocked register (run 006).
+The slow and the fast corner are loaded together only in the repairing sessions.
+
+``make check-clocks`` reports, at each corner, each clock's insertion delay and skew over its registers, its
+SRAMs' arrival, and the spread of the registers on port paths about their mean, into
+``reports/clocks_STAGE_CORNER.txt``. It fails when a clock reaches no register, when clocks are ideal, or
+when a corner exceeds the clock plan's bounds, which are set for the slow corner. ``CLOCK_SKEW_LIMIT``
+replaces the skew bounds, to see the check fail.
+
+.. list-table:: Clock plan, slow corner
+   :header-rows: 1
+
+   * - clock
+     - insertion delay
+     - skew over its registers
+   * - core_clk
+     - at most 550 ps
+     - at most 120 ps
+   * - fab_clk
+     - at most 300 ps
+     - at most 60 ps
 
 Routing
 -------

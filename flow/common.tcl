@@ -123,3 +123,38 @@ proc drc_count {report} {
   close $handle
   return $count
 }
+
+# Hold repair can stall on a few endpoints, repeating one move without gain. Those left within
+# the margin get a delay cell in front of the pin, one a round, where setup has room for it.
+proc mend_hold {margin_ps setup_room_ps cell rounds report} {
+  set handle [open $report w]
+  puts $handle "# round endpoint hold_slack_ps setup_slack_ps action"
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+      lappend endpoints [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    if {![llength $endpoints]} break
+
+    # the path ends go stale once a cell is inserted, so pins are found again by name
+    set count 0
+    foreach endpoint $endpoints {
+      lassign $endpoint name hold
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup < $setup_room_ps} {
+        puts $handle [format "%d %s %.1f %.1f left, no setup room" $round $name $hold $setup]
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name hold_mend_${round}_$count -net_name hold_mend_net_${round}_$count
+      puts $handle [format "%d %s %.1f %.1f delay cell" $round $name $hold $setup]
+      incr count
+    }
+    incr inserted $count
+    if {!$count} break
+  }
+  close $handle
+  return $inserted
+}

@@ -47,7 +47,9 @@ unset_dont_use [repair_only_cells]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
 set_dont_use [repair_only_cells]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose
+set mended [mend_hold $hold_margin $hold_setup_room $hold_mend_cell 6 $build/reports/grt_hold_mend.txt]
+puts "grt: $mended delay cells where hold repair stopped"
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [repair_only_cells]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose

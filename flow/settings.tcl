@@ -100,6 +100,12 @@ set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
 set cts_setup_margin 10
 set hold_margin 15
 
+# After global route, hold repair stops after this many moves, and the endpoints left within
+# the margin get a delay cell in front of the pin where setup keeps this much room.
+set hold_iterations 3000
+set hold_setup_room 60
+set hold_mend_cell HB1xp67_ASAP7_75t_$primary_suffix
+
 # Clock gates are cloned so that each copy drives at most this many flops, the most that an
 # ICGx4 drives within the clock slew limit with room for wire.
 set gate_flop_limit 16
