@@ -15,6 +15,14 @@ set_dont_use [repair_only_cells]
 puts "cts: [clone_clock_gates $block $gate_flop_limit $gate_master $build/reports/cts_gate_copies.txt] gates and copies"
 detailed_placement
 
+# Each enable and the scan enable now reach up to 26 copies each, so their nets are buffered
+# again; the first setup miss of an unbuffered enable net was 560 ps.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well
 # before the registers. Their clock pins leave the net for the build and join the
 # register tree's nearest leaf after it.
