@@ -3,20 +3,25 @@
 # second tree below it, so those flops arrived up to 200 ps late. Each gate is cloned here so
 # that every copy drives a small group of nearby flops directly, with no tree below it.
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# A group is halved until it holds at most $limit flops within a box of $span on its longer side.
+proc split_sinks {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set ordered [lsort -integer -index $axis $sinks]
-  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
-  set cut [expr {max(1, ($groups / 2) * $limit)}]
-  return [concat [split_sinks [lrange $ordered 0 [expr {$cut - 1}]] $limit] \
-    [split_sinks [lrange $ordered $cut end] $limit]]
+  if {[llength $sinks] <= $limit} {
+    set cut [expr {[llength $sinks] / 2}]
+  } else {
+    set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+    set cut [expr {max(1, ($groups / 2) * $limit)}]
+  }
+  return [concat [split_sinks [lrange $ordered 0 [expr {$cut - 1}]] $limit $span] \
+    [split_sinks [lrange $ordered $cut end] $limit $span]]
 }
 
 proc group_center {group} {
@@ -29,7 +34,7 @@ proc group_center {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
-proc clone_clock_gates {block limit master_name report} {
+proc clone_clock_gates {block limit span_um master_name report} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "clock gates: no master $master_name"
@@ -53,7 +58,7 @@ proc clone_clock_gates {block limit master_name report} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]
     }
-    set groups [split_sinks $sinks $limit]
+    set groups [split_sinks $sinks $limit [expr {round($span_um * [$block getDbUnitsPerMicron])}]]
 
     set index 0
     foreach group [lrange $groups 1 end] {

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_dont_use [repair_only_cells]
 
-puts "cts: [clone_clock_gates $block $gate_flop_limit $gate_master $build/reports/cts_gate_copies.txt] gates and copies"
+puts "cts: [clone_clock_gates $block $gate_flop_limit $gate_span $gate_master $build/reports/cts_gate_copies.txt] gates and copies"
 detailed_placement
 
 # Each enable and the scan enable now reach up to 26 copies each, so their nets are buffered

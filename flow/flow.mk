@@ -17,7 +17,7 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_RUN = sh flow/run.sh
 FLOW_TOP := orthez_mcd
-FLOW_STAGE_INPUTS = flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/interface.sdc \
+FLOW_STAGE_INPUTS = flow/settings.tcl flow/settings_route.tcl flow/common.tcl constraints/func.sdc constraints/interface.sdc \
   setting:$(FLOW_THREADS)
 
 # timing of a stage at one corner, in a session of its own

@@ -1,0 +1,30 @@
+# clock tree
+# The platform's clock wire estimate (51 ohm/um) is for thin layers, and the tree runs
+# on M5 and above.
+set clock_layer M5
+set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
+set cts_setup_margin 10
+set hold_margin 15
+
+# After global route, hold repair stops after this many moves, and the endpoints left within
+# the margin get a delay cell in front of the pin where setup keeps this much room.
+set hold_iterations 3000
+set hold_setup_room 60
+set hold_mend_cell HB1xp67_ASAP7_75t_$primary_suffix
+
+# Clock gates are cloned so that each copy drives at most this many flops, within a box of
+# this side in um, which an ICGx4 drives within the 60 ps clock slew limit at the typical corner.
+set gate_flop_limit 16
+set gate_span 12
+set gate_master ICGx4_ASAP7_75t_$primary_suffix
+set corner_libraries {slow SS fast FF}
+
+# routing
+# Global route reserves this share of each layer's tracks; the platform's figure is 0.25
+# on every layer.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set droute_end_iteration 64
+
+# Fill cells hold no metal but the rails. The decap cells are left out, because cells
+# added after routing can break spacing to the wires.
+set fill_cells [list FILLER_ASAP7_75t_$primary_suffix FILLERxp5_ASAP7_75t_$primary_suffix]
