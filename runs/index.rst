@@ -118,3 +118,21 @@ taken from, with the named scripts, not yet committed then, on top.
      - 22,655 after iteration 0
      - 60.3%
      - 423ea7c and flow/cts.tcl, flow/grt.tcl, flow/route.tcl
+   * - 010 clock tree from cloned gates, scratch (variant e tree, chains by clock net)
+     - clock tree
+     - −1.0 ps
+     - −1.0 ps
+     - +10.6 ps
+     - −
+     - −
+     - −
+     - 9d79f62
+   * - 010 global route on that tree, scratch, stopped in hold repair
+     - global route, stopped
+     - −144.6 ps before repair
+     - −9,282.9 ps before repair
+     - −16.5 ps, stalled
+     - 0
+     - −
+     - −
+     - 9d79f62
