@@ -77,7 +77,6 @@ module command_queue (
   logic [15:0]           entry_write;
   logic [15:0]           entry_clk;
   logic [3:0]            write_position;
-  logic [3:0]            region_start;
   logic [3:0]            read_position;
   logic [1:0]            written;
   logic [4:0]            freed;
@@ -134,15 +133,12 @@ module command_queue (
     assign entry[e] = value;
   end
 
-  // Commands are written in stream order from the start of the packet's region. A packet that ends early
-  // leaves part of its region unwritten, so the next region starts at its end whatever was written.
+  // Commands are written in stream order. A packet that reserved entries writes exactly its count, padded
+  // out when it ends early, so the position needs no correction at its end, where the next packet's first
+  // commands may already be arriving.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_position <= 4'd0;
-      region_start <= 4'd0;
-    end else if (config_end_valid && config_end_reserved) begin
-      write_position <= region_start + config_end_count[3:0];
-      region_start <= region_start + config_end_count[3:0];
     end else begin
       write_position <= write_position + {2'd0, written};
     end

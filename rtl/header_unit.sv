@@ -526,7 +526,8 @@ module header_unit (
     end
   end
 
-  assign strip_words_now = (first ? port_config : is_config) ? {1'b0, ihl} + 5'd2 :
+  // A packet that ends in its admission beat is classed by its port, since is_config loads only at that beat's end.
+  assign strip_words_now = (before_admission ? port_config : is_config) ? {1'b0, ihl} + 5'd2 :
                            {1'b0, ihl} + 5'd7 + {4'd0, immediate_now};
 
   always_ff @(posedge clk) begin
