@@ -58,6 +58,16 @@ model = ["models/fakeram7_256x256.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# fields that the interface specification gives as zero
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[122]", "m_axis_tuser[123]", "m_axis_tuser[124]", "m_axis_tuser[125]", "m_axis_tuser[126]",
+         "wqe_req_data[46]", "wqe_req_data[47]", "wqe_req_data[48]", "wqe_req_data[49]", "wqe_req_data[50]",
+         "wqe_req_data[51]", "wqe_req_data[52]", "wqe_req_data[53]", "wqe_req_data[54]", "wqe_req_data[55]",
+         "wqe_req_data[56]", "wqe_req_data[57]", "wqe_req_data[58]", "wqe_req_data[59]", "wqe_req_data[60]",
+         "wqe_req_data[61]", "wqe_req_data[62]", "wqe_req_data[63]"]
+reason = "bits 126 to 122 of a copy descriptor and bits 63 to 46 of a WQE request are zero by the interface specification"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
