@@ -42,6 +42,10 @@ Stages
      - ``flow/route.tcl``
      - ``route.odb``
      - detailed route and fill, only from a global route without overflow
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``eco.odb``, ``eco.spef``
+     - extraction at both corners; where setup or hold fails, repair with the router's ECO mode
    * - ``final``
      - ``flow/final.tcl``, ``flow/gds.sh``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
@@ -134,6 +138,12 @@ to ``reports/grt_congestion.rpt`` and, after repair, ``reports/grt_congestion_fi
 refuses to start when the last congestion table in ``logs/grt.log`` shows overflow. ASAP7's LEFs carry no
 antenna rules and the kit has no diode, so the antenna check runs and can find nothing. Fill is
 ``FILLER`` and ``FILLERxp5`` only, since decap cells added after routing can break spacing to the wires.
+
+The ECO stage extracts the routed database and times it at both corners. Where nothing fails it passes the
+database on unchanged. Otherwise it takes the fill out, repairs setup and then hold, with the delay cells of the
+global route stage where hold repair stops, legalizes, and strips the wires of every net whose pins, cells or
+places changed, so that the router's incremental passes route only those again. ``reports/eco_summary.txt``
+gives the slack before and after and the count of nets routed again.
 
 The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
 ``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 global_connect
 save_stage final

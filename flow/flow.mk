@@ -23,7 +23,7 @@ FLOW_STAGE_INPUTS = flow/settings.tcl flow/settings_route.tcl flow/common.tcl co
 # timing of a stage at one corner, in a session of its own
 flow_report = env REPORT_STAGE=$(1) REPORT_CORNER=$(2) $(FLOW_RUN) report_$(1)_$(2) $(FLOW_OPENROAD) flow/report.tcl
 
-.PHONY: setup synth floorplan pdn place cts grt route final views check-floorplan check-slvt check-clocks \
+.PHONY: setup synth floorplan pdn place cts grt route eco final views check-floorplan check-slvt check-clocks \
   place-image final-image signoff-timing signoff-layout signoff-decks FORCE
 
 setup: $(FLOW_BUILD)/platform.done
@@ -34,6 +34,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/$(FLOW_TOP)_fast.lib
 place-image: $(FLOW_BUILD)/place.png
@@ -99,9 +100,16 @@ $(FLOW_STAMPS)/route: FORCE $(FLOW_BUILD)/grt.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
 	$(FLOW_RUN) route $(FLOW_OPENROAD) flow/route.tcl
 
+# timing closure on the routed database with extracted parasitics
+$(FLOW_STAMPS)/eco: FORCE $(FLOW_BUILD)/route.odb
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_STAGE_INPUTS)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
+	$(FLOW_RUN) eco $(FLOW_OPENROAD) flow/eco.tcl
+
 # final database, DEF, netlist, SPEF and GDS, then timing on the extracted parasitics
-$(FLOW_STAMPS)/final: FORCE $(FLOW_BUILD)/route.odb
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb flow/final.tcl flow/gds.sh flow/report.tcl $(FLOW_STAGE_INPUTS)
+$(FLOW_STAMPS)/final: FORCE $(FLOW_BUILD)/eco.odb
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/eco.odb flow/final.tcl flow/gds.sh flow/report.tcl $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final
 	$(FLOW_RUN) final $(FLOW_OPENROAD) flow/final.tcl

@@ -8,7 +8,7 @@ set hold_margin 15
 
 # After global route, hold repair stops after this many moves, and the endpoints left within
 # the margin get a delay cell in front of the pin where setup keeps this much room.
-set hold_iterations 3000
+set hold_iterations 300
 set hold_setup_room 60
 set hold_mend_cell HB1xp67_ASAP7_75t_$primary_suffix
 

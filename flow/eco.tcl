@@ -1,0 +1,107 @@
+source [file dirname [info script]]/common.tcl
+
+# Timing closure on the routed database with extracted parasitics at both corners. Where
+# nothing fails, the routed database passes on unchanged.
+read_repair_corners
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_dont_use [repair_only_cells]
+
+proc extract_both_corners {} {
+  global build platform
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  foreach corner [dict keys $::corner_libraries] {
+    read_spef -corner $corner $build/eco.spef
+  }
+}
+
+proc slack_summary {step} {
+  set line "eco: $step"
+  foreach corner [dict keys $::corner_libraries] {
+    set scene [sta::find_scene $corner]
+    append line [format ", %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps" $corner \
+      [slack_ps [sta::worst_slack_scene $scene max]] [slack_ps [sta::total_negative_slack_scene_cmd $scene max]] \
+      [slack_ps [sta::worst_slack_scene $scene min]]]
+  }
+  puts $line
+  return $line
+}
+
+# each net's pins, their cells and places, to find the nets that a repair touched
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+extract_both_corners
+unset_case_analysis [get_ports scan_en]
+set before [slack_summary "routed"]
+set hold_worst [slack_ps [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports scan_en]
+set setup_worst [slack_ps [sta::worst_slack_cmd max]]
+
+set handle [open $build/reports/eco_summary.txt w]
+puts $handle $before
+if {$setup_worst >= 0 && $hold_worst >= 0} {
+  puts $handle "eco: nothing to repair"
+  close $handle
+  save_stage eco
+  exit
+}
+
+set signatures [net_signatures $block]
+remove_fillers
+global_route -start_incremental
+
+# setup in functional mode, with SLVT allowed; hold at both corners with the scan enable free
+unset_dont_use [repair_only_cells]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set_dont_use [repair_only_cells]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_iterations $hold_iterations -verbose
+set mended [mend_hold 5 $hold_setup_room $hold_mend_cell 4 $build/reports/eco_hold_mend.txt]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again; the router keeps the rest.
+set rerouted 0
+dict for {name pins} [net_signatures $block] {
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+filler_placement $fill_cells
+global_connect
+
+extract_both_corners
+unset_case_analysis [get_ports scan_en]
+set after [slack_summary "after repair"]
+set_case_analysis 0 [get_ports scan_en]
+puts $handle [format "eco: %d delay cells where hold repair stopped, %d nets routed again, %d router violations" \
+  $mended $rerouted [drc_count $build/reports/eco_drc.rpt]]
+puts $handle $after
+close $handle
+
+save_stage eco
