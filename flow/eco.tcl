@@ -10,9 +10,11 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_dont_use [repair_only_cells]
 
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 typical
+
 proc extract_both_corners {} {
   global build platform
-  define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/eco.spef
   foreach corner [dict keys $::corner_libraries] {

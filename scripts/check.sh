@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# The README's test command: the fast sign-off groups, the flow through global placement, the early
-# sign-off on the placed database and the floorplan and scan target check.
+# make check, the README's test command, as CI runs it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +43,10 @@ record floorplan $?
 echo "== slvt share"
 make -s check-slvt
 record slvt $?
+
+echo "== scan shift through every chain of the placed database"
+make -s scan-check SCAN_STAGE=place
+record scan $?
 
 wait "$function_job"
 status=$?
