@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-# Timing closure on the routed database with extracted parasitics at both corners. Where
-# nothing fails, the routed database passes on unchanged.
+# Timing closure on the routed database with extracted parasitics at both corners, then fill.
+# Where nothing fails, the routed database is only filled.
 read_repair_corners
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -61,12 +61,14 @@ puts $handle $before
 if {$setup_worst >= 0 && $hold_worst >= 0} {
   puts $handle "eco: nothing to repair"
   close $handle
+  filler_placement $fill_cells
+  check_placement
+  global_connect
   save_stage eco
   exit
 }
 
 set signatures [net_signatures $block]
-remove_fillers
 global_route -start_incremental
 
 # setup in functional mode, with SLVT allowed; hold at both corners with the scan enable free
@@ -95,6 +97,7 @@ global_route -end_incremental
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 filler_placement $fill_cells
+check_placement
 global_connect
 
 extract_both_corners

@@ -14,12 +14,8 @@ detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/repo
   -droute_end_iter $droute_end_iteration -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 
-filler_placement $fill_cells
-check_placement
-global_connect
-
 set violations [drc_count $build/reports/route_drc.rpt]
-set summary [format "route: %d router violations, %d instances with fill" $violations [llength [$block getInsts]]]
+set summary [format "route: %d router violations, %d instances" $violations [llength [$block getInsts]]]
 puts $summary
 set handle [open $build/reports/route_summary.txt w]
 puts $handle $summary

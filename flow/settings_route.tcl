@@ -25,6 +25,10 @@ set corner_libraries {slow SS fast FF}
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set droute_end_iteration 64
 
-# Fill cells hold no metal but the rails. The decap cells are left out, because cells
-# added after routing can break spacing to the wires.
-set fill_cells [list FILLER_ASAP7_75t_$primary_suffix FILLERxp5_ASAP7_75t_$primary_suffix]
+# Fill cells hold no metal but the rails, and each threshold voltage needs its own beside
+# its cells. The decap cells are left out, because cells added after routing can break
+# spacing to the wires.
+set fill_cells {}
+foreach vt $vt_list {
+  lappend fill_cells FILLER_ASAP7_75t_[cell_suffix $vt] FILLERxp5_ASAP7_75t_[cell_suffix $vt]
+}
