@@ -10,17 +10,11 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_dont_use [repair_only_cells]
 
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-define_process_corner -ext_model_index 0 typical
-
-proc extract_both_corners {} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
-  foreach corner [dict keys $::corner_libraries] {
-    read_spef -corner $corner $build/eco.spef
-  }
+# the routed database's parasitics, extracted in a session of their own, at both corners
+foreach corner [dict keys $corner_libraries] {
+  read_spef -corner $corner $build/route.spef
 }
+set_parasitic_estimates
 
 proc slack_summary {step} {
   set line "eco: $step"
@@ -49,7 +43,6 @@ proc net_signatures {block} {
   return $signatures
 }
 
-extract_both_corners
 unset_case_analysis [get_ports scan_en]
 set before [slack_summary "routed"]
 set hold_worst [slack_ps [sta::worst_slack_cmd min]]
@@ -71,12 +64,13 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
 set signatures [net_signatures $block]
 global_route -start_incremental
 
-# setup in functional mode, with SLVT allowed; hold at both corners with the scan enable free
+# Setup in functional mode, with SLVT allowed. Hold at both corners, with the scan enable
+# free, takes only the delay cells: repair_timing -hold took about 20 minutes after global
+# route, and the misses left after routing are few.
 unset_dont_use [repair_only_cells]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 set_dont_use [repair_only_cells]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_iterations $hold_iterations -verbose
 set mended [mend_hold 5 $hold_setup_room $hold_mend_cell 4 $build/reports/eco_hold_mend.txt]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
@@ -100,13 +94,9 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-extract_both_corners
-unset_case_analysis [get_ports scan_en]
-set after [slack_summary "after repair"]
-set_case_analysis 0 [get_ports scan_en]
-puts $handle [format "eco: %d delay cells where hold repair stopped, %d nets routed again, %d router violations" \
+# The final stage extracts the repaired database and reports each corner in a session of its own.
+puts $handle [format "eco: %d delay cells for hold, %d nets routed again, %d router violations" \
   $mended $rerouted [drc_count $build/reports/eco_drc.rpt]]
-puts $handle $after
 close $handle
 
 save_stage eco
