@@ -16,13 +16,18 @@ foreach corner [dict keys $corner_libraries] {
 }
 set_parasitic_estimates
 
+# Setup is read in functional mode. Hold is read with the scan enable free, whose own setup
+# paths to every scan flop would otherwise read about -880 ps in the functional clock.
 proc slack_summary {step} {
   set line "eco: $step"
   foreach corner [dict keys $::corner_libraries] {
     set scene [sta::find_scene $corner]
-    append line [format ", %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps" $corner \
-      [slack_ps [sta::worst_slack_scene $scene max]] [slack_ps [sta::total_negative_slack_scene_cmd $scene max]] \
-      [slack_ps [sta::worst_slack_scene $scene min]]]
+    set setup [slack_ps [sta::worst_slack_scene $scene max]]
+    set setup_total [slack_ps [sta::total_negative_slack_scene_cmd $scene max]]
+    unset_case_analysis [get_ports scan_en]
+    set hold [slack_ps [sta::worst_slack_scene $scene min]]
+    set_case_analysis 0 [get_ports scan_en]
+    append line [format ", %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps" $corner $setup $setup_total $hold]
   }
   puts $line
   return $line
@@ -43,11 +48,11 @@ proc net_signatures {block} {
   return $signatures
 }
 
-unset_case_analysis [get_ports scan_en]
 set before [slack_summary "routed"]
+set setup_worst [slack_ps [sta::worst_slack_cmd max]]
+unset_case_analysis [get_ports scan_en]
 set hold_worst [slack_ps [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports scan_en]
-set setup_worst [slack_ps [sta::worst_slack_cmd max]]
 
 set handle [open $build/reports/eco_summary.txt w]
 puts $handle $before

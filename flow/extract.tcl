@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-# Extraction in a session of its own: parasitics that extract_parasitics annotates beside two
-# loaded corners read 880 ps worse at the slow corner than the same SPEF read per corner.
+# Extraction in a session of its own, so that the sessions that repair or report read the same
+# SPEF once for each corner.
 set stage $::env(EXTRACT_STAGE)
 read_db $build/$stage.odb
 define_process_corner -ext_model_index 0 typical
