@@ -264,17 +264,12 @@ The bench takes these readings where the specification leaves a choice.
   descriptor, and given back its record, 24 cycles after its last beat while fewer than 14 descriptors wait.
 - Segments that a packet reserved and did not fill count as given back 16 cycles after its last beat.
 
-Checks left out
----------------
+Configuration packets at every IHL
+----------------------------------
 
-Three checks are left out of the ``config`` run because the committed design fails them, and each stays listed
-here as a miss until the design is corrected. A configuration packet at IHL 9 with one member write, which ends
-in its admission beat, is answered with command status 0x03, where the specification gives 0x00. After the
-member writes at IHL 8 to 15 with counts 1 to 16, a group over the 16 entries written last sent its first copy
-to the QP of an earlier write to that entry. Of four refused packets that had reserved their commands (by the
-error flag, 8 or 40 bytes short, 16 bytes long), each followed at once by a good packet of two member writes and
-an add over them, one left the new group's first copy with a QP and user flags other than those written. All
-three look like a command entry that the packet reserved and did not write, so that an older command is read in
-its place. The run therefore starts each of these packets at
-IHL 15 less its count modulo 8, so that each has three beats or more, does not look the 16 entries up, and
-does not send the refused packet followed by a good one.
+The config run sends configuration packets at every IHL from 8 to 15 with every command count from 1 to 16,
+so that the one-command packets at IHL 8 to 10 end in their admission beat, and looks up a group over the
+entries each packet wrote. It then sends each refused packet that reserved its commands (error flag, 8 and
+40 bytes short, 16 bytes long) followed at once by a good packet of two member writes and an add over them.
+These cases failed on the RTL before commit a05fc32, where a command entry that a packet reserved and did
+not write was read in place of its own, and pass on it.

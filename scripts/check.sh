@@ -24,7 +24,7 @@ record() {
 
 # The bench, its mutants and the flow use separate cores, so they run side by side:
 # four for the function checks, eight for the flow.
-signoff run signoff/orthez_mcd.toml -j 4 --only lock,design,bench,mutants --out "$BUILD/signoff/ci-function" \
+signoff run signoff/orthez_mcd.toml -j 4 --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/ci-function" \
   > "$BUILD/signoff/ci-function.log" 2>&1 &
 function_job=$!
 

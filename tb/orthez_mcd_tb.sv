@@ -1225,13 +1225,71 @@ module orthez_mcd_tb;
     wait_quiet();
     check_effects(present, absent);
 
-    // commands counted in beat 1: IHL 8 to 15 with every count from 1 to 16, three beats or more
-    for (int count = 1; count <= 16; count++) begin
-      commands.delete();
-      for (int i = 0; i < count; i++) begin
-        commands.push_back(command_member(100 + i, $urandom, $urandom, 1, 0));
+    commands_in_beat1_case();
+    refused_then_good_case(present, absent);
+  endtask
+
+  // Commands counted in beat 1: every IHL from 8 to 15 with every count from 1 to 16, so that the one-command
+  // packets at IHL 8 to 10 end in their admission beat. Each packet writes its count of member entries in one of
+  // two regions of 16, in turn, and a group moved onto them is looked up, so its copies carry the QP and flags of
+  // every write. The group reads the other region while a packet writes, so no live entry is rewritten.
+  task automatic commands_in_beat1_case();
+    bit [43:0] group = random_key();
+    bit [127:0] commands[$];
+    int region = 0;
+    for (int ihl = 8; ihl <= 15; ihl++) begin
+      for (int count = 1; count <= 16; count++) begin
+        commands.delete();
+        for (int i = 0; i < count; i++) begin
+          commands.push_back(command_member(100 + 16 * region + i, $urandom, $urandom, 1, 0));
+        end
+        configure(commands, ihl);
+        add_group(group, 100 + 16 * region, count);
+        send_data(data_options(group, $urandom_range(40)));
+        region = 1 - region;
       end
-      configure(commands, 15 - count % 8);
+    end
+    wait_quiet();
+    $display("config: 128 packets of member writes at IHL 8 to 15 applied, each looked up");
+  endtask
+
+  // Each refused packet that reserved its commands (error flag, 8 and 40 bytes short, 16 bytes long) is followed
+  // at once by a good packet of two member writes and an add over them. The new group's copies carry the QP and
+  // flags written, and the refused packet's commands have changed nothing. A good packet that meets the padding
+  // of a short one is refused with status 3 and sent again.
+  task automatic refused_then_good_case(input bit [43:0] present, input bit [43:0] absent);
+    bit [127:0] effects[$];
+    int tuser[4] = '{1, 0, 0, 0};
+    int send_adjust[4] = '{0, -8, -40, 16};
+    effects = '{command_add(absent, 4, 2, 0), command_delete(present), command_member(0, 24'h123456, 8'h11, 0, 0)};
+    for (int i = 0; i < 4; i++) begin
+      bit [43:0] group = random_key();
+      bit [127:0] commands[$];
+      byte unsigned data[$];
+      bit [15:0] refused_tag;
+      bit [15:0] good_tag;
+      int attempts = 0;
+      commands = '{command_member(200 + 2 * i, $urandom, $urandom, 1, 0),
+                   command_member(201 + 2 * i, $urandom, $urandom, 1, 0), command_add(group, 200 + 2 * i, 2, 0)};
+      build_config(effects, 5, 0, send_adjust[i], 32'he000_0001, data, refused_tag);
+      push_job(data, tuser[i], 1, 0);
+      build_config(commands, 5, 0, 0, 32'he000_0001, data, good_tag);
+      push_job(data, 0, 0, 0);
+      wait_reply(refused_tag);
+      wait_reply(good_tag);
+      while (model.last_reply_packet_status == 3 && attempts < 8) begin
+        build_config(commands, 5, 0, 0, 32'he000_0001, data, good_tag);
+        push_job(data, 0, 0, 0);
+        wait_reply(good_tag);
+        attempts++;
+      end
+      if (model.last_reply_packet_status != 0) begin
+        fail($sformatf("config: good packet after a refused one answered with packet status %0d",
+                       model.last_reply_packet_status));
+      end
+      send_data(data_options(group, $urandom_range(40)));
+      check_effects(present, absent);
+      $display("config: refused packet %0d followed at once by a good one, which was sent %0d times", i, attempts + 1);
     end
   endtask
 
