@@ -41,11 +41,11 @@ Stages
    * - ``route``
      - ``flow/route.tcl``
      - ``route.odb``
-     - detailed route and fill, only from a global route without overflow
+     - detailed route, only from a global route without overflow
    * - ``eco``
-     - ``flow/eco.tcl``
-     - ``eco.odb``, ``eco.spef``
-     - extraction at both corners; where setup or hold fails, repair with the router's ECO mode
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - ``route.spef``, ``eco.odb``
+     - extraction of the routed database; where setup or hold fails at either corner, repair with the router's ECO mode; fill
    * - ``final``
      - ``flow/final.tcl``, ``flow/gds.sh``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
@@ -136,12 +136,14 @@ Signals use M2 to M7 and the clock M4 to M7; M8 and M9 carry only the supply mes
 share of each layer's tracks (``routing_adjustments`` in ``flow/settings.tcl``) and writes its congestion map
 to ``reports/grt_congestion.rpt`` and, after repair, ``reports/grt_congestion_final.rpt``. The route stage
 refuses to start when the last congestion table in ``logs/grt.log`` shows overflow. ASAP7's LEFs carry no
-antenna rules and the kit has no diode, so the antenna check runs and can find nothing. Fill is
-``FILLER`` and ``FILLERxp5`` only, since decap cells added after routing can break spacing to the wires.
+antenna rules and the kit has no diode, so the antenna check runs and can find nothing. The route stage saves
+its database straight after routing, and the ECO stage places the fill: ``FILLER`` and ``FILLERxp5`` of each
+threshold voltage, which each flavour's cells need beside them, and no decap cells, since cells added after
+routing can break spacing to the wires.
 
-The ECO stage extracts the routed database and times it at both corners. Where nothing fails it passes the
-database on unchanged. Otherwise it takes the fill out, repairs setup and then hold, with the delay cells of the
-global route stage where hold repair stops, legalizes, and strips the wires of every net whose pins, cells or
+The routed database is extracted in a session of its own, and the ECO stage reads that SPEF once for each
+corner. Where nothing fails it only fills the database. Otherwise it repairs setup, puts delay cells at the
+hold endpoints where setup has room, legalizes, and strips the wires of every net whose pins, cells or
 places changed, so that the router's incremental passes route only those again. ``reports/eco_summary.txt``
 gives the slack before and after and the count of nets routed again.
 

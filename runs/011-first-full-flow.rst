@@ -72,3 +72,75 @@ The fill that followed in the same stage stopped it, because only the LVT fill c
 threshold voltage needs fill of its own flavour beside its cells. The routed database was not saved, so the
 route ran again. The route stage now saves its database straight after routing, and the ECO stage places
 fill of all three flavours (commit 6b1438a).
+
+The second detailed route, with the fill moved out of the stage, repeated the first to the marker and saved
+its database (46 minutes, 828,875 um of wire, 906,916 vias, no router violation, no antenna violation).
+
+ECO and final database
+----------------------
+
+The routed database, extracted in a session of its own and read once per corner, timed as follows::
+
+    slow setup -45.6 ps, TNS -853.6 ps, hold +24.9 ps; fast setup +80.2 ps, hold -40.3 ps
+
+The first ECO attempt stopped at its setup repair with RSZ-0089, since the session had no wire estimate for new
+buffers. Its summary also printed −882 ps of setup at the slow corner, which was first put down to
+extraction in the same session (commit c93623a) and then found to be the scan enable's own paths, read with
+the enable free (commit 3b7c63d). The second attempt resized 25 cells for setup and placed delay cells at
+the hold endpoints with setup room, but its incremental detailed route walked the whole die at about ten
+minutes an iteration, with 582 markers after the first, and it was stopped after 25 minutes for the time
+left in the session. No ECO result is in this run.
+
+The final database of this run is therefore the routed database with fill, made in a scratch build folder by
+the ECO stage's fill-only commands, followed by the commands of ``make final views`` at four threads::
+
+    final: 80860 logic cells, LVT 21484, RVT 57969, SLVT 1407, SLVT share 1.7% (limit 32%)
+    final slow: setup WNS -45.6 ps, TNS -867.9 ps, hold WNS 12.2 ps, TNS 0.0 ps, hold WNS with scan_en free 12.2 ps, core_clk insertion 298 to 578 ps, skew 281 ps, fab_clk insertion 83 to 103 ps, skew 19 ps (extracted)
+    final fast: setup WNS 66.6 ps, TNS 0.0 ps, hold WNS -40.3 ps, TNS -284.1 ps, hold WNS with scan_en free -40.3 ps, core_clk insertion 182 to 403 ps, skew 221 ps, fab_clk insertion 48 to 59 ps, skew 11 ps (extracted)
+
+``make check-clocks`` on the final database, with the extracted parasitics, fails the clock plan::
+
+    FAIL  clocks         core_clk slow: 15351 registers, insertion 341 to 578 ps, mean 396 ps, skew 237 ps, 13 SRAMs 368 to 436 ps, 1869 port registers -44 to +177 ps about their mean 397 ps
+    pass  clocks         fab_clk slow: 78 registers, insertion 97 to 103 ps, mean 100 ps, skew 6 ps, 56 port registers -4 to +2 ps about their mean 100 ps
+
+The late registers are those of the gate level's branch to the east edge named above, whose routed wire
+from west of the payload macros is longer than the tree builder's estimate. The scan shift simulation passed
+on the final database (16 chains, 256 of 256 bits back on each), and the SLVT share is 1.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement
+     - clock tree
+     - global route
+     - final
+   * - setup WNS, TNS, slow
+     - +14.1 ps, 0
+     - +10.1 ps, 0
+     - −45.8 ps, −748.4 ps
+     - −45.6 ps, −867.9 ps
+   * - hold WNS, worse corner
+     - −0.3 ps (ideal clocks)
+     - +11.3 ps
+     - −37.3 ps
+     - −40.3 ps (fast)
+   * - logic cells
+     - 66,871
+     - 77,457
+     - 80,860
+     - 80,860
+   * - utilization
+     - 54.9%
+     - −
+     - 58.8%
+     - 58.8% before fill
+   * - core_clk skew, slow (``make check-clocks``)
+     - −
+     - 109 ps
+     - −
+     - 237 ps
+
+What was not run: the ECO to completion, and the four-state reset check passes on neither netlist (listed in
+``signoff/pending``). Every figure on a path to or from an SRAM rests on its typical-only model and is an
+estimate.

@@ -136,3 +136,48 @@ taken from, with the named scripts, not yet committed then, on top.
      - −
      - −
      - 9d79f62
+   * - 011 placement of the frozen RTL
+     - placement
+     - +14.1 ps
+     - 0
+     - −0.3 ps (ideal clocks)
+     - −
+     - −
+     - 54.9%
+     - a05fc32
+   * - 011 clock tree
+     - clock tree
+     - +10.1 ps
+     - 0
+     - +11.3 ps
+     - −
+     - −
+     - −
+     - e3900ae
+   * - 011 global route
+     - global route
+     - −45.8 ps
+     - −748.4 ps
+     - −37.3 ps
+     - 0
+     - −
+     - 58.8%
+     - d09c92e
+   * - 011 detailed route, first, lost to the fill
+     - detailed route
+     - −
+     - −
+     - −
+     - 0
+     - 0
+     - 58.8%
+     - d09c92e
+   * - 011 detailed route and final (fill only, ECO stopped)
+     - final, GDS and views
+     - −45.6 ps
+     - −867.9 ps
+     - −40.3 ps
+     - 0
+     - 0
+     - 58.8% before fill
+     - 6b1438a
