@@ -6,45 +6,63 @@ the payload with its GRH to the DMA write engine for every member QP, requesting
 the fabric clock. It also carries the NIC's 512-bit host write bus and sideband across the block in exactly two
 cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM macros and about 61,000 cells.
 
-![orthez_mcd after placement](doc/images/orthez_mcd_place.png)
+![orthez_mcd after routing](doc/images/orthez_mcd_final.png)
 
-The block is placed, with scan chains stitched, and meets its clock at placement. It is **not signed off**: the
-clock tree and global route scripts have run on an earlier placement (runs 006 and 008), detailed routing has not
-finished (run 009), and `signoff run` has not given SIGNOFF PASS. Open items stand in `signoff/pending` and in the table below.
+The block is routed to GDS with its hand-off views, and its RTL is frozen (below). It is **not signed off**:
+`signoff run` has not given SIGNOFF PASS, and every open item stands in `signoff/pending` and in the table
+below with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at commit a05fc32, the command queue correction. Later work changes the bench, the
+constraints and the flow only. The die measures 289.44 x 146.88 um (42,513 um2), with a core of 285.12 x
+142.56 um at 2.16 um from each edge, measured on the floorplan of run 011, so that the outline can join the
+limits.
 
 ## Targets and results
 
-Figures from a typical-only SRAM model (every path to or from a macro) are estimates. "Placement" figures are
-at the slow corner with ideal clocks and estimated wires, before the clock tree.
+Figures from a typical-only SRAM model (every path to or from a macro) are estimates. Timing figures are
+from the final database of run 011 with extracted parasitics, one corner a session, unless the row says
+otherwise.
 
 | target | specification | measured | closed | run, commit |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | WNS +15.1 ps, TNS 0 at placement | at placement only | runs 007, 4cf542d |
-| fabric clock | 1,000 ps | within the block's WNS of +15.1 ps at placement | at placement only | runs 007, 4cf542d |
-| hold at SS and FF | 8 ps uncertainty | +1.2 ps FF, +19.1 ps SS at global route, on the placement before the second repair | open, not routed | runs 008 |
-| clock skew | (project's own check) | core_clk 203 ps at SS, from the clock gates' branches | open | runs 006 |
-| first copy descriptor, idle block | at most 11 cycles | 9 (IHL 5), 11 (IHL 15) | yes, bench | bench run latency, 2de7cd7 |
-| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, 2de7cd7 |
-| feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run, 2de7cd7 |
-| SLVT share | at most 32% of cells | 0.6% at placement | at placement only | runs 007, 4cf542d |
-| starting utilization, outline | 53%, 2:1 | 53.1%, 285.12 x 142.56 um core | yes | floorplan check, 4cf542d |
-| cells | about 50,000 | 61,048 after synthesis, 65,703 logic cells placed | over plan, within the 1.5 limit | runs 007, 4cf542d |
-| static IR drop | 2.5% per rail | not analysed | open | |
-| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops, clock-pure | stitched, shift not simulated | floorplan check, 4cf542d |
-| four-state reset | no control output unknown after reset | none on the synthesized netlist | yes | `make reset-check` |
-| mutants | 85% of 30, 70% of 20 control | 25 of 30 (83%), 14 of 20 control (70%) | control closed, all open | signoff/pending |
-| configuration commands | as the interface specification gives them | a packet that ends in its admission beat, or follows a refused one, can apply a stale command | open, design fault | signoff/pending, doc/verification.rst |
-| coverage, gate simulation, equivalence, routing, DRC, LVS | sign-off | not run | open | |
+| core clock, setup at SS with OCV | 909 ps | WNS −45.6 ps, TNS −867.9 ps, 34 of 33,708 endpoints (counters, copy egress) | open | run 011, 6b1438a |
+| feedthrough output budget | 455 ps | `ft_out_data[289]` misses by 9.8 ps | open | run 011, 6b1438a |
+| fabric clock | 1,000 ps | met at both corners | yes | run 011, 6b1438a |
+| hold at SS and FF | 8 ps uncertainty | −40.3 ps at FF, 20 endpoints (counters, copy egress); +12.2 ps at SS | open | run 011, 6b1438a |
+| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 341 to 578 ps, skew 237 ps; fab_clk 6 ps | open | `make check-clocks`, run 011 |
+| registers on port paths | within 5% of the period or 30 ps of the mean | −44 to +177 ps about their mean at SS | open | `make check-clocks`, run 011 |
+| slew | Liberty's 320 ps | 287 pins over at SS, 669 ps at worst, on hold buffers' long nets | open | sign-off electrical, run 011 |
+| first copy descriptor, idle block | at most 11 cycles | 9 (IHL 5), 11 (IHL 15) | yes, bench | bench run latency, d141e14 |
+| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, d141e14 |
+| feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run, d141e14 |
+| configuration commands | as the interface specification gives them | every IHL and command count, and refused packets followed by good ones, pass | yes, bench | bench run config, a05fc32 |
+| SLVT share | at most 32% of cells | 1.7% (1,407 of 80,860) | yes | `make check-slvt`, run 011 |
+| starting utilization, outline | 53%, 2:1 | 53.1%, 285.12 x 142.56 um core; 58.8% after routing, before fill | yes | floorplan check, run 011 |
+| cells | about 50,000 | 61,870 after synthesis (1.24 times), 80,860 logic cells routed | within the 1.5 limit | sign-off size, run 011 |
+| routing | M1 to M7, grid on M8 and M9 | no router marker, 828,875 um, 906,916 vias | yes | run 011 |
+| DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off, run 011 |
+| power at the workload, static IR drop | 2.5% per rail | static drop 1.49% on VDD and on VSS at the workload's power, with the stated macro powers | yes | sign-off, run 011 |
+| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check`, run 011 |
+| four-state reset | no control output unknown after reset | `wqe_req_valid` unknown in Icarus (X-pessimism at the WQE head pointers); the sign-off gate simulation from random and all-ones starts passes | open | `make reset-check`, signoff/pending |
+| equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off, run 011 |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches, no exclusion | yes | sign-off coverage, d141e14 |
+| mutants | 85% of 30, 70% of 20 control | 25 of 30 over all (83%, bar 85%), control logic at its bar | control closed, all open | sign-off mutants, signoff/pending |
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: the bench and mutants, the flow through placement, the early sign-off and the floorplan and SLVT checks |
+| `make check` | the test command, as CI runs it: the bench, mutants, the flow through placement, the early sign-off, the floorplan, scan and SLVT checks and the scan shift simulation on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement into build/orthez_mcd |
-| `make check-floorplan` | the floorplan and scan targets on the placed database |
-| `make reset-check` | the four-state reset simulation of the synthesized netlist in Icarus |
-| `make place-image` | the layout picture |
+| `make final views` | the clock tree, global and detailed route, ECO, the final database, netlist, SPEF, GDS, and the Liberty views, abstract and feedthrough pin order |
+| `make signoff` | every result rebuilt, `signoff run` over all of it, and the project's own checks; it prints "signed off" only when all pass |
+| `make scan-check` | shift through every scan chain of the final database (SCAN_STAGE names another) in Icarus |
+| `make reset-check` | the four-state reset simulation in Icarus, of the synthesized netlist or RESET_NETLIST |
+| `make check-clocks` | insertion delay, skew and port-register spread of each clock at both corners |
+| `make check-floorplan`, `make check-slvt` | the floorplan, scan and SLVT targets |
+| `make final-image` | the layout picture |
 | `make model` | the two Murphi models of the protocol, outside CI |
 
 Tools: the `signoff` command, which is the project's sign-off; Yosys with read_slang, OpenROAD, Verilator,
