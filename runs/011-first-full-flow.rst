@@ -144,3 +144,41 @@ on the final database (16 chains, 256 of 256 bits back on each), and the SLVT sh
 What was not run: the ECO to completion, and the four-state reset check passes on neither netlist (listed in
 ``signoff/pending``). Every figure on a path to or from an SRAM rests on its typical-only model and is an
 estimate.
+
+Sign-off
+--------
+
+``signoff run signoff/orthez_mcd.toml -j 10 --record`` ran on this final database, GDS and synthesized
+netlist (``-D build`` naming the scratch folder) in 31 minutes, and wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL orthez_mcd (not signed off): 24 passed; failed: slack, clocks, electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - lock, design, size, structure, crossings, equiv, rtl
+     - pass; the final netlist is proved equal to the synthesized one and to the RTL
+   * - bench, gatesim, coverage
+     - pass; 24 gate-level runs, lines 99.1%, branches 97.8%
+   * - placement, macros, grid, routing, DRC, LVS
+     - pass; no router or deck marker
+   * - power, IR
+     - pass; 96.1 mW at the workload, 62.7 mW of it in the macros (an estimate), static drop 1.49%
+   * - corners, parasitics, sdc, constrained, exceptions, goals
+     - pass
+   * - slack
+     - setup −45.6 ps at SS (34 endpoints), an output budget −9.8 ps, hold −40.3 ps at FF (20 endpoints)
+   * - clocks
+     - port registers 166 ps from their mean at SS (bound 45.5 ps), three clock pins at 84.5 ps of slew at TT
+   * - electrical
+     - 287 pins over 320 ps of slew at SS, and four ``scan_in`` ports with no buffer
+   * - mutants
+     - 25 of 30 (bar 26), control logic 75%
+
+Every miss stands in ``signoff/pending`` with its figure. The clock misses and most of the timing misses
+come from one cause, the late branch of the gate-level tree to the east edge, which run 010 had already
+shown at placement. The next step there is a clock trunk routed around the payload macros, or the egress
+output registers taken off their clock gate so that the register tree clocks them. The ``scan_in`` ports lost
+their buffers when the clock tree stage stitched the chains again to the port nets.

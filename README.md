@@ -9,8 +9,10 @@ cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM ma
 ![orthez_mcd after routing](doc/images/orthez_mcd_final.png)
 
 The block is routed to GDS with its hand-off views, and its RTL is frozen (below). It is **not signed off**:
-`signoff run` has not given SIGNOFF PASS, and every open item stands in `signoff/pending` and in the table
-below with its figure and cause.
+the first whole `signoff run` (run 011) gave SIGNOFF FAIL, with 24 groups passing, among them equivalence,
+gate simulation, routing, DRC, LVS, power and IR drop, and slack, clocks and electrical failing, and mutants
+open. Every open item stands in `signoff/pending` and in the table below with its figure and cause. The final
+database of run 011 is the routed database with fill: its ECO stage was stopped for time.
 
 ## RTL freeze
 
@@ -32,7 +34,8 @@ otherwise.
 | fabric clock | 1,000 ps | met at both corners | yes | run 011, 6b1438a |
 | hold at SS and FF | 8 ps uncertainty | −40.3 ps at FF, 20 endpoints (counters, copy egress); +12.2 ps at SS | open | run 011, 6b1438a |
 | clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 341 to 578 ps, skew 237 ps; fab_clk 6 ps | open | `make check-clocks`, run 011 |
-| registers on port paths | within 5% of the period or 30 ps of the mean | −44 to +177 ps about their mean at SS | open | `make check-clocks`, run 011 |
+| registers on port paths | within 5% of the period of the mean | 166 ps from the mean at SS, 208 of 1,873 over (m_axis output registers) | open | sign-off clocks, run 011 |
+| clock-pin slew | 60 ps at TT | 84.5 ps at three copy-egress flops | open | sign-off clocks, run 011 |
 | slew | Liberty's 320 ps | 287 pins over at SS, 669 ps at worst, on hold buffers' long nets | open | sign-off electrical, run 011 |
 | first copy descriptor, idle block | at most 11 cycles | 9 (IHL 5), 11 (IHL 15) | yes, bench | bench run latency, d141e14 |
 | 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, d141e14 |
@@ -43,7 +46,7 @@ otherwise.
 | cells | about 50,000 | 61,870 after synthesis (1.24 times), 80,860 logic cells routed | within the 1.5 limit | sign-off size, run 011 |
 | routing | M1 to M7, grid on M8 and M9 | no router marker, 828,875 um, 906,916 vias | yes | run 011 |
 | DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off, run 011 |
-| power at the workload, static IR drop | 2.5% per rail | static drop 1.49% on VDD and on VSS at the workload's power, with the stated macro powers | yes | sign-off, run 011 |
+| power at the workload, static IR drop | 2.5% per rail | 96.1 mW (62.7 mW in the macros, an estimate); static drop 1.49% | yes | sign-off, run 011 |
 | scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check`, run 011 |
 | four-state reset | no control output unknown after reset | `wqe_req_valid` unknown in Icarus (X-pessimism at the WQE head pointers); the sign-off gate simulation from random and all-ones starts passes | open | `make reset-check`, signoff/pending |
 | equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off, run 011 |
