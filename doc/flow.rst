@@ -98,10 +98,22 @@ clocked well before the registers. After the build each SRAM joins the leaf net 
 driver stands nearest to its clock pin, among the leaves that hang from the same clock port through buffers
 alone. ``reports/cts_sram_clocks.txt`` lists each macro, its leaf and the distance.
 
+The builder legalizes a branch buffer that falls on a macro to the macro's edge toward the root, and it
+clusters leaves across a macro. In run 011 both put the wires to the east edge over the payload macros, where
+M1 to M4 are blocked and M6 is crowded, and global route took one such net 280 um round them for a span of
+95 um. Before the SRAMs join the tree, every tree buffer whose wire to a load would run more than 20 um over
+macros (``macro_crossing_span``) gives those loads to a copy of itself at their centre, or moves there when
+all its loads are beyond. The copy or the moved buffer is driven by the buffer of the parent's level in the
+same tree that reaches it with the least wire over macros, so every path keeps its number of buffers.
+``reports/cts_buffers_beyond_macros.txt`` lists each move. On the placement of run 011, with global-route
+parasitics, this took the slow corner's skew from 253 ps to 107 ps (run 012).
+
 Once the tree stands, each scan chain keeps its flops but takes them one clock net at a time, in the order in
 which each net's first flop came, and ends off a synchronizer's first stage as before. Neighbours on one net
 see no skew, so only the steps between nets can miss hold. The new order is written to
 ``reports/scan_chains.txt``, and ``reports/cts_scan_order.txt`` gives the steps between nets before and after.
+Each chain starts behind its ``scan_in`` port's buffer, and a ``BUFx2`` is placed beside the pin where the port
+has none, since the chain's first flop can stand anywhere.
 
 The constraints are read again once the tree is built, with ``::clock_tree_built`` set, so that clocks are
 propagated and the port budgets count from the mean clock arrival. Setup is then repaired in the functional
@@ -144,8 +156,11 @@ routing can break spacing to the wires.
 The routed database is extracted in a session of its own, and the ECO stage reads that SPEF once for each
 corner. Where nothing fails it only fills the database. Otherwise it repairs setup, puts delay cells at the
 hold endpoints where setup has room, legalizes, and strips the wires of every net whose pins, cells or
-places changed, so that the router's incremental passes route only those again. ``reports/eco_summary.txt``
-gives the slack before and after and the count of nets routed again.
+places changed, so that the router's incremental passes route only those again. Slew and capacitance are
+repaired after the hold cells, as after global route. Every cell that kept its master is locked while the new
+and resized cells are legalized, because in run 011 the legalizer moved neighbours across the die and the
+router then walked every region. ``reports/eco_summary.txt`` gives the slack before and after and the count
+of nets routed again.
 
 The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
 ``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'

@@ -50,6 +50,8 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
   -clk_nets $root_nets -macro_clustering_size 10 -macro_clustering_max_diameter 40 -distance_between_buffers 60 \
   -repair_clock_nets
+set roots [lmap name $root_nets {$block findNet $name}]
+puts "cts: [place_buffers_beyond_macros $block $roots $macro_crossing_span $build/reports/cts_buffers_beyond_macros.txt] tree buffers moved and copied beyond macros"
 
 # the port behind a net through buffers alone, so never behind a clock gate
 proc ungated_root {net} {

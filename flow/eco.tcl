@@ -67,6 +67,10 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
 }
 
 set signatures [net_signatures $block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 
 # Setup in functional mode, with SLVT allowed. Hold at both corners, with the scan enable
@@ -78,7 +82,23 @@ set_dont_use [repair_only_cells]
 unset_case_analysis [get_ports scan_en]
 set mended [mend_hold 5 $hold_setup_room $hold_mend_cell 4 $build/reports/eco_hold_mend.txt]
 set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+
+# Only new and resized cells may move. In run 011 the legalizer moved neighbours all over the
+# die, and the router then walked every region at about ten minutes an iteration.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again; the router keeps the rest.

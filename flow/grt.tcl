@@ -51,6 +51,10 @@ repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -
 set mended [mend_hold $hold_margin $hold_setup_room $hold_mend_cell 6 $build/reports/grt_hold_mend.txt]
 puts "grt: $mended delay cells where hold repair stopped"
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold buffers on long nets broke Liberty's slew limit at 287 pins once routed, so slew and
+# capacitance are repaired again before the last setup repair.
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [repair_only_cells]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
 set_dont_use [repair_only_cells]

@@ -267,6 +267,27 @@ proc drive_scan_out {block name flop buffer_master} {
   $buffer setPlacementStatus PLACED
 }
 
+# The chain starts behind the scan input's port buffer, and one is placed beside the pin where
+# the port has none, since the chain's first flop may stand anywhere.
+proc scan_in_buffer {block index buffer_master} {
+  set name "scan_in\[$index\]"
+  set net [port_net $block $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [iterm_net $inst Y] ne "NULL"} {
+      return [iterm_net $inst Y]
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $output
+  set pin [[$block findBTerm $name] getBBox]
+  $buffer setLocation [expr {[$pin xMax] + [$block getDbUnitsPerMicron]}] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc stitch_chain {block index flops first_stage buffer_master} {
   # a chain must not end on a synchronizer's first stage
   set last [expr {[llength $flops] - 1}]
@@ -281,7 +302,7 @@ proc stitch_chain {block index flops first_stage buffer_master} {
     set flops [concat [lreplace $flops $k $k] [list $keep]]
   }
 
-  set previous [port_net $block "scan_in\[$index\]"]
+  set previous [scan_in_buffer $block $index $buffer_master]
   foreach flop $flops {
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} {

@@ -19,6 +19,9 @@ set gate_span 12
 set gate_master ICGx4_ASAP7_75t_$primary_suffix
 set corner_libraries {slow SS fast FF}
 
+# A tree buffer whose wire to a load would run this far in um over macros moves to that side.
+set macro_crossing_span 20
+
 # routing
 # Global route reserves this share of each layer's tracks; the platform's figure is 0.25
 # on every layer.
