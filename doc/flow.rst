@@ -78,6 +78,17 @@ Synthesis with SLVT in the Vt list was tried and left out (run 005). Synthesis a
 notes on slow logic at this size: no adder map, ABC run once after Yosys's own mapping with the area script,
 which maps for delay, and LVT first.
 
+Resets
+------
+
+Every synchronous reset reaches its flop through a kit ``AND2x2`` (reset to 0) or ``OR2x2`` (reset to 1) cell
+just before the D pin, which ``flow/reset_map.v`` places ahead of ABC, so that ABC keeps the cell as it is.
+Where the register has an enable, its multiplexer comes before that cell. Synthesis had folded the reset of the
+WQE queue's head pointers into their increment logic, in a form that a four-state simulation cannot resolve
+while the flop is unknown, and ``wqe_req_valid`` stayed unknown after reset in ``make reset-check``. The
+reset cells add 1,731 gates and 0.6% of the synthesized area, and the reset check then passes on the
+synthesized netlist. Synthesis stops if any reset flop is left without its cell.
+
 Clock tree
 ----------
 

@@ -53,7 +53,7 @@ $(FLOW_BUILD)/platform.done: $(FLOW_STAMPS)/setup
 # synthesis
 $(FLOW_STAMPS)/synth: FORCE $(FLOW_STAMPS)/setup
 	@test -n "$(strip $(FLOW_RTL))" || { echo "flow: no RTL, neither $(FLOW_DESIGN) nor FLOW_RTL names any" >&2; exit 1; }
-	@sh flow/stamp.sh $@ $(FLOW_RTL) flow/synth.tcl flow/settings.tcl $(FLOW_STAMPS)/setup setting:$(FLOW_RTL_INCLUDE)
+	@sh flow/stamp.sh $@ $(FLOW_RTL) flow/synth.tcl flow/reset_map.v flow/settings.tcl $(FLOW_STAMPS)/setup setting:$(FLOW_RTL_INCLUDE)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth $(FLOW_BUILD)/platform.done
 	$(FLOW_RUN) synth yosys -c flow/synth.tcl

@@ -39,6 +39,18 @@ opt -purge
 splitnets
 yosys rename -wire t:*DFF*
 
+# reset gates at the flops' D
+# Each synchronous reset is applied by a kit AND or OR cell just before the flop's D pin, and ABC
+# keeps that cell as a black box. A reset that ABC folds into the next-state logic can keep Q
+# unknown through reset in a four-state simulation. First, dfflegalize turns a reset that acts
+# only with the enable into one that wins over it, with the enable in the reset term, and makes
+# every reset active-high.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_P??_} 01 -cell {$_DFFE_P?_} 01 \
+  -cell {$_SDFF_PP?_} 01 -cell {$_SDFFE_PP?P_} 01
+techmap -map [file dirname [info script]]/reset_map.v \
+  -D RESET_AND=AND2x2_ASAP7_75t_$primary_suffix -D RESET_OR=OR2x2_ASAP7_75t_$primary_suffix
+select -assert-none {t:$_SDFF*}
+
 dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
 
@@ -66,13 +78,14 @@ check -assert -mapped
 
 set cell_count [llength [tee -q -s result.string select -list t:*]]
 set flop_count [llength [tee -q -s result.string select -list t:DFF* t:SDF*]]
+set reset_gate_count [llength [tee -q -s result.string select -list */*.reset_gate]]
 set gate_count [llength [tee -q -s result.string select -list t:ICG*]]
 set macro_count [llength [tee -q -s result.string select -list t:fakeram*]]
 set handle [open $build/reports/synth_stat.txt r]
 regexp {Chip area for module '[^']*': ([0-9.]+)} [read $handle] -> chip_area
 close $handle
-set summary [format "synth: %d cells, %d flops, %d clock gates, %d macros, %.1f um2 with macros" \
-  $cell_count $flop_count $gate_count $macro_count $chip_area]
+set summary [format "synth: %d cells, %d flops, %d reset gates, %d clock gates, %d macros, %.1f um2 with macros" \
+  $cell_count $flop_count $reset_gate_count $gate_count $macro_count $chip_area]
 puts $summary
 set handle [open $build/reports/synth_summary.txt w]
 puts $handle $summary
