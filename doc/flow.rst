@@ -168,7 +168,10 @@ The routed database is extracted in a session of its own, and the ECO stage read
 corner. Where nothing fails it only fills the database. Otherwise it repairs setup, puts delay cells at the
 hold endpoints where setup has room, legalizes, and strips the wires of every net whose pins, cells or
 places changed, so that the router's incremental passes route only those again. Slew and capacitance are
-repaired after the hold cells, as after global route. Every cell that kept its master is locked while the new
+repaired after the hold cells, as after global route. Before the repairs, the clock drivers whose registers
+on port paths all come earlier than three quarters of the specification's window about the mean, at the slow
+corner, get one ``BUFx12`` in front of them for each parent net (``flow/port_balance.tcl``,
+``reports/eco_port_registers.txt``). Every cell that kept its master is locked while the new
 and resized cells are legalized, because in run 011 the legalizer moved neighbours across the die and the
 router then walked every region. ``reports/eco_summary.txt`` gives the slack before and after and the count
 of nets routed again.

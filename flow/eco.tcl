@@ -1,4 +1,6 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/port_balance.tcl
 
 # Timing closure on the routed database with extracted parasitics at both corners, then fill.
 # Where nothing fails, the routed database is only filled.
@@ -54,9 +56,13 @@ unset_case_analysis [get_ports scan_en]
 set hold_worst [slack_ps [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports scan_en]
 
+# Clock drivers whose port registers all come earlier than three quarters of the specification's
+# window about the mean get a tree buffer in front.
+set early [early_port_drivers $block core_clk $clock_period_ps 0.75 $build/reports/eco_port_registers.txt]
+
 set handle [open $build/reports/eco_summary.txt w]
 puts $handle $before
-if {$setup_worst >= 0 && $hold_worst >= 0} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && ![dict size $early]} {
   puts $handle "eco: nothing to repair"
   close $handle
   filler_placement $fill_cells
@@ -72,6 +78,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# one tree buffer in front of each group of early port registers' clock drivers
+set balanced 0
+dict for {parent pins} $early {
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -buffer_name port_balance_$balanced \
+    -net_name port_balance_net_$balanced
+  incr balanced
+}
+puts "eco: $balanced tree buffers in front of early port registers"
 
 # Setup in functional mode, with SLVT allowed. Hold at both corners, with the scan enable
 # free, takes only the delay cells: repair_timing -hold took about 20 minutes after global
@@ -120,8 +135,8 @@ check_placement
 global_connect
 
 # The final stage extracts the repaired database and reports each corner in a session of its own.
-puts $handle [format "eco: %d delay cells for hold, %d nets routed again, %d router violations" \
-  $mended $rerouted [drc_count $build/reports/eco_drc.rpt]]
+puts $handle [format "eco: %d tree buffers for port registers, %d delay cells for hold, %d nets routed again, %d router violations" \
+  $balanced $mended $rerouted [drc_count $build/reports/eco_drc.rpt]]
 close $handle
 
 save_stage eco

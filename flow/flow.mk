@@ -102,7 +102,8 @@ $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
 
 # timing closure on the routed database with extracted parasitics
 $(FLOW_STAMPS)/eco: FORCE $(FLOW_BUILD)/route.odb
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_STAGE_INPUTS)
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb flow/eco.tcl flow/port_balance.tcl flow/scan.tcl flow/extract.tcl \
+	  $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
 	env EXTRACT_STAGE=route $(FLOW_RUN) extract_route $(FLOW_OPENROAD) flow/extract.tcl
