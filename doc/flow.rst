@@ -166,15 +166,16 @@ routing can break spacing to the wires.
 
 The routed database is extracted in a session of its own, and the ECO stage reads that SPEF once for each
 corner. Where nothing fails it only fills the database. Otherwise it repairs setup, puts delay cells at the
-hold endpoints where setup has room, legalizes, and strips the wires of every net whose pins, cells or
-places changed, so that the router's incremental passes route only those again. Slew and capacitance are
-repaired after the hold cells, as after global route. Before the repairs, the clock drivers whose registers
+hold endpoints where setup has room, and legalizes. Slew and capacitance are repaired after the hold cells,
+as after global route. Before the repairs, the clock drivers whose registers
 on port paths all come earlier than three quarters of the specification's window about the mean, at the slow
 corner, get one ``BUFx12`` in front of them for each parent net (``flow/port_balance.tcl``,
 ``reports/eco_port_registers.txt``). Every cell that kept its master is locked while the new
 and resized cells are legalized, because in run 011 the legalizer moved neighbours across the die and the
-router then walked every region. ``reports/eco_summary.txt`` gives the slack before and after and the count
-of nets routed again.
+router then walked every region. Every net is then routed again from its global-route guides, since the
+router stopped with DRT-1231 (a pin without an access point, on a net the repair had not touched) when only
+the changed nets lost their wires (run 013). ``reports/eco_summary.txt`` gives the slack before and after and
+the count of nets that the repair changed.
 
 The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
 ``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'

@@ -116,16 +116,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again; the router keeps the rest.
-set rerouted 0
+# Every net is routed again from its guides. Stripping only the nets whose pins changed or moved
+# left the router's first pass at about ten minutes an iteration over the whole die, and in run 013
+# it stopped with DRT-1231 at a scan flop's SE pin on a net that the repair had not touched.
+set changed 0
 dict for {name pins} [net_signatures $block] {
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} continue
-  set net [$block findNet $name]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+    incr changed
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
 global_route -end_incremental
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -135,8 +140,8 @@ check_placement
 global_connect
 
 # The final stage extracts the repaired database and reports each corner in a session of its own.
-puts $handle [format "eco: %d tree buffers for port registers, %d delay cells for hold, %d nets routed again, %d router violations" \
-  $balanced $mended $rerouted [drc_count $build/reports/eco_drc.rpt]]
+puts $handle [format "eco: %d tree buffers for port registers, %d delay cells for hold, %d nets changed, all routed again, %d router violations" \
+  $balanced $mended $changed [drc_count $build/reports/eco_drc.rpt]]
 close $handle
 
 save_stage eco
