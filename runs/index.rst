@@ -181,3 +181,21 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 58.8% before fill
      - 6b1438a
+   * - 012 tree buffers beyond the macros (stopped at global route)
+     - global route, before repair
+     - −121.0 ps
+     - −15,495.7 ps
+     - −13.6 ps
+     - 0
+     - −
+     - −
+     - fd1e4ad
+   * - 013 release clone with reset gates, ECO and sign-off
+     - final, GDS, views, sign-off
+     - −4.5 ps
+     - −10.4 ps
+     - −20.4 ps
+     - 0
+     - 0
+     - 58.9% at global route
+     - aa9db06

@@ -9,49 +9,56 @@ cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM ma
 ![orthez_mcd after routing](doc/images/orthez_mcd_final.png)
 
 The block is routed to GDS with its hand-off views, and its RTL is frozen (below). It is **not signed off**:
-the first whole `signoff run` (run 011) gave SIGNOFF FAIL, with 24 groups passing, among them equivalence,
-gate simulation, routing, DRC, LVS, power and IR drop, and slack, clocks and electrical failing, and mutants
-open. Every open item stands in `signoff/pending` and in the table below with its figure and cause. The final
-database of run 011 is the routed database with fill: its ECO stage was stopped for time.
+the latest whole `signoff run` (run 013, from a clean clone of commit aa9db06) gave SIGNOFF FAIL, with 23
+groups passing, among them equivalence, gate simulation, routing, DRC, LVS, power and IR drop. Slack fails by
+small margins (−4.5 ps of setup at five endpoints, −20.4 ps of hold at one SRAM input), and clocks, electrical
+and mutants stay open. Every open item stands in `signoff/pending` and in the table below with its figure and
+cause.
 
 ## RTL freeze
 
 The RTL is frozen at commit a05fc32, the command queue correction. Later work changes the bench, the
-constraints and the flow only. The die measures 289.44 x 146.88 um (42,513 um2), with a core of 285.12 x
+constraints and the flow only. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
+cell at the flop's D, with the RTL unchanged. The die measures 289.44 x 146.88 um (42,513 um2), with a core of 285.12 x
 142.56 um at 2.16 um from each edge, measured on the floorplan of run 011, so that the outline can join the
 limits.
 
 ## Targets and results
 
 Figures from a typical-only SRAM model (every path to or from a macro) are estimates. Timing figures are
-from the final database of run 011 with extracted parasitics, one corner a session, unless the row says
-otherwise.
+from the final database of run 013 (commit aa9db06) with extracted parasitics, as `signoff run` read them,
+unless the row says otherwise.
 
 | target | specification | measured | closed | run, commit |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | WNS −45.6 ps, TNS −867.9 ps, 34 of 33,708 endpoints (counters, copy egress) | open | run 011, 6b1438a |
-| feedthrough output budget | 455 ps | `ft_out_data[289]` misses by 9.8 ps | open | run 011, 6b1438a |
-| fabric clock | 1,000 ps | met at both corners | yes | run 011, 6b1438a |
-| hold at SS and FF | 8 ps uncertainty | −40.3 ps at FF, 20 endpoints (counters, copy egress); +12.2 ps at SS | open | run 011, 6b1438a |
-| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 341 to 578 ps, skew 237 ps; fab_clk 6 ps | open | `make check-clocks`, run 011 |
-| registers on port paths | within 5% of the period of the mean | 166 ps from the mean at SS, 208 of 1,873 over (m_axis output registers) | open | sign-off clocks, run 011 |
-| clock-pin slew | 60 ps at TT | 84.5 ps at three copy-egress flops | open | sign-off clocks, run 011 |
-| slew | Liberty's 320 ps | 287 pins over at SS, 669 ps at worst, on hold buffers' long nets | open | sign-off electrical, run 011 |
+| core clock, setup at SS with OCV | 909 ps | WNS −4.5 ps, TNS −10.4 ps, 5 of 33,715 endpoints (WQE head pointers to copy-queue gate enables) | open | run 013, aa9db06 |
+| feedthrough output budget | 455 ps | met | yes | run 013, aa9db06 |
+| fabric clock | 1,000 ps | met at both corners | yes | run 013, aa9db06 |
+| hold at SS and FF | 8 ps uncertainty | −20.4 ps at FF at one SRAM input; +16.4 ps at SS | open | run 013, aa9db06 |
+| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | see `make check-clocks` in run 013's record | open | run 013 |
+| registers on port paths | within 5% of the period of the mean | 50.2 ps from the mean at SS, 1 of 1,871 over (`u_payload_path.ready`) | open | sign-off clocks, run 013 |
+| clock-pin slew | 60 ps at TT | 68.8 ps at one pin | open | sign-off clocks, run 013 |
+| slew | Liberty's 320 ps | 62 pins over at SS, 59 on the scan enable's tree, 578 ps at worst | open | sign-off electrical, run 013 |
+| port buffers | a buffer at each port | every port | yes | sign-off electrical, run 013 |
 | first copy descriptor, idle block | at most 11 cycles | 9 (IHL 5), 11 (IHL 15) | yes, bench | bench run latency, d141e14 |
-| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, d141e14 |
+| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, run 013 |
 | feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run, d141e14 |
 | configuration commands | as the interface specification gives them | every IHL and command count, and refused packets followed by good ones, pass | yes, bench | bench run config, a05fc32 |
-| SLVT share | at most 32% of cells | 1.7% (1,407 of 80,860) | yes | `make check-slvt`, run 011 |
-| starting utilization, outline | 53%, 2:1 | 53.1%, 285.12 x 142.56 um core; 58.8% after routing, before fill | yes | floorplan check, run 011 |
-| cells | about 50,000 | 61,870 after synthesis (1.24 times), 80,860 logic cells routed | within the 1.5 limit | sign-off size, run 011 |
-| routing | M1 to M7, grid on M8 and M9 | no router marker, 828,875 um, 906,916 vias | yes | run 011 |
-| DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off, run 011 |
-| power at the workload, static IR drop | 2.5% per rail | 96.1 mW (62.7 mW in the macros, an estimate); static drop 1.49% | yes | sign-off, run 011 |
-| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check`, run 011 |
-| four-state reset | no control output unknown after reset | `wqe_req_valid` unknown in Icarus (X-pessimism at the WQE head pointers); the sign-off gate simulation from random and all-ones starts passes | open | `make reset-check`, signoff/pending |
-| equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off, run 011 |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches, no exclusion | yes | sign-off coverage, d141e14 |
-| mutants | 85% of 30, 70% of 20 control | 25 of 30 over all (83%, bar 85%), control logic at its bar | control closed, all open | sign-off mutants, signoff/pending |
+| SLVT share | at most 32% of cells | 1.4% (1,123 of 80,617) | yes | `make check-slvt`, run 013 |
+| starting utilization, outline | 53%, 2:1 | 53.1%, 285.12 x 142.56 um core; 58.9% at global route | yes | floorplan check, run 013 |
+| cells | about 50,000 | 62,768 after synthesis (1.26 times), 80,617 logic cells routed | within the 1.5 limit | sign-off size, run 013 |
+| routing | M1 to M7, grid on M8 and M9 | no router marker after the ECO | yes | run 013 |
+| DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off, run 013 |
+| power at the workload, static IR drop | 2.5% per rail | 96.3 mW (an estimate, the macros' share from their stated powers); IR passes | yes | sign-off, run 013 |
+| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check`, run 013 |
+| four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check`, run 013 |
+| equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off, run 013 |
+| coverage | 90% of lines and branches | pass, no exclusion | yes | sign-off coverage, run 013 |
+| mutants | 85% of 30, 70% of 20 control | 25 of 30 over all (83%, bar 85%), control logic at its bar | control closed, all open | sign-off mutants, run 013 |
+
+The next step on slack and slew is an ECO round that repairs slew with the scan enable free and aims setup
+and hold 15 ps past zero, since routing every net again after the repair moved slack by up to 20 ps (run
+013's record).
 
 ## Use
 
