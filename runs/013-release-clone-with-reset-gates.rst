@@ -88,6 +88,13 @@ Final database and sign-off
      - 96.1 mW
      - 96.3 mW
 
+The project's own checks on the same build pass: the scan shift through all 16 chains, the four-state reset
+simulation on the final netlist (``reset check: 1 passed, 0 failed``), the SLVT share (1.4%), the floorplan
+check and the clock plan::
+
+    pass  clocks         core_clk slow: 15351 registers, insertion 344 to 449 ps, mean 388 ps, skew 105 ps, 13 SRAMs 371 to 460 ps, 1866 port registers -36 to +48 ps about their mean 392 ps
+    pass  clocks         core_clk fast: 15351 registers, insertion 213 to 296 ps, mean 244 ps, skew 83 ps, 13 SRAMs 229 to 307 ps, 1866 port registers -24 to +47 ps about their mean 246 ps
+
 The slack group fails, and not only stays open, because the pending row for the feedthrough output budget
 had nothing left to cover. That row is removed.
 

@@ -35,7 +35,7 @@ unless the row says otherwise.
 | feedthrough output budget | 455 ps | met | yes | run 013, aa9db06 |
 | fabric clock | 1,000 ps | met at both corners | yes | run 013, aa9db06 |
 | hold at SS and FF | 8 ps uncertainty | −20.4 ps at FF at one SRAM input; +16.4 ps at SS | open | run 013, aa9db06 |
-| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | see `make check-clocks` in run 013's record | open | run 013 |
+| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 344 to 449 ps, skew 105 ps at SS, 83 ps at FF; fab_clk skew 5 ps | yes | `make check-clocks`, run 013 |
 | registers on port paths | within 5% of the period of the mean | 50.2 ps from the mean at SS, 1 of 1,871 over (`u_payload_path.ready`) | open | sign-off clocks, run 013 |
 | clock-pin slew | 60 ps at TT | 68.8 ps at one pin | open | sign-off clocks, run 013 |
 | slew | Liberty's 320 ps | 62 pins over at SS, 59 on the scan enable's tree, 578 ps at worst | open | sign-off electrical, run 013 |
