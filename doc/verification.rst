@@ -47,18 +47,21 @@ Drivers and monitors
 
 The pacing of the packet driver is set per packet. A paced packet starts only when the model knows that the
 packet queue has a free record and the payload buffer enough segments, counting every earlier packet as holding
-its record until 16 cycles after the start of its last copy and its segments until 16 cycles after its last copy,
-its reply or, for a packet without copies, its last beat and the walks before it. Unpaced packets are sent back to back.
+its record until 16 cycles after the start of its last copy and its segments until 16 cycles after its last copy
+or its reply. A packet that misses or is dropped holds both until 24 cycles after its last beat, and one whose
+member entries are all void until then or until the walks before it have ended, whichever is later, since its void
+descriptors follow those walks. A packet found malformed by its admission beat takes no record. Unpaced packets are
+sent back to back.
 
 Reference model
 ---------------
 
-The model reads each packet from its bytes when its first beat is taken. It checks the header as the
-specification lists, looks the key up in its table, walks the member entries and records the copies that the
-packet owes. A configuration packet is applied when its reply is taken, in order, so that the model follows the
-block in the only places where the specification leaves the result open: an add of a new key may be refused
-with status 0x01 when the stash is full, and a packet may find the command queue full (packet status 3) while
-an earlier configuration packet is still unanswered. Every other status is predicted.
+The model reads each packet from its bytes when its first beat is taken. It checks the header as the specification
+lists, including a frame that ends before its last header byte, looks the key up in its table, walks the member entries
+and records the copies that the packet owes. A configuration packet is applied when its reply is taken, in order, so
+that the model follows the block in the only places where the specification leaves the result open: an add of a new key
+may be refused with status 0x01 when the stash is full, and a packet may find the command queue full (packet status 3)
+while an earlier configuration packet is still unanswered. Every other status is predicted.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +82,9 @@ an earlier configuration packet is still unanswered. Every other status is predi
        since the copy queue and copy egress hold at most 14 descriptors. Segments count as held to the last beat
        of the packet's last copy, with a margin of 16 cycles.
    * - replies
-     - both beats, every status byte, the tag and command count, and the eight counters. The counters must lie
-       between the events of every earlier packet (a reply leaves after all of them) and those events together
+     - both beats, every status byte, the tag and command count, and the eight counters, and the core cycles from the
+       packet's last beat to the reply's first beat taken, which the bench bounds where the block is idle. The counters
+       must lie between the events of every earlier packet (a reply leaves after all of them) and those events together
        with the events that later packets, taken before the reply's second beat, could have added. Runs read the
        counters when the block is quiet, so the two bounds meet.
    * - WQE requests
@@ -116,22 +120,26 @@ Runs
        between, rounded up, and fails above 136
      - throughput, R1, R10
    * - ``latency``
-     - one packet into an idle block at IHL 5, then one at IHL 15 with immediate data and three pad bytes
+     - one packet into an idle block at IHL 5, then one at IHL 15 with immediate data and three pad bytes, then
+       two packets without commands into the idle block, the second after 300 idle cycles
      - prints ``FIGURE first_copy_cycles N`` for IHL 5, the core cycles from the edge that takes the first beat to
-       the edge that takes the first copy's first beat, and fails when either packet takes more than 11
+       the edge that takes the first copy's first beat, and fails when either packet takes more than 11. Each
+       reply within the idle reply time
      - first copy bound, R2
    * - ``table``
      - 256 member entries, then adds of random keys under traffic to groups already placed, past 768 groups until
        an add is refused for a full stash, a lookup of every key and 256 absent ones, deletes and re-adds under
        traffic, then a core reset a few cycles after a packet of 16 adds with traffic in flight. After the reset,
        on rows that the one group then held does not use, six groups whose keys share both candidate rows, so
-       that two are left in the stash, and a seventh on the same rows, then the six each added again with a new
+       that two are left in the stash, and a seventh on the same rows, then the delete of the group on other rows,
+       four packets without commands 200 to 400 cycles apart, then the six each added again with a new
        count and deleted one at a time, and the add of a fifth group on two full rows while back-to-back
        two-beat packets go to the four groups held in them for 200 cycles
      - every held group found and every other key missed, statuses 0x00, 0x01 and 0x02, then after the reset
        every key missed, counters from zero, the member list cleared (void copies), the first beat taken with
        ``s_axis_tready``'s rise. Six adds done and the seventh refused with status 0x01, which shows that the
-       bench's row hashes match the block's, the new count of copies for all six groups, after each
+       bench's row hashes match the block's, each of the four replies within the idle reply time, which shows
+       that the stash retry armed by the delete ended, the new count of copies for all six groups, after each
        delete its group missed and counted in ``drop_miss`` and the others found, no packet during the
        eviction counted in ``drop_miss`` (these packets are unpaced, so the model may let some be dropped for
        room), and the fifth add done
@@ -141,8 +149,9 @@ Runs
        not a whole number of commands, and 17 commands, each carrying an add, a delete and a member write, then
        every command status, IHL 6 to 15, a unicast destination, no commands, count-0 groups, twelve updates of a
        one-member group to two other members, each followed by a two-beat packet to the group after a gap of 0
-       to 11 cycles, eight packets of 16 commands back to back, and member writes at IHL 8 to 15 with every
-       count from 1 to 16
+       to 11 cycles, eight packets of 16 commands back to back, member writes at IHL 8 to 15 with every
+       count from 1 to 16, and five refused packets each followed at once by a good one, the last a packet of 16
+       commands cut off in its second beat
      - packet status 1, 2 or 3, command status 0x04, and traffic after each refused packet showing that nothing
        changed, command statuses 0x00 to 0x03, adds and deletes in order within and across packets, the copies
        of the member list before or after the update, and before the reply when the packet saw the list before
@@ -150,29 +159,38 @@ Runs
      - second review case 3, reply after a hit in mid-configuration, errored configuration packet
    * - ``headers``
      - IHL 5 to 15, with and without immediate data, pad counts 0 to 3, random lengths and edge lengths, back to
-       back, short packets whose lookups fall in adjacent cycles, a two-beat packet with an 8-byte payload to a
+       back, short packets whose lookups fall in adjacent cycles, eight times a three-beat packet with its P_Key
+       in its last beat followed by two one-beat frames cut off after their P_Key and a two-beat packet, so that
+       lookups fall due in three successive cycles, IHL 5 to 15 with idle cycles in 80% of the cycles inside
+       each packet, a two-beat packet with an 8-byte payload to a
        group of two followed at once by 72 two-beat packets to an absent group, a 1,022-byte payload with two
        pad bytes, and a 4,096-byte payload at IHL 15
-     - every copy, both copies of the two-beat packet with its own payload, the 1,022-byte case with exactly
-       1,022 payload bytes and no error flag
+     - every copy, nothing sent for the one-beat frames, both copies of the two-beat packet with its own payload,
+       the 1,022-byte case with exactly 1,022 payload bytes and no error flag
      - R2, second review case 1, short packet before its lookup result
    * - ``malformed``
      - one packet failing each header check (version, IHL, protocol, address, opcode, destination QP, ``L`` below 0
        and above 4,096, UDP port, checks in beats 1 and 2), each followed by a good packet, frames shorter and
        longer than their total length with and without ``tuser``, then 20 packets of 1,024 bytes to a group of
-       count 0 and 20 to a live group
+       count 0 and 20 to a live group, then 4,100 one-beat frames with version 6 back to back, and a frame
+       131,072 bytes longer than its total length, more than 4,096 beats
      - nothing sent for a malformed packet and ``drop_malformed`` counted, length error and packet error flags,
-       normal copies after the short and long frames, no drop after the count-0 group
+       normal copies after the short and long frames, no drop after the count-0 group, ``drop_malformed`` exact
+       past 4,096, where its 12-bit low half first wraps
      - R4, R5
    * - ``drops``
      - 160 packets to groups of one and three members and to absent groups with ``m_axis_tready`` at 60%, then
        twice, with ``m_axis_tready`` low, twelve packets to one member whose segment needs add up to 64, each
        24 cycles after the last beat of the one before, and a packet of one segment. Between the two, a miss of
-       eleven segments behind two 4,096-byte packets to 20 members. Then ``m_axis_tready`` low, eight 1,024-byte
+       eleven segments behind two 4,096-byte packets to 20 members, then 49 rounds in which packets to one member
+       take from none to 48 segments beyond their first and wait with ``m_axis_tready`` low, while misses of two
+       and three segments end on the first row of their last segment, so that two segments are finished and
+       freed in one cycle. Then ``m_axis_tready`` low, eight 1,024-byte
        packets and a 100-byte packet to four members, then four 4,096-byte packets and two 1,024-byte packets
-     - all twelve packets kept and the thirteenth dropped, with ``drop_no_space`` and ``packets_replicated``
-       exact, every packet that the queue sizes force kept or dropped as the model decides, and at least one
-       packet dropped in each later phase, once for want of a record and once for want of segments
+     - both times all twelve packets kept and the thirteenth dropped, with ``drop_no_space`` and
+       ``packets_replicated`` exact, so that no segment freed in either phase was lost, every packet that the queue
+       sizes force kept or dropped as the model decides, and at least one packet dropped in each later phase, once for
+       want of a record and once for want of segments
      - second review case 4
    * - ``backpressure``
      - random ``m_axis_tready`` and ``wqe_req_ready`` at 50%, then ``wqe_req_ready`` at 3% so that the lanes fill,
@@ -189,8 +207,11 @@ Runs
      - R3, reply before a walk
    * - ``parity``
      - a slot and member entries written with inverted parity, an invalid member entry, an entry repaired, a slot
-       replaced in place with inverted parity
-     - ``table_parity`` and ``void_copies``, no copy or request for a void entry
+       replaced in place with inverted parity, payloads of up to 1,500 bytes so that void descriptors walk chains of
+       up to six segments, then 65 packets to a group of 64 entries never written, each once the walk before it has
+       ended, and the capacity case of the ``drops`` run
+     - ``table_parity`` and ``void_copies``, no copy or request for a void entry, ``void_copies`` exact past 4,096,
+       and all twelve packets of the capacity case kept and the thirteenth dropped
      - parity injection
    * - ``core_reset``
      - with ``wqe_req_ready`` low, traffic until egress stops on full lanes, then a core reset in the middle of a
@@ -263,6 +284,12 @@ The bench takes these readings where the specification leaves a choice.
   a packet whose first copy waits there keeps all its segments. A packet to one member has written its
   descriptor, and given back its record, 24 cycles after its last beat while fewer than 14 descriptors wait.
 - Segments that a packet reserved and did not fill count as given back 16 cycles after its last beat.
+- A packet that misses, or is dropped after its admission beat, gives back its record and segments at its last
+  beat, whatever walks of earlier packets still wait for egress, since it sends no descriptor.
+- The interface specification gives no time for a reply. The structure specification fixes it for a block with
+  nothing in hand, since the insert engine starts a stash retry only after a delete that frees a slot or a retry
+  that places its entry, and a retry that ends in the stash waits for the next delete. On the RTL, a packet
+  without commands into an idle block is answered 10 core cycles after its last beat, and the bench allows 12.
 
 Configuration packets at every IHL
 ----------------------------------
@@ -273,3 +300,43 @@ entries each packet wrote. It then sends each refused packet that reserved its c
 40 bytes short, 16 bytes long) followed at once by a good packet of two member writes and an add over them.
 These cases failed on the RTL before commit a05fc32, where a command entry that a packet reserved and did
 not write was read in place of its own, and pass on it.
+
+Counter wraps, freed segments and the idle reply time
+-----------------------------------------------------
+
+The ``malformed`` and ``parity`` runs carry ``drop_malformed`` and ``void_copies`` past the first wrap of their
+low halves, the ``drops`` run frees two segments in one cycle across most of the buffer before a capacity case, and
+the ``latency`` and ``table`` runs bound the idle reply time. Each of these checks was seen to fail once, in a copy
+built outside the repository with one fault at a time: bit 15 of the prepared high half of ``drop_malformed`` stuck
+at 1, which gave counter 4 as 134,221,842 against 4,114, bit 1 of the count of freed segments among segments 20 to 23
+stuck at 0, after which the capacity case dropped one of its twelve packets, a stash retry that arms itself again
+while it kicks with the other stash entry in use, which answered after 104 cycles, frames that end before their
+last header byte taken as good, which sent copies that the model did not expect, and 4,000 frames and 60 void
+packets instead of 4,100 and 65, which left the two counters short of 4,096. The pacing rule that a packet that misses or is dropped gives its
+room back by its last beat was not seen to fail on its own.
+
+Mutants that no run catches
+---------------------------
+
+The sign-off draws its mutants from the RTL and counts those that no run catches. These survivors change no
+output in any run that fits the bench's time, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``copy_egress.sv``, bit 118 of the reply beat select stuck at 0
+     - On a reply's first beat the bit is bit 6 of the status byte of command 14, which is zero for every status.
+       On its second beat it is bit 22 of ``drop_miss``, which rises after 4,194,304 misses, over 8 million core
+       cycles at one lookup in two cycles and some two hundred times the length of all runs together.
+   * - ``group_table.sv``, the lookup's read request stuck at 1 in the table macros' enable
+     - The macros then also read the insert engine's rows in cycles that neither uses. No register takes those
+       reads, since the lookup registers its result in the cycle after its own read and the engine captures its
+       rows in the cycle after its own reads, so no output changes in any cycle.
+   * - ``insert_engine.sv``, the in-hand entry's hold term stuck at 0
+     - The in-hand entry is valid only during a kick sequence. Each of its steps but the last kicks again, which
+       sets the valid bit whatever the term, and the last releases the entry, so the term never decides the bit.
+   * - ``packet_context.sv``, the reset value of a slot's lookup flag stuck at 1
+     - A free slot loads the flag in every cycle, so the reset value lasts one cycle, and no packet is admitted
+       before the table clear after reset has ended.

@@ -669,6 +669,20 @@ module orthez_mcd_tb;
     configure(none);
   endtask
 
+  // A packet without commands into a block with no work in hand waits for nothing, so its reply leaves a fixed
+  // time after its last beat.
+  localparam int REPLY_CYCLES = 12;
+
+  task automatic timed_reply(input int idle_cycles);
+    wait_quiet();
+    wait_cycles(idle_cycles);
+    read_counters();
+    if (model.last_reply_wait > REPLY_CYCLES) begin
+      fail($sformatf("reply %0d core cycles after the last beat of a packet without commands into an idle block, bound %0d",
+                     model.last_reply_wait, REPLY_CYCLES));
+    end
+  endtask
+
   // member entries with qps spread over the eight lanes
   task automatic write_members(input int first, input int count, input bit [23:0] qp_base = 24'h000100);
     bit [127:0] commands[$];
@@ -877,6 +891,9 @@ module orthez_mcd_tb;
     wait_quiet();
     latency_long = model.last_latency();
 
+    timed_reply(0);
+    timed_reply(300);
+
     $display("FIGURE first_copy_cycles %0d", latency_short);
     $display("latency: first copy %0d core cycles after the first beat for IHL 5, %0d for IHL 15", latency_short,
              latency_long);
@@ -1030,6 +1047,14 @@ module orthez_mcd_tb;
                        model.last_reply_status[0]));
       end
     end
+
+    // The delete of a group on other rows arms a retry of a stash entry, whose rows are full. The retry ends in
+    // the stash again and waits for the next delete, so the engine is idle once it has ended.
+    configure('{command_delete(table_keys[0])});
+    for (int i = 0; i < 4; i++) begin
+      timed_reply(200 + $urandom_range(200));
+    end
+
     void'(keys.pop_back());
     foreach (keys[i]) begin
       commands.push_back(command_add(keys[i], 16 + 3 * i, 3, 0));
@@ -1253,16 +1278,17 @@ module orthez_mcd_tb;
     $display("config: 128 packets of member writes at IHL 8 to 15 applied, each looked up");
   endtask
 
-  // Each refused packet that reserved its commands (error flag, 8 and 40 bytes short, 16 bytes long) is followed
-  // at once by a good packet of two member writes and an add over them. The new group's copies carry the QP and
-  // flags written, and the refused packet's commands have changed nothing. A good packet that meets the padding
-  // of a short one is refused with status 3 and sent again.
+  // Each refused packet that reserved its commands (error flag, 8 and 40 bytes short, 16 bytes long, and 16
+  // commands cut off in the second beat) is followed at once by a good packet of two member writes and an add
+  // over them. The new group's copies carry the QP and flags written, and the refused packet's commands have
+  // changed nothing. A good packet that meets the padding of a short one is refused with status 3 and sent again.
   task automatic refused_then_good_case(input bit [43:0] present, input bit [43:0] absent);
     bit [127:0] effects[$];
-    int tuser[4] = '{1, 0, 0, 0};
-    int send_adjust[4] = '{0, -8, -40, 16};
+    bit [127:0] nop = 0;
+    int tuser[5] = '{1, 0, 0, 0, 0};
+    int send_adjust[5] = '{0, -8, -40, 16, -232};
     effects = '{command_add(absent, 4, 2, 0), command_delete(present), command_member(0, 24'h123456, 8'h11, 0, 0)};
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       bit [43:0] group = random_key();
       bit [127:0] commands[$];
       byte unsigned data[$];
@@ -1271,6 +1297,11 @@ module orthez_mcd_tb;
       int attempts = 0;
       commands = '{command_member(200 + 2 * i, $urandom, $urandom, 1, 0),
                    command_member(201 + 2 * i, $urandom, $urandom, 1, 0), command_add(group, 200 + 2 * i, 2, 0)};
+      if (i == 4) begin
+        while (effects.size() < 16) begin
+          effects.push_back(nop);
+        end
+      end
       build_config(effects, 5, 0, send_adjust[i], 32'he000_0001, data, refused_tag);
       push_job(data, tuser[i], 1, 0);
       build_config(commands, 5, 0, 0, 32'he000_0001, data, good_tag);
@@ -1325,6 +1356,30 @@ module orthez_mcd_tb;
       o = data_options(keys[1 - i % 2], 0);
       o.ihl = 5 + i % 2;
       send_data(o);
+    end
+
+    // Three lookups in three cycles: a three-beat packet with its P_Key in its last beat, then two one-beat
+    // frames cut after the P_Key, which are malformed, then a two-beat packet.
+    wait_quiet();
+    for (int i = 0; i < 8; i++) begin
+      o = data_options(keys[i % 2], $urandom_range(4));
+      o.ihl = 14 + i % 2;
+      send_data(o, 0, 0);
+      for (int j = 0; j < 2; j++) begin
+        o = data_options(keys[1 - i % 2], 40);
+        o.send_adjust = 32 - (20 + 28 + 40 + 4);
+        send_data(o, 0, 0);
+      end
+      send_data(data_options(keys[1 - i % 2], $urandom_range(8)), 0, 0);
+      wait_quiet();
+    end
+
+    // idle cycles between the beats of a packet, so that its lookup result comes before its header is complete
+    for (int ihl = 5; ihl <= 15; ihl++) begin
+      o = data_options(keys[ihl % 2], $urandom_range(300));
+      o.ihl = ihl;
+      o.opcode = (ihl % 3 == 0) ? 8'h65 : 8'h64;
+      send_data(o, 0, 1, 80);
     end
 
     // short packet before its lookup result: a two-beat packet, then two-beat misses through all 64 segments
@@ -1441,6 +1496,28 @@ module orthez_mcd_tb;
       send_data(data_options(key, 1024));
     end
     read_counters();
+
+    // drop_malformed past its low twelve bits: one-beat packets with a bad version, back to back, which are
+    // malformed at their admission beat and take no record
+    for (int i = 0; i < 4100; i++) begin
+      o = data_options(key, 0);
+      o.version = 6;
+      o.send_adjust = -20;
+      send_data(o, 0, 0);
+    end
+    send_data(data_options(key, $urandom_range(60)));
+    wait_jobs();
+
+    // a frame 131,072 bytes longer than its total length, of more than 4,096 beats
+    o = data_options(key, 200);
+    o.send_adjust = 131072;
+    send_data(o);
+    send_data(data_options(key, $urandom_range(60)));
+    wait_jobs();
+    read_counters();
+    if (model.last_counters[4] < 4096) begin
+      fail($sformatf("malformed: drop_malformed reached only %0d", model.last_counters[4]));
+    end
   endtask
 
   // Exact buffer capacity: with egress held, one-copy packets whose needs add up to the 64 segments are all kept
@@ -1488,6 +1565,29 @@ module orthez_mcd_tb;
     end
   endtask
 
+  // Misses of two and three segments whose last beat falls on the first row of their last segment, so that
+  // ingress finishes two segments in one cycle and both are freed together. Before them, packets to one member
+  // take from none to 48 segments beyond their first and wait for egress, which moves the segments that the
+  // misses use through the buffer. A capacity case after it finds any segment that was not counted back.
+  task automatic paired_free_case(input bit [43:0] single);
+    for (int held = 0; held <= 48; held++) begin
+      int left = held;
+      egress_ready_mode = READY_LOW;
+      while (left > 0) begin
+        int further = (left > 16) ? 16 : left;
+        send_data(data_options(single, (further == 16) ? 4096 : 256 * (further + 1) - 4));
+        left -= further;
+      end
+      for (int segments = 2; segments <= 3; segments++) begin
+        send_data(data_options(random_key(), 256 * (segments - 1) + 1 + $urandom_range(11)));
+      end
+      wait_jobs();
+      wait_cycles(30);
+      egress_ready_mode = READY_HIGH;
+      wait_quiet();
+    end
+  endtask
+
   // packet queue and payload buffer full while egress is held
   task automatic test_drops();
     bit [43:0] key = random_key();
@@ -1527,6 +1627,7 @@ module orthez_mcd_tb;
     wait_cycles(100);
     egress_ready_mode = READY_HIGH;
     wait_quiet();
+    paired_free_case(single);
     exact_capacity_case(single, '{1800, 260, 1800, 1800, 260, 1800, 1800, 1800, 1800, 260, 8, 8});
 
     egress_ready_mode = READY_LOW;
@@ -1678,10 +1779,13 @@ module orthez_mcd_tb;
     read_counters();
   endtask
 
-  // slots and member entries written with inverted parity
+  // Slots and member entries written with inverted parity, under payloads of up to six segments, so that a void
+  // walks a chain of segments. Then void_copies is carried past its low twelve bits by packets to 64 entries that
+  // were never written, each sent once the walk before it is done, and the buffer's full capacity is checked.
   task automatic test_parity();
     bit [43:0] keys[4];
-    data_options_t o;
+    bit [43:0] unwritten = random_key();
+    bit [43:0] single = random_key();
     write_members(0, 16);
     for (int i = 0; i < 4; i++) begin
       keys[i] = random_key();
@@ -1689,19 +1793,33 @@ module orthez_mcd_tb;
     end
     configure('{command_member(2, 24'h000a02, 8'h5a, 1, 1), command_member(5, 24'h000b05, 8'ha5, 0, 0)});
     for (int i = 0; i < 12; i++) begin
-      send_data(data_options(keys[i % 4], $urandom_range(100)));
+      send_data(data_options(keys[i % 4], $urandom_range(1500)));
     end
     read_counters();
     configure('{command_member(2, 24'h000c02, 8'h3c, 1, 0)});
     for (int i = 0; i < 12; i++) begin
-      send_data(data_options(keys[i % 4], $urandom_range(100)));
+      send_data(data_options(keys[i % 4], $urandom_range(1500)));
     end
     read_counters();
     add_group(keys[3], 12, 4, 1);
     for (int i = 0; i < 12; i++) begin
-      send_data(data_options(keys[i % 4], $urandom_range(100)));
+      send_data(data_options(keys[i % 4], $urandom_range(1500)));
     end
     read_counters();
+
+    add_group(unwritten, 1024, 64);
+    for (int i = 0; i < 65; i++) begin
+      send_data(data_options(unwritten, $urandom_range(40)));
+      wait_jobs();
+      wait_cycles(90);
+    end
+    read_counters();
+    if (model.last_counters[5] < 4096) begin
+      fail($sformatf("parity: void_copies reached only %0d", model.last_counters[5]));
+    end
+
+    add_group(single, 0, 1);
+    exact_capacity_case(single, '{1800, 8, 1800, 1800, 1800, 8, 1800, 1800, 1800, 260, 260, 260});
   endtask
 
   // core reset alone: full lanes with wqe_req_ready low, a copy cut off, a packet cut off

@@ -36,6 +36,7 @@ module reference_model;
 
   typedef struct {
     int kind;
+    bit record;
     int outcome;
     bit [15:0] id;
     longint first_cycle;
@@ -120,6 +121,7 @@ module reference_model;
   bit [7:0] last_reply_status[16];
   int last_reply_packet_status;
   bit [15:0] last_reply_tag;
+  longint last_reply_wait;
   int refused_adds;
   bit [31:0] last_counters[8];
   int races_before;
@@ -251,6 +253,9 @@ module reference_model;
       end
     end
 
+    // a packet found malformed by its admission beat takes no packet-queue record
+    p.record = p.kind != KIND_MALFORMED;
+
     // configuration packet
     if (p.kind == KIND_CONFIG) begin
       int span = total_length - header_length - 8;
@@ -277,7 +282,7 @@ module reference_model;
       address = bytes_to_int(data, 16, 4);
       pkey = bytes_to_int(data, header_length + 10, 2);
       p.segments = segments_for(total_length - header_length - 28);
-      if (address[31:28] != 4'he || (opcode != 8'h64 && opcode != 8'h65)
+      if (data.size() < payload_start || address[31:28] != 4'he || (opcode != 8'h64 && opcode != 8'h65)
           || bytes_to_int(data, header_length + 13, 3) != 24'hffffff
           || p.length < 0 || p.length > 4096) begin
         p.kind = KIND_MALFORMED;
@@ -419,7 +424,7 @@ module reference_model;
   endfunction
 
   function automatic bit takes_record(input int index);
-    return packets[index].state != STATE_DROPPED;
+    return packets[index].state != STATE_DROPPED && packets[index].record;
   endfunction
 
   // latest cycle by which a packet has surely given back its segments, and its record when records is set
@@ -436,8 +441,10 @@ module reference_model;
     if (!packets[index].ended) begin
       return NEVER;
     end
-    // a packet without copies may wait behind the walks of earlier packets
-    if (packets[index].last_cycle + 8 + RELEASE_MARGIN > previous) begin
+    // A packet that misses or is dropped gives its room back at its last beat, but one whose member entries are
+    // all void sends void descriptors, which may wait behind the walks of earlier packets.
+    if (packets[index].kind != KIND_DATA || packets[index].outcome != OUT_HIT
+        || packets[index].last_cycle + 8 + RELEASE_MARGIN > previous) begin
       return packets[index].last_cycle + 8 + RELEASE_MARGIN;
     end
     return previous;
@@ -558,8 +565,17 @@ module reference_model;
   endfunction
 
   function automatic void settle(input int index, input bit dropped);
-    bit must_take = room_at(index, packets[index].segments, packets[index].first_cycle);
-    bit must_drop = full_at(index, packets[index].segments, packets[index].first_cycle);
+    bit must_take;
+    bit must_drop;
+    // a packet that took no record has no room to check
+    if (!packets[index].record) begin
+      packets[index].completion = packets[index].first_cycle;
+      packets[index].state = STATE_DONE;
+      advance_live();
+      return;
+    end
+    must_take = room_at(index, packets[index].segments, packets[index].first_cycle);
+    must_drop = full_at(index, packets[index].segments, packets[index].first_cycle);
     if (dropped && must_take) begin
       show_room(index);
       fail($sformatf("packet id 0x%04h (first beat at cycle %0d) was dropped although a record and %0d segments were free",
@@ -608,7 +624,7 @@ module reference_model;
         end
         settle(k, 1);
       end else begin
-        settle(k, full_at(k, packets[k].segments, packets[k].first_cycle));
+        settle(k, packets[k].record && full_at(k, packets[k].segments, packets[k].first_cycle));
       end
     end
     while (next_unresolved < limit && next_unresolved < packets.size()
@@ -1015,6 +1031,7 @@ module reference_model;
     packets[index].state = STATE_DONE;
     replies_observed++;
     last_reply_tag = packets[index].id;
+    last_reply_wait = reply_beat0_cycle - packets[index].last_cycle;
     last_reply_packet_status = packet_status;
     for (int i = 0; i < 16; i++) begin
       last_reply_status[i] = status[i];
