@@ -42,10 +42,14 @@ Stages
      - ``flow/route.tcl``
      - ``route.odb``
      - detailed route, only from a global route without overflow
+   * - ``extract_route``
+     - ``flow/extract.tcl``
+     - ``route.spef``
+     - extraction of the routed database
    * - ``eco``
-     - ``flow/extract.tcl``, ``flow/eco.tcl``
-     - ``route.spef``, ``eco.odb``
-     - extraction of the routed database; where setup or hold fails at either corner, repair with the router's ECO mode; fill
+     - ``flow/eco.tcl``, ``flow/port_balance.tcl``
+     - ``eco.odb``
+     - clock tree corrections and repair where setup, hold, port-register spread or clock slew fails, routing again; fill
    * - ``final``
      - ``flow/final.tcl``, ``flow/gds.sh``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
@@ -164,18 +168,38 @@ its database straight after routing, and the ECO stage places the fill: ``FILLER
 threshold voltage, which each flavour's cells need beside them, and no decap cells, since cells added after
 routing can break spacing to the wires.
 
-The routed database is extracted in a session of its own, and the ECO stage reads that SPEF once for each
-corner. Where nothing fails it only fills the database. Otherwise it repairs setup, puts delay cells at the
-hold endpoints where setup has room, and legalizes. Slew and capacitance are repaired after the hold cells,
-as after global route. Before the repairs, the clock drivers whose registers
-on port paths all come earlier than three quarters of the specification's window about the mean, at the slow
-corner, get one ``BUFx12`` in front of them for each parent net (``flow/port_balance.tcl``,
-``reports/eco_port_registers.txt``). Every cell that kept its master is locked while the new
-and resized cells are legalized, because in run 011 the legalizer moved neighbours across the die and the
-router then walked every region. Every net is then routed again from its global-route guides, since the
-router stopped with DRT-1231 (a pin without an access point, on a net the repair had not touched) when only
-the changed nets lost their wires (run 013). ``reports/eco_summary.txt`` gives the slack before and after and
-the count of nets that the repair changed.
+The routed database is extracted in a session of its own, with a stamp of its own, so that a change to the
+ECO does not extract again. The ECO stage reads that SPEF once for each corner. Where nothing fails it only
+fills the database. Otherwise it first corrects the clock tree in three ways, all at the slow corner
+(``flow/port_balance.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - correction
+     - applies to
+     - report
+   * - one ``BUFx12`` in front of the clock drivers of each parent net
+     - drivers whose registers on port paths all come earlier than three quarters of the specification's window
+       about the mean
+     - ``reports/eco_port_registers.txt``
+   * - the register's clock pin moves to the nearest leaf of its own ungated tree, at most 15 um away, whose
+       registers all lie within three quarters of the window
+     - registers on port paths later than three quarters of the window after the mean
+     - ``reports/eco_late_port_registers.txt``
+   * - the SRAM clock pins move to a ``BUFx12`` of their own beside them, driven from the leaf buffer's input
+     - leaves that clock SRAMs and whose register clock pins pass 70 ps of slew
+     - ``reports/eco_summary.txt``
+
+It then repairs slew and capacitance with ``scan_en`` free, so that the enable's own buffer tree is seen, then
+setup to 15 ps past zero, and puts delay cells at the hold endpoints within 15 ps of zero where setup has room.
+Slew comes first because in run 013, where it came last, it sped up a path that hold had been mended on by
+40 ps. Every cell that kept its master is locked while the new and resized cells are legalized, because in
+run 011 the legalizer moved neighbours across the die and the router then walked every region. Every net is
+then routed again from its global-route guides, since the router stopped with DRT-1231 (a pin without an
+access point, on a net the repair had not touched) when only the changed nets lost their wires (run 013).
+``reports/eco_summary.txt`` gives the slack before the repair and the counts of each correction and of the
+nets that changed.
 
 The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
 ``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/port_balance.tcl
+source [file dirname [info script]]/clock_gates.tcl
 
 # Timing closure on the routed database with extracted parasitics at both corners, then fill.
 # Where nothing fails, the routed database is only filled.
@@ -60,9 +61,32 @@ set_case_analysis 0 [get_ports scan_en]
 # window about the mean get a tree buffer in front.
 set early [early_port_drivers $block core_clk $clock_period_ps 0.75 $build/reports/eco_port_registers.txt]
 
+# Leaves that clock SRAMs and whose register clock pins pass 70 ps of slew at SS. The specification's
+# limit is 60 ps at TT, and TT slew was 0.76 of SS on this tree in run 013, so 70 ps leaves about 7 ps.
+# Each SRAM clock pin loads 25 fF, and in run 013 two of them on one leaf 55 um from its registers
+# gave 68.8 ps at TT.
+set slow_leaves {}
+foreach master_name $macro_masters {
+  foreach inst [instances_of $master_name] {
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [register_master [[$iterm getInst] getMaster]]} {
+        set worst [expr {max($worst, [get_property [sta::find_pin "[[$iterm getInst] getName]/CLK"] slew_max_rise])}]
+      }
+    }
+    if {$worst > 70} {
+      dict lappend slow_leaves [$net getName] $pin
+    }
+  }
+}
+
+set late [late_port_registers $block core_clk $clock_period_ps 0.75 15 0 $build/reports/eco_late_port_registers.txt]
+
 set handle [open $build/reports/eco_summary.txt w]
 puts $handle $before
-if {$setup_worst >= 0 && $hold_worst >= 0 && ![dict size $early]} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && ![dict size $early] && !$late && ![dict size $slow_leaves]} {
   puts $handle "eco: nothing to repair"
   close $handle
   filler_placement $fill_cells
@@ -88,16 +112,57 @@ dict for {parent pins} $early {
 }
 puts "eco: $balanced tree buffers in front of early port registers"
 
+set late [late_port_registers $block core_clk $clock_period_ps 0.75 15 1 $build/reports/eco_late_port_registers.txt]
+puts "eco: $late late port registers moved to earlier leaves"
+
+# The SRAM clock pins of each slow leaf go to a tree buffer of their own beside them, driven from
+# the leaf buffer's own input, so that the SRAMs keep their number of tree levels.
+set sram_buffers 0
+dict for {name pins} $slow_leaves {
+  set leaf [$block findNet $name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "eco: $name clocks SRAMs but no tree buffer drives it"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] sram_clock_$sram_buffers]
+  [$buffer findITerm A] connect [iterm_net $driver A]
+  set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation {*}[pins_center $pins]
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+}
+puts "eco: $sram_buffers tree buffers for SRAM clock pins"
+
+# Slew and capacitance first, with the scan enable free: in run 013 repair_design came last and
+# sped up a path that hold had been mended on, by 40 ps, and with the enable held at 0 it never saw
+# the enable's own tree, which left 59 pins over the slew limit. Setup and hold then aim 15 ps past
+# zero, since routing every net again moved slack by up to 10 ps of setup in run 013.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 # Setup in functional mode, with SLVT allowed. Hold at both corners, with the scan enable
 # free, takes only the delay cells: repair_timing -hold took about 20 minutes after global
-# route, and the misses left after routing are few.
+# route, and the misses left after routing are few. A delay cell needs 45 ps of setup here, less
+# than after global route, since the parasitics are extracted: in run 013 the WQE queue's SRAM
+# address inputs had 49 to 56 ps and were left short of hold.
 unset_dont_use [repair_only_cells]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 set_dont_use [repair_only_cells]
 unset_case_analysis [get_ports scan_en]
-set mended [mend_hold 5 $hold_setup_room $hold_mend_cell 4 $build/reports/eco_hold_mend.txt]
+set mended [mend_hold 15 45 $hold_mend_cell 4 $build/reports/eco_hold_mend.txt]
 set_case_analysis 0 [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
 
 # Only new and resized cells may move. In run 011 the legalizer moved neighbours all over the
 # die, and the router then walked every region at about ten minutes an iteration.
@@ -140,8 +205,8 @@ check_placement
 global_connect
 
 # The final stage extracts the repaired database and reports each corner in a session of its own.
-puts $handle [format "eco: %d tree buffers for port registers, %d delay cells for hold, %d nets changed, all routed again, %d router violations" \
-  $balanced $mended $changed [drc_count $build/reports/eco_drc.rpt]]
+puts $handle [format "eco: %d tree buffers for port registers, %d port registers moved, %d tree buffers for SRAMs, %d delay cells for hold, %d nets changed, all routed again, %d router violations" \
+  $balanced $late $sram_buffers $mended $changed [drc_count $build/reports/eco_drc.rpt]]
 close $handle
 
 save_stage eco

@@ -100,13 +100,19 @@ $(FLOW_STAMPS)/route: FORCE $(FLOW_BUILD)/grt.odb
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route
 	$(FLOW_RUN) route $(FLOW_OPENROAD) flow/route.tcl
 
+# parasitics of the routed database, so that an ECO change does not extract it again
+$(FLOW_STAMPS)/extract_route: FORCE $(FLOW_BUILD)/route.odb
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_STAGE_INPUTS)
+
+$(FLOW_BUILD)/route.spef: $(FLOW_STAMPS)/extract_route
+	env EXTRACT_STAGE=route $(FLOW_RUN) extract_route $(FLOW_OPENROAD) flow/extract.tcl
+
 # timing closure on the routed database with extracted parasitics
-$(FLOW_STAMPS)/eco: FORCE $(FLOW_BUILD)/route.odb
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb flow/eco.tcl flow/port_balance.tcl flow/scan.tcl flow/extract.tcl \
-	  $(FLOW_STAGE_INPUTS)
+$(FLOW_STAMPS)/eco: FORCE $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/port_balance.tcl \
+	  flow/clock_gates.tcl flow/scan.tcl $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
-	env EXTRACT_STAGE=route $(FLOW_RUN) extract_route $(FLOW_OPENROAD) flow/extract.tcl
 	$(FLOW_RUN) eco $(FLOW_OPENROAD) flow/eco.tcl
 
 # final database, DEF, netlist, SPEF and GDS, then timing on the extracted parasitics
