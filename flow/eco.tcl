@@ -19,6 +19,11 @@ foreach corner [dict keys $corner_libraries] {
 }
 set_parasitic_estimates
 
+# Nets that the repairs change are estimated again from placement, and the others keep their
+# extracted parasitics. Without this, a driver whose loads went to a new buffer kept its extracted
+# 25 fF, and in run 014 hold at one SRAM input read 40 ps better than after routing.
+est::set_parasitics_src placement
+
 # Setup is read in functional mode. Hold is read with the scan enable free, whose own setup
 # paths to every scan flop would otherwise read about -880 ps in the functional clock.
 proc slack_summary {step} {
