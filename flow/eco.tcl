@@ -151,10 +151,59 @@ puts "eco: $sram_buffers tree buffers for SRAM clock pins"
 
 # Slew and capacitance first, with the scan enable free: in run 013 repair_design came last and
 # sped up a path that hold had been mended on, by 40 ps, and with the enable held at 0 it never saw
-# the enable's own tree, which left 59 pins over the slew limit. Setup and hold then aim 15 ps past
-# zero, since routing every net again moved slack by up to 10 ps of setup in run 013.
+# the enable's own tree, which left 59 pins over the slew limit. Setup then aims 35 ps past zero and
+# hold 15 ps: routing every net again took 29 ps of setup and 12 ps of hold in run 014, on nets that
+# the repair had estimated from placement.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design judges a net by its Steiner tree, so it leaves nets whose extracted wire reads over
+# the slew limit: in run 014 the scan enable's net to 83 clock-gate SE pins read 370 ps. Such a net
+# with more than one load gives its loads, in groups of at most 16 within 20 um, to buffers placed
+# among them and driven from the same driver.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    dict set slow_nets [$net getName] $net
+  }
+}
+set slew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+set handle_slew [open $build/reports/eco_slew_nets.txt w]
+puts $handle_slew "# net loads groups"
+dict for {name net} $slow_nets {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    puts $handle_slew [format "%-40s %3d left, at most one load" $name [llength $sinks]]
+    continue
+  }
+  set groups [split_sinks $sinks 16 [expr {20 * $dbu}]]
+  foreach group $groups {
+    set pins [lmap sink $group {get_pins "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_suffix -load_pins $pins -buffer_name slew_split_$slew_buffers \
+      -net_name slew_split_net_$slew_buffers
+    foreach iterm [[[lindex $group 0 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    $buffer setLocation {*}[group_center $group]
+    $buffer setPlacementStatus PLACED
+    incr slew_buffers
+  }
+  puts $handle_slew [format "%-40s %3d %3d" $name [llength $sinks] [llength $groups]]
+}
+close $handle_slew
+puts "eco: $slew_buffers buffers for nets that repair_design left over the slew limit"
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup in functional mode, with SLVT allowed. Hold at both corners, with the scan enable
@@ -163,7 +212,7 @@ set_case_analysis 0 [get_ports scan_en]
 # than after global route, since the parasitics are extracted: in run 013 the WQE queue's SRAM
 # address inputs had 49 to 56 ps and were left short of hold.
 unset_dont_use [repair_only_cells]
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 35 -repair_tns 100 -verbose
 set_dont_use [repair_only_cells]
 unset_case_analysis [get_ports scan_en]
 set mended [mend_hold 15 45 $hold_mend_cell 4 $build/reports/eco_hold_mend.txt]
@@ -210,8 +259,8 @@ check_placement
 global_connect
 
 # The final stage extracts the repaired database and reports each corner in a session of its own.
-puts $handle [format "eco: %d tree buffers for port registers, %d port registers moved, %d tree buffers for SRAMs, %d delay cells for hold, %d nets changed, all routed again, %d router violations" \
-  $balanced $late $sram_buffers $mended $changed [drc_count $build/reports/eco_drc.rpt]]
+puts $handle [format "eco: %d tree buffers for port registers, %d port registers moved, %d tree buffers for SRAMs, %d buffers for slew, %d delay cells for hold, %d nets changed, all routed again, %d router violations" \
+  $balanced $late $sram_buffers $slew_buffers $mended $changed [drc_count $build/reports/eco_drc.rpt]]
 close $handle
 
 save_stage eco
