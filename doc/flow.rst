@@ -191,10 +191,15 @@ fills the database. Otherwise it first corrects the clock tree in three ways, al
      - leaves that clock SRAMs and whose register clock pins pass 70 ps of slew
      - ``reports/eco_summary.txt``
 
-It then repairs slew and capacitance with ``scan_en`` free, so that the enable's own buffer tree is seen, then
-setup to 15 ps past zero, and puts delay cells at the hold endpoints within 15 ps of zero where setup has room.
-Slew comes first because in run 013, where it came last, it sped up a path that hold had been mended on by
-40 ps. Every cell that kept its master is locked while the new and resized cells are legalized, because in
+It then repairs slew and capacitance with ``scan_en`` free, so that the enable's own buffer tree is seen. The
+nets that still read over the limit on their extracted parasitics, which ``repair_design`` misses because it
+judges a net by its Steiner tree, give their loads in groups of at most 16 within 20 um to buffers among them
+(``reports/eco_slew_nets.txt``). Setup is then repaired to 35 ps past zero, and delay cells go in at the hold
+endpoints within 15 ps of zero where setup has 45 ps of room. Slew comes first because in run 013, where it
+came last, it sped up a path that hold had been mended on by 40 ps. Nets that a repair changes are estimated
+from placement and the others keep their extracted parasitics, since a split net otherwise kept its old
+extracted load (run 014). Routing every net again then took about 30 ps of setup and 12 ps of hold from what
+the repair reached, which the margins cover. Every cell that kept its master is locked while the new and resized cells are legalized, because in
 run 011 the legalizer moved neighbours across the die and the router then walked every region. Every net is
 then routed again from its global-route guides, since the router stopped with DRT-1231 (a pin without an
 access point, on a net the repair had not touched) when only the changed nets lost their wires (run 013).

@@ -199,3 +199,30 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 58.9% at global route
      - aa9db06
+   * - 014a ECO with clock corrections, slew first
+     - final, GDS, views, sign-off
+     - +0.6 ps
+     - 0
+     - −24.5 ps
+     - 0
+     - 0
+     - 58.9% at global route
+     - 28774d0
+   * - 014b ECO with changed nets estimated again
+     - final, GDS, views, sign-off
+     - −14.3 ps
+     - −141.7 ps
+     - +3.2 ps
+     - 0
+     - 0
+     - 58.9% at global route
+     - ce1bcbe
+   * - 014c ECO with setup margin and slew on extracted wires
+     - final, GDS, views, sign-off
+     - +1.4 ps
+     - 0
+     - +3.9 ps
+     - 0
+     - 0
+     - 58.9% at global route
+     - 9d28009
