@@ -89,7 +89,13 @@ Slack and clocks failed only on their pending rows from run 013, which had nothi
 
 Those rows and the two hold rows are removed, so ``signoff/pending`` holds the electrical row alone. The port
 registers spread 33.8 ps about their mean at SS (bound 45.5 ps), the worst clock pin reads 54.0 ps of slew at
-TT, IR drop is 0.88%, and DRC, LVS, equivalence and gate simulation pass.
+TT, IR drop is 0.88%, and DRC, LVS, equivalence and gate simulation pass. With the new pending file, ``signoff run --only
+slack,electrical`` on the same build passed slack whole and left electrical open::
+
+    PASS  slack        42 of 42 items passed, 314 s
+    SIGNOFF PARTIAL orthez_mcd (not signed off): 1 passed; open: electrical
+
+The clocks group was not run again with the new pending file.
 
 .. list-table::
    :header-rows: 1
