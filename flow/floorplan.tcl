@@ -48,22 +48,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# core: 2:1, long edges north and south, sized for the target utilization
+# core: the outline frozen at RTL freeze, 2:1 with long edges north and south, on the
+# 2.16 um row grid. doc/floorplan.rst gives its derivation.
 set site_width 0.054
 set grid_y 2.16
-set core_area_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt(2.0 * $core_area_needed)}]
-
-# The south row needs the architecture's 231 um from the cuckoo pair to the east edge,
-# and the ingress logic at least 30 um west of it.
+set core_width 285.12
+set core_height 142.56
 set nominal_width 276.0
-set minimum_width 261.0
-if {$core_width < $minimum_width} {
-  note "floorplan: the area gives a core $core_width um wide, widened to $minimum_width um for the south row"
-  set core_width $minimum_width
-}
-set core_height [expr {round($core_width / 2.0 / $grid_y) * $grid_y}]
-set core_width [expr {2 * $core_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin

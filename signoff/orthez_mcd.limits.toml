@@ -77,3 +77,8 @@ max = 11
 [[goal]]
 figure = "bench_egress_cycles_per_packet"
 max = 136
+
+# outline at RTL freeze: 289.44 x 146.88 um die, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 42520
