@@ -122,9 +122,9 @@ Runs
    * - ``latency``
      - one packet into an idle block at IHL 5, then one at IHL 15 with immediate data and three pad bytes, then
        two packets without commands into the idle block, the second after 300 idle cycles
-     - prints ``FIGURE first_copy_cycles N`` for IHL 5, the core cycles from the edge that takes the first beat to
-       the edge that takes the first copy's first beat, and fails when either packet takes more than 11. Each
-       reply within the idle reply time
+     - prints ``FIGURE first_copy_cycles N``, the larger of the two packets' core cycles from the edge that takes
+       the first beat to the edge that takes the first copy's first beat, and fails when either packet takes more
+       than 11. Each reply within the idle reply time
      - first copy bound, R2
    * - ``table``
      - 256 member entries, then adds of random keys under traffic to groups already placed, past 768 groups until

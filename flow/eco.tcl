@@ -2,8 +2,10 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/port_balance.tcl
 source [file dirname [info script]]/clock_gates.tcl
+source [file dirname [info script]]/repair.tcl
 
-# Timing closure on the routed database with extracted parasitics at both corners, then fill.
+# Timing closure on the routed database with extracted parasitics at both corners, in rounds that
+# each route only the nets that the round changed, extract again and time again, then fill.
 # Where nothing fails, the routed database is only filled.
 read_repair_corners
 read_db $build/route.odb
@@ -13,16 +15,19 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_dont_use [repair_only_cells]
 
-# the routed database's parasitics, extracted in a session of their own, at both corners
-foreach corner [dict keys $corner_libraries] {
-  read_spef -corner $corner $build/route.spef
-}
-set_parasitic_estimates
-
 # Nets that the repairs change are estimated again from placement, and the others keep their
 # extracted parasitics. Without this, a driver whose loads went to a new buffer kept its extracted
 # 25 fF, and in run 014 hold at one SRAM input read 40 ps better than after routing.
-est::set_parasitics_src placement
+proc read_parasitics {spef} {
+  foreach corner [dict keys $::corner_libraries] {
+    read_spef -corner $corner $spef
+  }
+  est::set_parasitics_src placement
+}
+
+# the routed database's parasitics, extracted in a session of their own
+set_parasitic_estimates
+read_parasitics $build/route.spef
 
 # Setup is read in functional mode. Hold is read with the scan enable free, whose own setup
 # paths to every scan flop would otherwise read about -880 ps in the functional clock.
@@ -56,211 +61,223 @@ proc net_signatures {block} {
   return $signatures
 }
 
-set before [slack_summary "routed"]
-set setup_worst [slack_ps [sta::worst_slack_cmd max]]
-unset_case_analysis [get_ports scan_en]
-set hold_worst [slack_ps [sta::worst_slack_cmd min]]
-set_case_analysis 0 [get_ports scan_en]
+# misses of the present parasitics, the clock corrections only in the first round
+proc eco_misses {block round} {
+  global clock_period_ps macro_masters build
+  set misses {}
+  dict set misses setup [slack_ps [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports scan_en]
+  dict set misses hold [slack_ps [sta::worst_slack_cmd min]]
+  set_case_analysis 0 [get_ports scan_en]
+  dict set misses slew [dict size [slew_violator_nets]]
+  dict set misses early {}
+  dict set misses slow_leaves {}
+  dict set misses late 0
+  if {$round > 1} {
+    return $misses
+  }
 
-# Clock drivers whose port registers all come earlier than three quarters of the specification's
-# window about the mean get a tree buffer in front.
-set early [early_port_drivers $block core_clk $clock_period_ps 0.75 $build/reports/eco_port_registers.txt]
+  # Clock drivers whose port registers all come earlier than three quarters of the specification's
+  # window about the mean get a tree buffer in front.
+  dict set misses early [early_port_drivers $block core_clk $clock_period_ps 0.75 $build/reports/eco_port_registers.txt]
 
-# Leaves that clock SRAMs and whose register clock pins pass 70 ps of slew at SS. The specification's
-# limit is 60 ps at TT, and TT slew was 0.76 of SS on this tree in run 013, so 70 ps leaves about 7 ps.
-# Each SRAM clock pin loads 25 fF, and in run 013 two of them on one leaf 55 um from its registers
-# gave 68.8 ps at TT.
-set slow_leaves {}
-foreach master_name $macro_masters {
-  foreach inst [instances_of $master_name] {
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set worst 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [register_master [[$iterm getInst] getMaster]]} {
-        set worst [expr {max($worst, [get_property [sta::find_pin "[[$iterm getInst] getName]/CLK"] slew_max_rise])}]
+  # Leaves that clock SRAMs and whose register clock pins pass 70 ps of slew at SS. The specification's
+  # limit is 60 ps at TT, and TT slew was 0.76 of SS on this tree in run 013, so 70 ps leaves about 7 ps.
+  # Each SRAM clock pin loads 25 fF, and in run 013 two of them on one leaf 55 um from its registers
+  # gave 68.8 ps at TT.
+  set slow_leaves {}
+  foreach master_name $macro_masters {
+    foreach inst [instances_of $master_name] {
+      set pin [$inst findITerm clk]
+      set net [$pin getNet]
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [register_master [[$iterm getInst] getMaster]]} {
+          set worst [expr {max($worst, [get_property [sta::find_pin "[[$iterm getInst] getName]/CLK"] slew_max_rise])}]
+        }
+      }
+      if {$worst > 70} {
+        dict lappend slow_leaves [$net getName] $pin
       }
     }
-    if {$worst > 70} {
-      dict lappend slow_leaves [$net getName] $pin
+  }
+  dict set misses slow_leaves $slow_leaves
+  dict set misses late [late_port_registers $block core_clk $clock_period_ps 0.75 15 0 $build/reports/eco_late_port_registers.txt]
+  return $misses
+}
+
+proc nothing_to_repair {misses} {
+  return [expr {[dict get $misses setup] >= 0 && [dict get $misses hold] >= 0 && [dict get $misses slew] == 0 &&
+    ![dict size [dict get $misses early]] && ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
+}
+
+# the clock corrections of the first round
+proc clock_corrections {block misses} {
+  global clock_buffer clock_period_ps build
+  set balanced 0
+  dict for {parent pins} [dict get $misses early] {
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -buffer_name port_balance_$balanced \
+      -net_name port_balance_net_$balanced
+    incr balanced
+  }
+  set late [late_port_registers $block core_clk $clock_period_ps 0.75 15 1 $build/reports/eco_late_port_registers.txt]
+
+  # The SRAM clock pins of each slow leaf go to a tree buffer of their own beside them, driven from
+  # the leaf buffer's own input, so that the SRAMs keep their number of tree levels.
+  set sram_buffers 0
+  dict for {name pins} [dict get $misses slow_leaves] {
+    set leaf [$block findNet $name]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "eco: $name clocks SRAMs but no tree buffer drives it"
     }
-  }
-}
-
-set late [late_port_registers $block core_clk $clock_period_ps 0.75 15 0 $build/reports/eco_late_port_registers.txt]
-
-set handle [open $build/reports/eco_summary.txt w]
-puts $handle $before
-if {$setup_worst >= 0 && $hold_worst >= 0 && ![dict size $early] && !$late && ![dict size $slow_leaves]} {
-  puts $handle "eco: nothing to repair"
-  close $handle
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  save_stage eco
-  exit
-}
-
-set signatures [net_signatures $block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-# one tree buffer in front of each group of early port registers' clock drivers
-set balanced 0
-dict for {parent pins} $early {
-  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -buffer_name port_balance_$balanced \
-    -net_name port_balance_net_$balanced
-  incr balanced
-}
-puts "eco: $balanced tree buffers in front of early port registers"
-
-set late [late_port_registers $block core_clk $clock_period_ps 0.75 15 1 $build/reports/eco_late_port_registers.txt]
-puts "eco: $late late port registers moved to earlier leaves"
-
-# The SRAM clock pins of each slow leaf go to a tree buffer of their own beside them, driven from
-# the leaf buffer's own input, so that the SRAMs keep their number of tree levels.
-set sram_buffers 0
-dict for {name pins} $slow_leaves {
-  set leaf [$block findNet $name]
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] sram_clock_$sram_buffers]
+    [$buffer findITerm A] connect [iterm_net $driver A]
+    set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
     }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "eco: $name clocks SRAMs but no tree buffer drives it"
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] sram_clock_$sram_buffers]
-  [$buffer findITerm A] connect [iterm_net $driver A]
-  set net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  $buffer setLocation {*}[pins_center $pins]
-  $buffer setPlacementStatus PLACED
-  incr sram_buffers
-}
-puts "eco: $sram_buffers tree buffers for SRAM clock pins"
-
-# Slew and capacitance first, with the scan enable free: in run 013 repair_design came last and
-# sped up a path that hold had been mended on, by 40 ps, and with the enable held at 0 it never saw
-# the enable's own tree, which left 59 pins over the slew limit. Setup then aims 35 ps past zero and
-# hold 15 ps: routing every net again took 29 ps of setup and 12 ps of hold in run 014, on nets that
-# the repair had estimated from placement.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-
-# repair_design judges a net by its Steiner tree, so it leaves nets whose extracted wire reads over
-# the slew limit: in run 014 the scan enable's net to 83 clock-gate SE pins read 370 ps. Such a net
-# with more than one load gives its loads, in groups of at most 16 within 20 um, to buffers placed
-# among them and driven from the same driver.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set violators [sta::redirect_string_end]
-set slow_nets {}
-foreach line [split $violators "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-    dict set slow_nets [$net getName] $net
-  }
-}
-set slew_buffers 0
-set dbu [$block getDbUnitsPerMicron]
-set handle_slew [open $build/reports/eco_slew_nets.txt w]
-puts $handle_slew "# net loads groups"
-dict for {name net} $slow_nets {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-  }
-  if {[llength $sinks] < 2} {
-    puts $handle_slew [format "%-40s %3d left, at most one load" $name [llength $sinks]]
-    continue
-  }
-  set groups [split_sinks $sinks 16 [expr {20 * $dbu}]]
-  foreach group $groups {
-    set pins [lmap sink $group {get_pins "[[[lindex $sink 0] getInst] getName]/[[[lindex $sink 0] getMTerm] getName]"}]
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_suffix -load_pins $pins -buffer_name slew_split_$slew_buffers \
-      -net_name slew_split_net_$slew_buffers
-    foreach iterm [[[lindex $group 0 0] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    $buffer setLocation {*}[group_center $group]
+    $buffer setLocation {*}[pins_center $pins]
     $buffer setPlacementStatus PLACED
-    incr slew_buffers
+    incr sram_buffers
   }
-  puts $handle_slew [format "%-40s %3d %3d" $name [llength $sinks] [llength $groups]]
+  return [format "%d tree buffers for port registers, %d port registers moved, %d tree buffers for SRAMs" \
+    $balanced $late $sram_buffers]
 }
-close $handle_slew
-puts "eco: $slew_buffers buffers for nets that repair_design left over the slew limit"
-set_case_analysis 0 [get_ports scan_en]
 
-# Setup in functional mode, with SLVT allowed. Hold at both corners, with the scan enable
-# free, takes only the delay cells: repair_timing -hold took about 20 minutes after global
-# route, and the misses left after routing are few. A delay cell needs 45 ps of setup here, less
-# than after global route, since the parasitics are extracted: in run 013 the WQE queue's SRAM
-# address inputs had 49 to 56 ps and were left short of hold.
-unset_dont_use [repair_only_cells]
-repair_timing -setup -setup_margin 35 -repair_tns 100 -verbose
-set_dont_use [repair_only_cells]
-unset_case_analysis [get_ports scan_en]
-set mended [mend_hold 15 45 $hold_mend_cell 4 $build/reports/eco_hold_mend.txt]
-set_case_analysis 0 [get_ports scan_en]
+# Each round repairs slew and capacitance first, with the scan enable free: in run 013 repair_design
+# came last and sped up a path that hold had been mended on, by 40 ps. Setup then aims 20 ps past
+# zero and hold 15 ps, for the nets that the repair estimates from placement; in run 014, which
+# routed every net again, that loss was 29 ps of setup and 12 ps of hold. Hold takes only the delay
+# cells, since repair_timing -hold took about 20 minutes after global route and the misses left
+# after routing are few. A delay cell needs 45 ps of setup here, less than after global route, since
+# the parasitics are extracted: in run 013 the WQE queue's SRAM address inputs had 49 to 56 ps and
+# were left short of hold.
+proc repair_round {block round} {
+  global build
+  repair_slew
+  set split [split_slow_nets $block slew_split_${round} $build/reports/eco_slew_nets_$round.txt]
+  unset_dont_use [repair_only_cells]
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+  set_dont_use [repair_only_cells]
+  unset_case_analysis [get_ports scan_en]
+  set mended [mend_hold 15 45 $::hold_mend_cell 4 $build/reports/eco_hold_mend_$round.txt]
+  set_case_analysis 0 [get_ports scan_en]
+  return [format "%d buffers for slew, %d delay cells for hold" $split $mended]
+}
 
-# Only new and resized cells may move. In run 011 the legalizer moved neighbours all over the
-# die, and the router then walked every region at about ten minutes an iteration.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc remember_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
   }
+  return $cells
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Every net is routed again from its guides. Stripping only the nets whose pins changed or moved
-# left the router's first pass at about ten minutes an iteration over the whole die, and in run 013
-# it stopped with DRT-1231 at a scan flop's SE pin on a net that the repair had not touched.
-set changed 0
-dict for {name pins} [net_signatures $block] {
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
-    incr changed
+# Only new and resized cells may move. In run 011 the legalizer moved neighbours all over the die,
+# and the router then walked every region at about ten minutes an iteration.
+proc legalize_new_cells {block cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+        [dict get $cells $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Only the nets whose pins changed or moved lose their wires, and the router keeps the rest. Should
+# the router stop on a pin that it cannot reach, as DRT-1231 did in run 013 at a scan flop's SE pin
+# on a net that the repair had not touched, every wire is destroyed and every net routed again from
+# its guides, as run 014 did, and the round says so.
+proc route_round {block signatures round} {
+  global build min_routing_layer max_routing_layer droute_end_iteration
+  set changed {}
+  dict for {name pins} [net_signatures $block] {
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+      lappend changed [$block findNet $name]
+    }
   }
+  destroy_wires $changed
+  global_route -end_incremental
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set report $build/reports/eco_drc_$round.rpt
+  set how "changed nets routed"
+  if {[catch {detailed_route -output_drc $report -droute_end_iter $droute_end_iteration -verbose 1} message]} {
+    puts "eco: round $round, the incremental route stopped: $message"
+    destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+    detailed_route -output_drc $report -droute_end_iter $droute_end_iteration -verbose 1
+    set how "every net routed again after the incremental route stopped"
+  }
+  return [format "%d nets changed, %s, %d router violations" [llength $changed] $how [drc_count $report]]
 }
-global_route -end_incremental
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+
+proc extract_round {round} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/eco_$round.spef
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "eco: round $round wrote no SPEF"
+  }
+  read_parasitics $spef
+}
+
+# Rounds go on while anything fails, up to three. Each round's first line holds the slack it starts
+# from, and the last round's misses are what the final stage reads after extraction.
+define_process_corner -ext_model_index 0 typical
+set eco_rounds 3
+set handle [open $build/reports/eco_summary.txt w]
+for {set round 1} {1} {incr round} {
+  set misses [eco_misses $block $round]
+  set line "[slack_summary "round $round, start"], [dict get $misses slew] nets over the slew limit"
+  puts $handle $line
+  if {[nothing_to_repair $misses]} {
+    puts $handle "eco: round $round, nothing to repair"
+    break
+  }
+  if {$round > $eco_rounds} {
+    puts $handle "eco: misses remain after $eco_rounds rounds"
+    break
+  }
+
+  set signatures [net_signatures $block]
+  set cells [remember_cells $block]
+  global_route -start_incremental
+  set edits ""
+  if {$round == 1} {
+    set edits "[clock_corrections $block $misses], "
+  }
+  append edits [repair_round $block $round]
+  legalize_new_cells $block $cells
+  set routed [route_round $block $signatures $round]
+  puts $handle "eco: round $round, $edits, $routed"
+  flush $handle
+  extract_round $round
+}
+close $handle
+
 filler_placement $fill_cells
 check_placement
 global_connect
-
-# The final stage extracts the repaired database and reports each corner in a session of its own.
-puts $handle [format "eco: %d tree buffers for port registers, %d port registers moved, %d tree buffers for SRAMs, %d buffers for slew, %d delay cells for hold, %d nets changed, all routed again, %d router violations" \
-  $balanced $late $sram_buffers $slew_buffers $mended $changed [drc_count $build/reports/eco_drc.rpt]]
-close $handle
-
 save_stage eco

@@ -89,7 +89,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts
 
 # global route with repair; detailed route and fill
 $(FLOW_STAMPS)/grt: FORCE $(FLOW_BUILD)/cts.odb
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/cts.odb flow/grt.tcl $(FLOW_STAGE_INPUTS)
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/cts.odb flow/grt.tcl flow/repair.tcl flow/clock_gates.tcl $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_STAMPS)/grt
 	$(FLOW_RUN) grt $(FLOW_OPENROAD) flow/grt.tcl
@@ -109,7 +109,7 @@ $(FLOW_BUILD)/route.spef: $(FLOW_STAMPS)/extract_route
 
 # timing closure on the routed database with extracted parasitics
 $(FLOW_STAMPS)/eco: FORCE $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/port_balance.tcl \
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/repair.tcl flow/port_balance.tcl \
 	  flow/clock_gates.tcl flow/scan.tcl $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco

@@ -894,7 +894,7 @@ module orthez_mcd_tb;
     timed_reply(0);
     timed_reply(300);
 
-    $display("FIGURE first_copy_cycles %0d", latency_short);
+    $display("FIGURE first_copy_cycles %0d", latency_short > latency_long ? latency_short : latency_long);
     $display("latency: first copy %0d core cycles after the first beat for IHL 5, %0d for IHL 15", latency_short,
              latency_long);
     if (latency_short > 11 || latency_long > 11) begin
