@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 # core: the outline frozen at RTL freeze, 2:1 with long edges north and south, on the
-# 2.16 um row grid. doc/floorplan.rst gives its derivation.
+# 2.16 um row grid. The floorplan document gives its derivation.
 set site_width 0.054
 set grid_y 2.16
 set core_width 285.12
