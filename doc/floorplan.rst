@@ -2,53 +2,72 @@ Orthez-MCD floorplan
 ====================
 
 The floorplan of ``orthez_mcd`` is built by ``flow/floorplan.tcl`` from the synthesized netlist, and its power
-grid by ``flow/pdn.tcl``. Both scripts find the macros by master name and order them by the last number in
-the instance name, so they follow the RTL's wrappers without a list of instance names. This section derives
-the sizes and margins that the scripts compute, and lists where they depart from the architecture plan
-(section Floorplan).
+grid by ``flow/pdn.tcl``. The outline was frozen at RTL freeze and is written in the floorplan script as fixed
+figures. Both scripts find the macros by master name, and the floorplan script orders them by the last number
+in the instance name, so they follow the RTL's wrappers without a list of instance names. This document gives
+the outline and its derivation, the macro positions, the pins and the power grid, and lists where they depart
+from the architecture plan (Orthez-MCD specification, section Floorplan).
 
 Outline
 -------
 
-The core is a 2:1 rectangle with its long edges north and south, sized for 53% utilization of cells and
-macros at the floorplan. The cell area is taken from the synthesized netlist with every flop counted as its
-scan twin (SDFHx1 is 0.073 um2 larger than DFFHQNx1), because the flops are swapped before the first
-placement. With the core area :math:`A = (A_{cells} + A_{macros}) / 0.53`, the height is
-:math:`\sqrt{A/2}`, rounded to the nearest multiple of 2.16 um, and the width is exactly twice the height.
-The step of 2.16 um is the least common multiple of the 0.27 um row and the 0.048 um M4 track pitch, so a
-macro that stands on either core edge has its M4 pins on track. The rounding moves the utilization by at most
-0.8 points. The die adds a margin of 2.16 um on every side for the pins.
+The core measures 285.12 x 142.56 um. The die adds a margin of 2.16 um on every edge for the pins and measures
+289.44 x 146.88 um. The floorplan script reports the cell and macro area of the netlist that it reads and the
+utilization that the frozen core gives them, and the floorplan check holds that utilization within 2 points of
+the 53% target.
 
-.. list-table:: Outline from the synthesis of the RTL (run 003)
+The frozen figures were derived from the cell and macro area of the frozen RTL. The cell area counts every flop
+as its scan twin (SDFHx1 is 0.073 um2 larger than DFFHQNx1), because the flops are swapped before the first
+placement. The core is a 2:1 rectangle with its long edges north and south, sized for a starting utilization
+of 53% of cells and macros. With the core area :math:`A = (A_{cells} + A_{macros}) / 0.53`, the height is
+:math:`\sqrt{A/2}`, rounded to the nearest multiple of 2.16 um, and the width is exactly twice the height. The
+step of 2.16 um is the least common multiple of the 0.27 um row and the 0.048 um M4 track pitch, so a macro
+that stands on either core edge has its M4 pins on track. The rounding moves the utilization by at most 0.8
+points.
+
+The width must also hold the south row. The architecture plan needs 231 um from the cuckoo pair to the core's
+east edge, and the ingress logic needs 30 um west of the pair, so the core must be at least 261 um wide. The
+frozen width leaves 24.12 um over that minimum.
+
+The areas in the table below are those of the floorplan report, ``reports/floorplan.txt`` in the build folder,
+for the synthesis of the frozen RTL by the flow at commit d8a6c8d.
+
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - quantity
      - value
-   * - cells, flops as scan flops (16,982 flops)
-     - 10,689 um2
+   * - cells, flops as scan flops (15,425 flops)
+     - 9,950.0 um2
    * - macros (13)
-     - 11,757 um2
-   * - core
-     - 289.440 x 144.720 um
+     - 11,756.6 um2
+   * - core area for 53% utilization
+     - 40,956 um2
+   * - height :math:`\sqrt{A/2}`
+     - 143.10 um
+   * - core height, 66 steps of 2.16 um
+     - 142.56 um
+   * - core width, twice the height
+     - 285.12 um
    * - die
-     - 293.760 x 149.040 um
+     - 289.44 x 146.88 um
    * - utilization at the floorplan
-     - 53.6%
+     - 53.4%
 
-The architecture plan assumed 8,400 um2 of cells and a 276 um core. The synthesis of the RTL gives 16,986
-flops against the 13,000 planned, so the core is 13.4 um wider and 6.7 um taller. The figures follow each
-synthesis, and the run records give those of each run.
+The architecture plan assumed 8,400 um2 of cells and a core of 276 x 138 um. The frozen RTL has 15,425 flops
+against the 13,000 planned, so the core is 9.12 um wider and 4.56 um taller than planned.
 
 Macros
 ------
 
 Twelve macros stand in one row on the core's south edge, so that no short row is left under them, in the
 order of the data flow from west to east. Their x positions are those of the architecture plan for a 276 um
-core, moved east by the extra width, so that the extra width goes to the ingress logic on the west. East of
-the payload pair the south row keeps its 32.75 um, the east channel and the 11 um column of egress registers. Every macro has a halo of 2 um in which rows are cut, and
-row pieces shorter than 5 um are removed, so the slivers between groups hold no cells.
+core, moved east by the extra width of 9.12 um, so that the extra width goes to the ingress logic on the west.
+East of the payload pair the south row keeps its 32.75 um, the east channel and the 11 um column of egress
+registers. Every macro has a halo of 2 um in which rows are cut, and row pieces shorter than 5 um are removed,
+so the slivers between groups hold no cells.
 
-.. list-table:: Macro groups (x from the core's west edge, 276 um core)
+.. list-table:: Macro groups (x from the core's west edge in the plan's 276 um core)
    :header-rows: 1
 
    * - group
@@ -103,15 +122,15 @@ hand-off view.
    * - west
      - ``s_axis_*``, ``scan_*``, ``core_clk``, ``core_rst_n``
      - 327
-     - 138.7 um
-     - 2,890 on M4
-     - 8.8
+     - 136.6 um
+     - 2,845 on M4
+     - 8.7
    * - east
      - ``m_axis_*``, ``wqe_req_*``, ``fab_clk``, ``fab_rst_n``
      - 487
-     - 138.7 um
-     - 2,890 on M4
-     - 5.9
+     - 136.6 um
+     - 2,845 on M4
+     - 5.8
    * - north
      - ``ft_in_*``
      - 576
@@ -126,8 +145,9 @@ hand-off view.
      - 4.8 on M5, 3.6 on M7
 
 The M5 straps take 0.5 um of every 5.4 um over the payload pair, which leaves 91% of the M5 positions to the
-288 M5 feedthrough pins. The wire from a second-stage feedthrough flop in the north band to its ``ft_out_``
-pin is about 90 um long, within the output path of 909 − 455 − 27.3 = 426.7 ps.
+288 M5 feedthrough pins. Over the payload pair the north band begins 88 um above the die's south edge, so the
+wire from a second-stage feedthrough flop there to its ``ft_out_`` pin is 88 to 145 um long. It must fit the
+output path of 909 − 455 − 27.3 = 426.7 ps.
 
 Power grid
 ----------
@@ -144,18 +164,27 @@ Power grid
      - 0.018 um
      - 0.54 um
    * - M5
-     - straps over the whole core and across the macros, joined to the macros' M4 supply pins
+     - straps over the whole core and across the payload pair, joined to its M4 supply pins
      - 0.12 um, 0.072 um apart
      - 5.4 um
+   * - M5
+     - straps of their own over the other macros, joined to their M4 supply pins
+     - 0.12 um, 0.072 um apart
+     - 2.7 um
    * - M8
      - horizontal mesh
-     - 0.8 um
-     - 10.8 um
+     - 0.4 um, 0.4 um apart
+     - 2.7 um
    * - M9
      - vertical mesh, the block's supply pins
-     - 1.6 um
+     - 1.6 um, 1.6 um apart
      - 21.6 um
 
+The narrower macros would draw their whole current through one or two core straps each, so they get M5 straps
+of their own. The payload pair keeps the core straps, since the feedthrough runs over it on M5. M8 carries no
+signals, so its straps stand every 2.7 um to shorten the resistive M5 runs between via stacks. They are kept
+0.4 um wide, because each stack's M6 landing is as tall as the M8 strap and blocks M6 tracks.
+
 The vias from M5 to M8 and from M8 to M9 are laid at a cut pitch of 0.114 um, since pdngen's default arrays
-above M6 break the cut spacing rules. Signals use M1 to M7 only. The static IR drop of this grid has not been
-analyzed yet.
+above M6 break the cut spacing rules. Signals use M1 to M7 only. The static IR drop of this grid is analyzed at
+sign-off, and the record of run 014 gives 0.88%.

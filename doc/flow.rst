@@ -35,9 +35,9 @@ Stages
      - ``cts.odb``
      - clock trees, SRAM clock pins on the register tree, setup and hold repair at both corners
    * - ``grt``
-     - ``flow/grt.tcl``
+     - ``flow/grt.tcl``, ``flow/repair.tcl``
      - ``grt.odb``
-     - global route, repair on its parasitics at both corners, antenna check
+     - global route, then slew, setup and hold repair on its parasitics at both corners, antenna check
    * - ``route``
      - ``flow/route.tcl``
      - ``route.odb``
@@ -47,23 +47,26 @@ Stages
      - ``route.spef``
      - extraction of the routed database
    * - ``eco``
-     - ``flow/eco.tcl``, ``flow/port_balance.tcl``
+     - ``flow/eco.tcl``, ``flow/port_balance.tcl``, ``flow/repair.tcl``
      - ``eco.odb``
-     - clock tree corrections and repair where setup, hold, port-register spread or clock slew fails, routing again; fill
+     - rounds of repair on extracted parasitics, each routing only the nets it changed, then fill
    * - ``final``
      - ``flow/final.tcl``, ``flow/gds.sh``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
      - final database, netlist without physical cells, extraction and the stream
    * - ``views``
      - ``flow/views.tcl``
-     - ``orthez_mcd_slow.lib``, ``orthez_mcd_fast.lib``, ``orthez_mcd.lef``, ``feedthrough_pins_final.txt``
-     - timing models, the abstract and the feedthrough pin order of the final layout
+     - ``views/``: the LEF abstract, Liberty at SS, TT and FF, the SDC of each mode, the feedthrough pin order,
+       the scan chain order, and links to the GDS, netlist and SPEF
+     - the hand-off views of the final layout, one OpenROAD session a view
 
 The clock tree and the final stage are reported at the slow and the fast corner by ``flow/report.tcl``, one
 corner in each OpenROAD session, into ``reports/STAGE_CORNER_*.rpt`` and a one-line
 ``reports/STAGE_CORNER_summary.txt`` with setup and hold slack, hold slack with ``scan_en`` free, and the
-insertion delay and skew of each clock. ``make place-image`` and ``make final-image`` draw the layout of a
-stage into ``place.png`` or ``final.png``.
+insertion delay and skew of each clock. ``make final-image`` draws the final database, or the stage that
+``IMAGE_STAGE`` names, into ``STAGE.png``: macro outlines and names, placed cells, the two feedthrough register
+stages and the pins, without routing, in a palette PNG under 300 KB that ImageMagick reduces. ``make
+routing-image`` draws the same with the routing into ``STAGE_routing.png``.
 
 Runs repeat exactly only at one thread count. ``FLOW_THREADS`` is 8 unless make's command line sets another,
 and the count is part of each stage's content stamp from placement on.
@@ -213,10 +216,14 @@ GDS. The fakeram macros have no GDS in the kit and stay empty cells.
 Views
 -----
 
-Each timing model is written in an OpenROAD session of its own, with one corner loaded, on the final SPEF.
-The constraints are read from a run-time copy of ``constraints/interface.sdc`` without its
-``set_driving_cell`` line, because ``write_timing_model`` would count the clock port's driver into every
-arc, and a top gives each pin its own driver.
+Each timing model is written in an OpenROAD session of its own, with one corner loaded, on the final SPEF,
+because with several corners loaded the fast model took the slow corner's clock-to-output. The constraints
+are read from a run-time copy of ``constraints/interface.sdc`` without its ``set_driving_cell`` line, because
+``write_timing_model`` would count the clock port's driver into every arc, and a top gives each pin its own
+driver. Each text view opens with a line that says ``make views`` generated it. ``make copy-views`` copies
+the text views of the build into ``views/``, where they are committed, and sign-off's ``rebuilt`` check
+compares them with the ones just built. ``make check-views`` holds the committed LEF's pins against the GDS's
+pin shapes and the RTL's ports, and the feedthrough pin order against the LEF.
 
 Sign-off
 --------

@@ -24,7 +24,7 @@ FLOW_STAGE_INPUTS = flow/settings.tcl flow/settings_route.tcl flow/common.tcl co
 flow_report = env REPORT_STAGE=$(1) REPORT_CORNER=$(2) $(FLOW_RUN) report_$(1)_$(2) $(FLOW_OPENROAD) flow/report.tcl
 
 .PHONY: setup synth floorplan pdn place cts grt route eco final views check-floorplan check-slvt check-clocks \
-  place-image final-image signoff-timing signoff-layout signoff-decks FORCE
+  place-image final-image routing-image signoff-timing signoff-layout signoff-decks FORCE
 
 setup: $(FLOW_BUILD)/platform.done
 synth: $(FLOW_BUILD)/synth.v
@@ -36,9 +36,7 @@ grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
-views: $(FLOW_BUILD)/$(FLOW_TOP)_fast.lib
-place-image: $(FLOW_BUILD)/place.png
-final-image: $(FLOW_BUILD)/final.png
+views: $(FLOW_BUILD)/views/$(FLOW_TOP)_FF.lib
 
 FORCE:
 
@@ -125,13 +123,46 @@ $(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/final
 	$(call flow_report,final,slow)
 	$(call flow_report,final,fast)
 
-# timing models, one corner a session, the abstract and the feedthrough pin order
-$(FLOW_STAMPS)/views: FORCE $(FLOW_BUILD)/final.gds
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl $(FLOW_STAGE_INPUTS)
+# hand-off views of the final database, one OpenROAD session a corner, mode or layout view
+FLOW_VIEWS := $(FLOW_BUILD)/views
 
-$(FLOW_BUILD)/$(FLOW_TOP)_fast.lib: $(FLOW_STAMPS)/views
-	env VIEW_CORNER=slow $(FLOW_RUN) views_slow $(FLOW_OPENROAD) flow/views.tcl
-	env VIEW_CORNER=fast $(FLOW_RUN) views_fast $(FLOW_OPENROAD) flow/views.tcl
+$(FLOW_STAMPS)/views: FORCE $(FLOW_BUILD)/final.gds
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v \
+	  flow/views.tcl flow/scan.tcl constraints/shift.sdc $(FLOW_STAGE_INPUTS)
+
+# The GDS, netlist and SPEF are the final stage's files under the views' names, linked rather
+# than copied for their size. The kit has one set of extraction rules, so the SPEF of every
+# corner is the one extraction.
+$(FLOW_VIEWS)/$(FLOW_TOP)_FF.lib: $(FLOW_STAMPS)/views
+	mkdir -p $(FLOW_VIEWS)
+	ln -f $(FLOW_BUILD)/final.gds $(FLOW_VIEWS)/$(FLOW_TOP).gds
+	ln -f $(FLOW_BUILD)/final.v $(FLOW_VIEWS)/$(FLOW_TOP).v
+	ln -f $(FLOW_BUILD)/final.spef $(FLOW_VIEWS)/$(FLOW_TOP)_SS.spef
+	ln -f $(FLOW_BUILD)/final.spef $(FLOW_VIEWS)/$(FLOW_TOP)_TT.spef
+	ln -f $(FLOW_BUILD)/final.spef $(FLOW_VIEWS)/$(FLOW_TOP)_FF.spef
+	env VIEW=layout $(FLOW_RUN) views_layout $(FLOW_OPENROAD) flow/views.tcl
+	env VIEW=func $(FLOW_RUN) views_func $(FLOW_OPENROAD) flow/views.tcl
+	env VIEW=shift $(FLOW_RUN) views_shift $(FLOW_OPENROAD) flow/views.tcl
+	env VIEW=SS $(FLOW_RUN) views_SS $(FLOW_OPENROAD) flow/views.tcl
+	env VIEW=TT $(FLOW_RUN) views_TT $(FLOW_OPENROAD) flow/views.tcl
+	env VIEW=FF $(FLOW_RUN) views_FF $(FLOW_OPENROAD) flow/views.tcl
+
+# The text views that integration reads, into views/ for a commit. It copies what this build
+# holds and builds nothing, so that it cannot run the flow again.
+FLOW_VIEW_TEXTS := $(FLOW_TOP).lef $(FLOW_TOP)_SS.lib $(FLOW_TOP)_TT.lib $(FLOW_TOP)_FF.lib $(FLOW_TOP)_func.sdc \
+  $(FLOW_TOP)_shift.sdc $(FLOW_TOP)_feedthrough.txt
+.PHONY: copy-views check-views
+copy-views:
+	mkdir -p views
+	cp $(addprefix $(FLOW_VIEWS)/,$(FLOW_VIEW_TEXTS)) views/
+
+# The committed LEF against this build's GDS and the RTL's ports, and the feedthrough pin
+# order against the LEF; CHECK_VIEWS names another folder of text views.
+CHECK_VIEWS ?= views
+check-views:
+	$(PYTHON_EXE) scripts/check_views.py --lef $(CHECK_VIEWS)/$(FLOW_TOP).lef --gds $(FLOW_VIEWS)/$(FLOW_TOP).gds \
+	  --layer-map $(FLOW_BUILD)/klayout.lyt --feedthrough $(CHECK_VIEWS)/$(FLOW_TOP)_feedthrough.txt \
+	  --top $(FLOW_TOP) --rtl $(FLOW_RTL) models/*.sv
 
 # the floorplan and scan targets, held against the placed database
 check-floorplan: $(FLOW_BUILD)/place.odb
@@ -152,5 +183,18 @@ signoff-timing signoff-layout signoff-decks: signoff-%:
 	signoff run signoff/orthez_mcd.toml --only $* -D build=$(FLOW_BUILD) -D stage=$(SIGNOFF_STAGE) \
 	  --out $(FLOW_BUILD)/signoff_$*
 
-$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$* $(FLOW_RUN) image_$* $(FLOW_OPENROAD) flow/image.tcl
+# layout pictures of the final database, or of the stage that IMAGE_STAGE names, into the
+# build folder: final.png with macros, cells, feedthrough stages and pins, and
+# final_routing.png with the routing. A picture draws the database as it stands and never
+# reruns the flow. Highlights and labels need the GUI, which Qt's offscreen platform runs
+# without a display.
+IMAGE_STAGE ?= final
+image_run = QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(IMAGE_STAGE) IMAGE_VIEW=$(1) \
+  $(FLOW_RUN) image_$(IMAGE_STAGE)_$(1) $(FLOW_OPENROAD) -gui flow/image.tcl
+
+place-image: IMAGE_STAGE = place
+place-image final-image:
+	$(call image_run,layout)
+
+routing-image:
+	$(call image_run,routing)

@@ -56,6 +56,10 @@ echo "== clock skew, insertion delay and port registers"
 make -s check-clocks
 record clocks $?
 
+echo "== committed views against the GDS, the RTL and the feedthrough pin order"
+make -s check-views
+record views $?
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

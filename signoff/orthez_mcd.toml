@@ -98,3 +98,32 @@ scheme = "qualified"
 from = ["u_replication.u_wqe_fifo.g_word[*].word"]
 to = ["wqe_req_data"]
 reason = "WQE FIFO words, read by the fabric side only at entries that the synchronized write pointer shows written"
+
+# hand-off views that integration reads, committed by make copy-views from a build's views
+[[rebuilt]]
+committed = "views/orthez_mcd.lef"
+built = "$build/views/orthez_mcd.lef"
+
+[[rebuilt]]
+committed = "views/orthez_mcd_SS.lib"
+built = "$build/views/orthez_mcd_SS.lib"
+
+[[rebuilt]]
+committed = "views/orthez_mcd_TT.lib"
+built = "$build/views/orthez_mcd_TT.lib"
+
+[[rebuilt]]
+committed = "views/orthez_mcd_FF.lib"
+built = "$build/views/orthez_mcd_FF.lib"
+
+[[rebuilt]]
+committed = "views/orthez_mcd_func.sdc"
+built = "$build/views/orthez_mcd_func.sdc"
+
+[[rebuilt]]
+committed = "views/orthez_mcd_shift.sdc"
+built = "$build/views/orthez_mcd_shift.sdc"
+
+[[rebuilt]]
+committed = "views/orthez_mcd_feedthrough.txt"
+built = "$build/views/orthez_mcd_feedthrough.txt"
