@@ -164,7 +164,7 @@ proc repair_round {block round} {
   repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
   set_dont_use [repair_only_cells]
   unset_case_analysis [get_ports scan_en]
-  set mended [mend_hold 15 45 $::hold_mend_cell 4 $build/reports/eco_hold_mend_$round.txt]
+  set mended [mend_hold_on_paths 15 45 $::hold_mend_cell 4 $build/reports/eco_hold_mend_$round.txt]
   set_case_analysis 0 [get_ports scan_en]
   return [format "%d buffers for slew, %d delay cells for hold" $split $mended]
 }
