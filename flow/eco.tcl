@@ -148,6 +148,56 @@ proc clock_corrections {block misses} {
     $balanced $late $sram_buffers]
 }
 
+# Hold misses left after repair, each mended with a delay cell at the pin nearest the endpoint on its
+# fastest path where setup keeps the given room, one a round. At the endpoint itself the room is
+# often missing: after global route in run 015 the WQE queue's SRAM address inputs read -11.9 ps of
+# hold with 28 ps of setup, since their slowest and fastest paths share only the last cells.
+proc mend_hold_on_paths {margin_ps setup_room_ps cell rounds report} {
+  set handle [open $report w]
+  puts $handle "# round endpoint hold_slack_ps pin setup_slack_ps action"
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # path ends go stale once a slack is asked for or a cell inserted, so pins are kept by name
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $end points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack] [lreverse $pins]]
+    }
+    if {![llength $ends]} break
+
+    set count 0
+    foreach end $ends {
+      lassign $end name hold pins
+      set chosen ""
+      foreach pin_name $pins {
+        if {[regexp {/(CLK|clk)$} $pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+        set setup [get_property $pin slack_max]
+        if {$setup >= $setup_room_ps} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts $handle [format "%d %s %.1f - - left, no setup room on the path" $round $name $hold]
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $chosen] \
+        -buffer_name hold_path_${round}_$count -net_name hold_path_net_${round}_$count
+      puts $handle [format "%d %s %.1f %s %.1f delay cell" $round $name $hold [get_full_name $chosen] $setup]
+      incr count
+    }
+    incr inserted $count
+    if {!$count} break
+  }
+  close $handle
+  return $inserted
+}
+
 # Each round repairs slew and capacitance first, with the scan enable free: in run 013 repair_design
 # came last and sped up a path that hold had been mended on, by 40 ps. Setup then aims 20 ps past
 # zero and hold 15 ps, for the nets that the repair estimates from placement; in run 014, which
