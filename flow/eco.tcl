@@ -4,11 +4,16 @@ source [file dirname [info script]]/port_balance.tcl
 source [file dirname [info script]]/clock_gates.tcl
 source [file dirname [info script]]/repair.tcl
 
-# Timing closure on the routed database with extracted parasitics at both corners, in rounds that
-# each route only the nets that the round changed, extract again and time again, then fill.
-# Where nothing fails, the routed database is only filled.
+# One round of timing closure on a routed database with its extracted parasitics at both corners,
+# which routes only the nets that the round changed. flow/eco.sh runs the rounds, each in a session
+# of its own, and extracts between them: extraction in the session rewrites every wire and drops the
+# router's patches, and a later incremental route of that database stopped with DRT-0206. Where
+# nothing fails, or the last round is spent, the database is filled and saved as the stage's.
+set round $::env(ECO_ROUND)
+set eco_rounds 3
+set start_stage [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
 read_repair_corners
-read_db $build/route.odb
+read_db $build/$start_stage.odb
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
@@ -25,9 +30,9 @@ proc read_parasitics {spef} {
   est::set_parasitics_src placement
 }
 
-# the routed database's parasitics, extracted in a session of their own
+# the database's parasitics, extracted in a session of their own
 set_parasitic_estimates
-read_parasitics $build/route.spef
+read_parasitics $build/$start_stage.spef
 
 # Setup is read in functional mode. Hold is read with the scan enable free, whose own setup
 # paths to every scan flop would otherwise read about -880 ps in the functional clock.
@@ -255,10 +260,17 @@ proc destroy_wires {nets} {
   }
 }
 
+proc write_status {status} {
+  set handle [open $::build/reports/eco_status.txt w]
+  puts $handle $status
+  close $handle
+}
+
 # Only the nets whose pins changed or moved lose their wires, and the router keeps the rest. Should
-# the router stop on a pin that it cannot reach, as DRT-1231 did in run 013 at a scan flop's SE pin
-# on a net that the repair had not touched, every wire is destroyed and every net routed again from
-# its guides, as run 014 did, and the round says so.
+# the router stop, as DRT-1231 did in run 013 at a scan flop's SE pin on a net that the repair had
+# not touched, the session ends with the status "routing", and flow/eco.sh runs the round again
+# with ECO_ROUTE_ALL set, which destroys every wire and routes every net from its guides, as run 014
+# did. A second route in the session that stopped did not recover on a small design.
 proc route_round {block signatures round} {
   global build min_routing_layer max_routing_layer droute_end_iteration
   set changed {}
@@ -267,50 +279,35 @@ proc route_round {block signatures round} {
       lappend changed [$block findNet $name]
     }
   }
-  destroy_wires $changed
+  set how "changed nets routed"
+  if {[info exists ::env(ECO_ROUTE_ALL)]} {
+    destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+    set how "every net routed again"
+  } else {
+    destroy_wires $changed
+  }
   global_route -end_incremental
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set report $build/reports/eco_drc_$round.rpt
-  set how "changed nets routed"
-  if {[catch {detailed_route -output_drc $report -droute_end_iter $droute_end_iteration -verbose 1} message]} {
-    puts "eco: round $round, the incremental route stopped: $message"
-    destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
-    detailed_route -output_drc $report -droute_end_iter $droute_end_iteration -verbose 1
-    set how "every net routed again after the incremental route stopped"
-  }
+  write_status routing
+  detailed_route -output_drc $report -droute_end_iter $droute_end_iteration -verbose 1
   return [format "%d nets changed, %s, %d router violations" [llength $changed] $how [drc_count $report]]
 }
 
-proc extract_round {round} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef $build/eco_$round.spef
-  file delete $spef
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "eco: round $round wrote no SPEF"
-  }
-  read_parasitics $spef
-}
-
 # Rounds go on while anything fails, up to three. Each round's first line holds the slack it starts
-# from, and the last round's misses are what the final stage reads after extraction.
-define_process_corner -ext_model_index 0 typical
-set eco_rounds 3
-set handle [open $build/reports/eco_summary.txt w]
-for {set round 1} {1} {incr round} {
-  set misses [eco_misses $block $round]
-  set line "[slack_summary "round $round, start"], [dict get $misses slew] nets over the slew limit"
-  puts $handle $line
-  if {[nothing_to_repair $misses]} {
-    puts $handle "eco: round $round, nothing to repair"
-    break
-  }
-  if {$round > $eco_rounds} {
-    puts $handle "eco: misses remain after $eco_rounds rounds"
-    break
-  }
-
+# from, on the extraction of the round before.
+write_status repairing
+set handle [open $build/reports/eco_summary.txt [expr {$round == 1 && ![info exists ::env(ECO_ROUTE_ALL)] ? "w" : "a"}]]
+set misses [eco_misses $block $round]
+puts $handle "[slack_summary "round $round, start"], [dict get $misses slew] nets over the slew limit"
+set status routed
+if {[nothing_to_repair $misses]} {
+  puts $handle "eco: round $round, nothing to repair"
+  set status filled
+} elseif {$round > $eco_rounds} {
+  puts $handle "eco: misses remain after $eco_rounds rounds"
+  set status filled
+} else {
   set signatures [net_signatures $block]
   set cells [remember_cells $block]
   global_route -start_incremental
@@ -320,14 +317,16 @@ for {set round 1} {1} {incr round} {
   }
   append edits [repair_round $block $round]
   legalize_new_cells $block $cells
-  set routed [route_round $block $signatures $round]
-  puts $handle "eco: round $round, $edits, $routed"
-  flush $handle
-  extract_round $round
+  puts $handle "eco: round $round, $edits, [route_round $block $signatures $round]"
 }
 close $handle
 
-filler_placement $fill_cells
-check_placement
-global_connect
-save_stage eco
+write_status $status
+if {$status eq "routed"} {
+  save_stage eco_$round
+} else {
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  save_stage eco
+}

@@ -107,11 +107,11 @@ $(FLOW_BUILD)/route.spef: $(FLOW_STAMPS)/extract_route
 
 # timing closure on the routed database with extracted parasitics
 $(FLOW_STAMPS)/eco: FORCE $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/repair.tcl flow/port_balance.tcl \
-	  flow/clock_gates.tcl flow/scan.tcl $(FLOW_STAGE_INPUTS)
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/eco.sh flow/extract.tcl \
+	  flow/repair.tcl flow/port_balance.tcl flow/clock_gates.tcl flow/scan.tcl $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
-	$(FLOW_RUN) eco $(FLOW_OPENROAD) flow/eco.tcl
+	sh flow/eco.sh $(FLOW_OPENROAD)
 
 # final database, DEF, netlist, SPEF and GDS, then timing on the extracted parasitics
 $(FLOW_STAMPS)/final: FORCE $(FLOW_BUILD)/eco.odb
