@@ -205,8 +205,9 @@ proc mend_hold_on_paths {margin_ps setup_room_ps cell rounds report} {
 
 # Each round repairs slew and capacitance first, with the scan enable free: in run 013 repair_design
 # came last and sped up a path that hold had been mended on, by 40 ps. Setup then aims 20 ps past
-# zero and hold 15 ps, for the nets that the repair estimates from placement; in run 014, which
-# routed every net again, that loss was 29 ps of setup and 12 ps of hold. Hold takes only the delay
+# zero and hold 15 ps, for the nets that the repair estimates from placement. A round that routes
+# every net again aims setup 35 ps past zero: in run 014, which did so, routing took 29 ps of setup
+# and 12 ps of hold. Hold takes only the delay
 # cells, since repair_timing -hold took about 20 minutes after global route and the misses left
 # after routing are few. A delay cell needs 45 ps of setup here, less than after global route, since
 # the parasitics are extracted: in run 013 the WQE queue's SRAM address inputs had 49 to 56 ps and
@@ -216,7 +217,8 @@ proc repair_round {block round} {
   repair_slew
   set split [split_slow_nets $block slew_split_${round} $build/reports/eco_slew_nets_$round.txt]
   unset_dont_use [repair_only_cells]
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+  set setup_margin [expr {[info exists ::env(ECO_ROUTE_ALL)] ? 35 : 20}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   set_dont_use [repair_only_cells]
   unset_case_analysis [get_ports scan_en]
   set mended [mend_hold_on_paths 15 45 $::hold_mend_cell 4 $build/reports/eco_hold_mend_$round.txt]
