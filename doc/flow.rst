@@ -171,10 +171,23 @@ its database straight after routing, and the ECO stage places the fill: ``FILLER
 threshold voltage, which each flavour's cells need beside them, and no decap cells, since cells added after
 routing can break spacing to the wires.
 
+Global route is followed by repair on its parasitics, at both corners, in this order. Slew and capacitance
+are repaired first with ``scan_en`` free, so that the enable's own buffer tree is repaired too, and a second
+time on the routes that the first repair's buffers took, which catches nets that routing takes round a
+macro. Setup is repaired in the functional mode, then hold with ``scan_en`` free, so that the shift paths are
+repaired too. Hold buffers on long nets broke the slew limit once routed in run 011, so slew is repaired once
+more after hold, setup is repaired for any path that hold slowed, and delay cells mend what these two took
+back from hold. Each repair is followed by an incremental global route of what it moved.
+
 The routed database is extracted in a session of its own, with a stamp of its own, so that a change to the
-ECO does not extract again. The ECO stage reads that SPEF once for each corner. Where nothing fails it only
-fills the database. Otherwise it first corrects the clock tree in three ways, all at the slow corner
-(``flow/port_balance.tcl``).
+ECO does not extract it again. The ECO stage then runs in rounds, each an OpenROAD session of its own that
+``flow/eco.sh`` starts, with the round's routed database extracted in a session between rounds. A round reads
+its database and SPEF at both corners. Where nothing fails, or three rounds are spent, it places the fill and
+saves ``eco.odb``. Otherwise it repairs and routes only the nets that it changed. Extraction stays out of the
+repairing session because it rewrites every wire of the database and drops the router's patches, and an
+incremental route of such a database stopped with DRT-0206 on a small design.
+
+The first round first corrects the clock tree in three ways, all at the slow corner (``flow/port_balance.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -194,20 +207,52 @@ fills the database. Otherwise it first corrects the clock tree in three ways, al
      - leaves that clock SRAMs and whose register clock pins pass 70 ps of slew
      - ``reports/eco_summary.txt``
 
-It then repairs slew and capacitance with ``scan_en`` free, so that the enable's own buffer tree is seen. The
-nets that still read over the limit on their extracted parasitics, which ``repair_design`` misses because it
-judges a net by its Steiner tree, give their loads in groups of at most 16 within 20 um to buffers among them
-(``reports/eco_slew_nets.txt``). Setup is then repaired to 35 ps past zero, and delay cells go in at the hold
-endpoints within 15 ps of zero where setup has 45 ps of room. Slew comes first because in run 013, where it
-came last, it sped up a path that hold had been mended on by 40 ps. Nets that a repair changes are estimated
-from placement and the others keep their extracted parasitics, since a split net otherwise kept its old
-extracted load (run 014). Routing every net again then took about 30 ps of setup and 12 ps of hold from what
-the repair reached, which the margins cover. Every cell that kept its master is locked while the new and resized cells are legalized, because in
-run 011 the legalizer moved neighbours across the die and the router then walked every region. Every net is
-then routed again from its global-route guides, since the router stopped with DRT-1231 (a pin without an
-access point, on a net the repair had not touched) when only the changed nets lost their wires (run 013).
-``reports/eco_summary.txt`` gives the slack before the repair and the counts of each correction and of the
-nets that changed.
+Every round then repairs in the order that global route uses, with the margins below. Nets that a repair
+changes are estimated from placement and the others keep their extracted parasitics, since a split net
+otherwise kept its old extracted load (run 014). Every cell that kept its master is locked while the new and
+resized cells are legalized, because in run 011 the legalizer moved neighbours across the die and the router
+then walked every region. Only the nets whose pins changed or moved lose their wires. Should the router stop,
+as it did with DRT-1231 on a net the repair had not touched in run 013, the round runs again in a new session
+and routes every net from its global-route guides. ``reports/eco_summary.txt`` gives each round's starting
+slack and the count of each correction and of the nets that changed.
+
+.. list-table:: Repair margins
+   :header-rows: 1
+
+   * - stage
+     - repair
+     - margin
+     - reason
+   * - placement
+     - setup
+     - 20 ps
+     - the wire that routing adds over the placement estimate
+   * - clock tree, global route
+     - setup
+     - 10 ps
+     - global-route parasitics are close to the routed ones, and the ECO mends the rest
+   * - clock tree, global route, ECO
+     - hold
+     - 15 ps
+     - the hold uncertainty is 8 ps, and routing moved hold by up to 12 ps in run 014
+   * - global route, ECO
+     - slew
+     - 20% under Liberty's 320 ps
+     - in run 014c, nets repaired 10% under the limit on estimated wires read up to 331 ps at FF once extracted
+   * - ECO
+     - setup
+     - 20 ps
+     - the nets that a round changes are estimated from placement until the next round extracts them
+   * - global route, ECO
+     - delay cells for hold
+     - only where setup keeps 60 ps after global route and 45 ps in the ECO
+     - the delay cell's own delay at SS, with room for the wire that routing adds after global route
+
+After the repair of slew, nets that still read over the limit on their routed or extracted parasitics give
+their loads in groups of at most 16 within 20 um to buffers among them, and a net with one load gets a repeater
+where its route turns (``flow/repair.tcl``), because ``repair_design`` judges a net by its Steiner tree. Hold
+misses that repair leaves get a delay cell on their fastest path, at the pin nearest the endpoint where setup
+keeps its room, since at the endpoint the room is often missing.
 
 The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
 ``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'

@@ -128,7 +128,7 @@ FLOW_VIEWS := $(FLOW_BUILD)/views
 
 $(FLOW_STAMPS)/views: FORCE $(FLOW_BUILD)/final.gds
 	@sh flow/stamp.sh $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v \
-	  flow/views.tcl flow/scan.tcl constraints/shift.sdc $(FLOW_STAGE_INPUTS)
+	  flow/views.tcl flow/scan.tcl flow/chains.tcl constraints/shift.sdc $(FLOW_STAGE_INPUTS)
 
 # The GDS, netlist and SPEF are the final stage's files under the views' names, linked rather
 # than copied for their size. The kit has one set of extraction rules, so the SPEF of every

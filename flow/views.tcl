@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/chains.tcl
 
 # One session a view: SS, TT or FF writes that corner's timing model, func or shift the
 # constraints of that mode, and layout the abstract and the feedthrough and scan orders.
@@ -53,33 +54,9 @@ if {$view eq "layout"} {
   }
   close $handle
 
-  # The scan load of a chain net through buffers, delay cells and inverters: an SI pin or a
-  # scan_out port, with the inversions on the way.
+  # the one scan load of a chain net, an SI pin or a scan_out port, with the inversions on the way
   proc chain_load {net} {
-    set loads {}
-    set frontier [list [list $net 0]]
-    while {[llength $frontier]} {
-      set frontier [lassign $frontier entry]
-      lassign $entry net inversions
-      if {$net eq "NULL"} continue
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-          lappend loads [list port [$bterm getName] $inversions]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI" && [flop_master [$inst getMaster]]} {
-          lappend loads [list flop $inst $inversions]
-        } elseif {[regexp {^(BUF|HB)} $master]} {
-          lappend frontier [list [iterm_net $inst Y] $inversions]
-        } elseif {[regexp {^INV} $master]} {
-          lappend frontier [list [iterm_net $inst Y] [expr {$inversions + 1}]]
-        }
-      }
-    }
+    set loads [scan_loads $net]
     if {[llength $loads] != 1} {
       error "views: [$net getName] has [llength $loads] scan loads"
     }
