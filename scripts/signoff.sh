@@ -31,7 +31,8 @@ make -s final views final-image
 record flow $?
 
 echo "== sign-off command"
-signoff run signoff/orthez_mcd.toml -j 8 -D build="$FLOW_BUILD" --out "$BUILD/signoff/full" \
+# SIGNOFF_FLAGS adds flags such as --release or --record to the sign-off command.
+signoff run signoff/orthez_mcd.toml -j 8 ${SIGNOFF_FLAGS:-} -D build="$FLOW_BUILD" --out "$BUILD/signoff/full" \
   | tee "$BUILD/signoff/full.log"
 grep -q "^SIGNOFF PASS" "$BUILD/signoff/full.log"
 record signoff $?
