@@ -226,6 +226,30 @@ proc repair_round {block round} {
   return [format "%d buffers for slew, %d delay cells for hold" $split $mended]
 }
 
+# A round whose only misses are setup paths within 30 ps swaps threshold voltages alone. The LVT,
+# RVT and SLVT cells share their footprint and pin shapes and differ only in their implant layers,
+# so the wires stand and nothing is routed again. Each round that routed every net again lost 29 to
+# 40 ps of the setup that it had repaired (runs 014 and 015), so a second such round would miss again.
+proc threshold_round_fits {misses} {
+  return [expr {[dict get $misses setup] < 0 && [dict get $misses setup] > -30 && [dict get $misses hold] >= 0 &&
+    [dict get $misses slew] == 0 && ![dict size [dict get $misses early]] &&
+    ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
+}
+
+proc threshold_round {block} {
+  set cells [remember_cells $block]
+  unset_dont_use [repair_only_cells]
+  repair_timing -setup -setup_margin 20 -sequence vt_swap -match_cell_footprint -verbose
+  set_dont_use [repair_only_cells]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  return "$swapped cells to a faster threshold voltage, nothing routed"
+}
+
 proc remember_cells {block} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -309,6 +333,10 @@ if {[nothing_to_repair $misses]} {
 } elseif {$round > $eco_rounds} {
   puts $handle "eco: misses remain after $eco_rounds rounds"
   set status filled
+} elseif {[threshold_round_fits $misses]} {
+  # resizing marks nets for the global router, which must have started its incremental mode
+  global_route -start_incremental
+  puts $handle "eco: round $round, [threshold_round $block]"
 } else {
   set signatures [net_signatures $block]
   set cells [remember_cells $block]
