@@ -226,28 +226,95 @@ proc repair_round {block round} {
   return [format "%d buffers for slew, %d delay cells for hold" $split $mended]
 }
 
-# A round whose only misses are setup paths within 30 ps swaps threshold voltages alone. The LVT,
-# RVT and SLVT cells share their footprint and pin shapes and differ only in their implant layers,
-# so the wires stand and nothing is routed again. Each round that routed every net again lost 29 to
-# 40 ps of the setup that it had repaired (runs 014 and 015), so a second such round would miss again.
+# A round whose misses are only setup paths within 30 ps or hold paths within 15 ps changes threshold
+# voltages alone. The LVT, RVT and SLVT cells share their footprint and pin shapes and differ only in
+# their implant layers, so the wires stand and nothing is routed again, and every net keeps its
+# extracted parasitics. Each round that routed every net again lost 29 to 40 ps of the setup that it
+# had repaired (runs 014 and 015), so a second such round would miss again.
 proc threshold_round_fits {misses} {
-  return [expr {[dict get $misses setup] < 0 && [dict get $misses setup] > -30 && [dict get $misses hold] >= 0 &&
-    [dict get $misses slew] == 0 && ![dict size [dict get $misses early]] &&
-    ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
+  set setup [dict get $misses setup]
+  set hold [dict get $misses hold]
+  return [expr {($setup < 0 || $hold < 0) && $setup > -30 && $hold > -15 && [dict get $misses slew] == 0 &&
+    ![dict size [dict get $misses early]] && ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
 }
 
-proc threshold_round {block} {
+# Hold misses mended by threshold voltage alone: a cell on the fastest path, nearest the endpoint, where
+# setup keeps the given room, goes one flavour slower (SLVT to LVT, LVT to RVT), one a path a round.
+proc slower_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+
+proc slow_hold_paths {margin_ps setup_room_ps rounds report} {
+  set handle [open $report w]
+  puts $handle "# round endpoint hold_slack_ps cell from to setup_slack_ps"
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $end points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack] [lreverse $pins]]
+    }
+    if {![llength $ends]} break
+
+    set count 0
+    set done {}
+    foreach end $ends {
+      lassign $end name hold pins
+      foreach pin_name $pins {
+        if {[regexp {/(CLK|clk)$} $pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        set inst_name [get_full_name $cell]
+        if {[dict exists $done $inst_name]} continue
+        set master [get_property $cell ref_name]
+        set slower [slower_master $master]
+        if {$slower eq ""} continue
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_room_ps} continue
+        replace_cell $inst_name $slower
+        dict set done $inst_name 1
+        puts $handle [format "%d %s %.1f %s %s %s %.1f" $round $name $hold $inst_name $master $slower $setup]
+        incr count
+        break
+      }
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  close $handle
+  return $swapped
+}
+
+# Setup paths take faster cells first, and hold paths then take slower ones where setup keeps 30 ps.
+# In run 015 the faster cells of the setup repair included the delay cells on the WQE queue's SRAM
+# address inputs, whose hold then fell from +8.3 to -3.2 ps.
+proc threshold_round {block round} {
+  global build
+  est::set_parasitics_src detailed_routing
   set cells [remember_cells $block]
   unset_dont_use [repair_only_cells]
   repair_timing -setup -setup_margin 20 -sequence vt_swap -match_cell_footprint -verbose
   set_dont_use [repair_only_cells]
-  set swapped 0
+  set faster 0
   foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] ne [[$inst getMaster] getName]} {
-      incr swapped
+      incr faster
     }
   }
-  return "$swapped cells to a faster threshold voltage, nothing routed"
+  unset_case_analysis [get_ports scan_en]
+  set slower [slow_hold_paths 10 30 8 $build/reports/eco_hold_threshold_$round.txt]
+  set_case_analysis 0 [get_ports scan_en]
+  return "$faster cells to a faster threshold voltage for setup, $slower to a slower one for hold, nothing routed"
 }
 
 proc remember_cells {block} {
@@ -336,7 +403,7 @@ if {[nothing_to_repair $misses]} {
 } elseif {[threshold_round_fits $misses]} {
   # resizing marks nets for the global router, which must have started its incremental mode
   global_route -start_incremental
-  puts $handle "eco: round $round, [threshold_round $block]"
+  puts $handle "eco: round $round, [threshold_round $block $round]"
 } else {
   set signatures [net_signatures $block]
   set cells [remember_cells $block]
