@@ -295,22 +295,74 @@ proc slow_hold_paths {margin_ps setup_room_ps rounds report} {
   return $swapped
 }
 
+proc faster_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+# Setup misses mended the same way: a logic cell on the slowest path, nearest the endpoint, where hold
+# keeps the given room, goes one flavour faster, one a path a round. Registers are left alone, since
+# their scan output's hold is not timed while the scan enable is held at 0.
+proc fast_setup_paths {margin_ps hold_room_ps rounds report} {
+  set handle [open $report w]
+  puts $handle "# round endpoint setup_slack_ps cell from to hold_slack_ps"
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $end points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack] [lreverse $pins]]
+    }
+    if {![llength $ends]} break
+
+    set count 0
+    set done {}
+    foreach end $ends {
+      lassign $end name setup pins
+      foreach pin_name $pins {
+        if {[regexp {/(CLK|clk)$} $pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin] || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set inst_name [get_full_name $cell]
+        if {[dict exists $done $inst_name]} continue
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDF|DFF|ICG)} $master]} continue
+        set faster [faster_master $master]
+        if {$faster eq ""} continue
+        set hold [get_property $pin slack_min]
+        if {$hold < $hold_room_ps} continue
+        replace_cell $inst_name $faster
+        dict set done $inst_name 1
+        puts $handle [format "%d %s %.1f %s %s %s %.1f" $round $name $setup $inst_name $master $faster $hold]
+        incr count
+        break
+      }
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  close $handle
+  return $swapped
+}
+
 # Setup paths take faster cells first, and hold paths then take slower ones where setup keeps 30 ps.
-# In run 015 the faster cells of the setup repair included the delay cells on the WQE queue's SRAM
-# address inputs, whose hold then fell from +8.3 to -3.2 ps.
+# The swaps are made here and not by repair_timing, whose cell swaps in this state had the global
+# router's incremental mode destroy the wires of every net on a swapped cell (97 nets open in LVS in
+# run 015). In run 015 the faster cells included the delay cells on the WQE queue's SRAM address
+# inputs, whose hold then fell from +8.3 to -3.2 ps.
 proc threshold_round {block round} {
   global build
   est::set_parasitics_src detailed_routing
-  set cells [remember_cells $block]
-  unset_dont_use [repair_only_cells]
-  repair_timing -setup -setup_margin 20 -sequence vt_swap -match_cell_footprint -verbose
-  set_dont_use [repair_only_cells]
-  set faster 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $cells [$inst getName]] && [dict get $cells [$inst getName]] ne [[$inst getMaster] getName]} {
-      incr faster
-    }
-  }
+  set faster [fast_setup_paths 20 30 10 $build/reports/eco_setup_threshold_$round.txt]
   unset_case_analysis [get_ports scan_en]
   set slower [slow_hold_paths 10 30 8 $build/reports/eco_hold_threshold_$round.txt]
   set_case_analysis 0 [get_ports scan_en]
@@ -401,8 +453,6 @@ if {[nothing_to_repair $misses]} {
   puts $handle "eco: misses remain after $eco_rounds rounds"
   set status filled
 } elseif {[threshold_round_fits $misses]} {
-  # resizing marks nets for the global router, which must have started its incremental mode
-  global_route -start_incremental
   puts $handle "eco: round $round, [threshold_round $block $round]"
 } else {
   set signatures [net_signatures $block]
