@@ -28,7 +28,7 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-set core [list -clock core_clk -reference_pin [get_pins {u_payload_path.u_manager.available[4]$_SDFF_PP0_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_payload_path.u_header.push_tag[7]$_DFFE_PP_/CLK}]]
 set fabric [list -clock fab_clk -reference_pin [get_pins {u_replication.u_wqe_fifo.core_request_fab$_DFF_P_/CLK}]]
 
 # ingress, west, core_clk
