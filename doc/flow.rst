@@ -254,6 +254,14 @@ where its route turns (``flow/repair.tcl``), because ``repair_design`` judges a 
 misses that repair leaves get a delay cell on their fastest path, at the pin nearest the endpoint where setup
 keeps its room, since at the endpoint the room is often missing.
 
+A round whose only misses are setup paths within 30 ps or hold paths within 15 ps changes threshold voltages
+alone and routes nothing. The kit's LVT, RVT and SLVT cells share their footprint and pin shapes, so every
+wire stands and every net keeps its extracted parasitics. A logic cell on a failing setup path goes one
+flavour faster where hold keeps 30 ps, and a cell on a failing hold path one flavour slower where setup keeps
+30 ps, a cell a path a round (``reports/eco_setup_threshold_N.txt``, ``reports/eco_hold_threshold_N.txt``).
+The swaps are made without ``repair_timing``, whose swaps with the global router's incremental mode started
+left the swapped cells' nets without wires (run 015).
+
 The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
 ``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'
 GDS. The fakeram macros have no GDS in the kit and stay empty cells.

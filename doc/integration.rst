@@ -11,8 +11,7 @@ scan chains. What the ports carry is given in the interface specification (Orthe
 block produces it in the specification (Orthez-MCD specification).
 
 Some figures come only from the signed-off final database. They stand in tables with the make target or the
-report that gives them. Until the release run replaces them, they are the figures of run 014c, the last whole
-sign-off run, and are marked as run 014c's.
+report that gives them. They are the figures of run 015, whose final database is the one released.
 
 Views
 -----
@@ -236,21 +235,20 @@ and the block's see one arrival. The timing models carry the insertion delay as 
      - ``fab_clk`` at its registers
      - source
    * - SS
-     - 345 to 452 ps, mean 389 ps (run 014c's)
-     - not recorded in run 014c
+     - 267 to 346 ps, mean 308 ps
+     - 76 to 80 ps, mean 78 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_SS.txt``
    * - TT
-     - not measured in run 014c
-     - not measured in run 014c
+     - 205 to 269 ps, mean 237 ps
+     - 57 to 60 ps, mean 59 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_TT.txt``
    * - FF
-     - 214 to 299 ps, mean 244 ps (run 014c's)
-     - not recorded in run 014c
+     - 169 to 225 ps, mean 196 ps
+     - 45 to 49 ps, mean 48 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_FF.txt``
 
-Run 014c's figures come from ``make check-clocks``, which times each clock with sign-off's ``BUFx4`` driver on
-its pin and the 5% late derate. The reports of ``make views`` count from the pin with no driver and no derate,
-as the timing models do, so the release figures differ from run 014c's by that driver's delay and the derate.
+These figures count from the pin with no driver and no derate, as the timing models do. ``make check-clocks``
+times each clock with sign-off's ``BUFx4`` driver on its pin and the 5% late derate, and so reads a little more.
 
 In shift mode both clocks come from the tester (Scan).
 
@@ -353,13 +351,13 @@ block leaves.
      - value
      - source
    * - block's power at the workload, an estimate
-     - 96.3 mW (run 014c's)
+     - 96.5 mW
      - sign-off power, ``make signoff``
    * - block's worst static drop, every M9 strap fed
-     - 0.88%, 35% of the limit (run 014c's)
+     - 0.87%, 35% of the limit
      - sign-off ir, ``make signoff``
    * - left to the chip's grid down to the M9 straps
-     - 1.62% (run 014c's)
+     - 1.63%
      - the limit less the block's drop
 
 Scan
@@ -380,12 +378,12 @@ chain crosses between the clocks and none needs a lockup latch. The SRAMs are no
    * - 0 to 14
      - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to ``scan_out[14]``
      - ``core_clk``
-     - 1,023 or 1,024 (run 014c's)
+     - 1,023 or 1,024
      - ``make views``, ``build/orthez_mcd/views/orthez_mcd_scan_chains.txt``
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``fab_clk``
-     - 76 (run 014c's)
+     - 76
      - the same
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of every clock gate. While it is 1,

@@ -340,3 +340,12 @@ output in any run that fits the bench's time, for the reasons given.
    * - ``packet_context.sv``, the reset value of a slot's lookup flag stuck at 1
      - A free slot loads the flag in every cycle, so the reset value lasts one cycle, and no packet is admitted
        before the table clear after reset has ended.
+
+State
+-----
+
+In run 015's sign-off every run of the bench passed, in RTL and at gate level (24 gate-level runs), with lines
+at 100% and branches at 99.8% and no exclusion. The mutants reached 28 of 30 over all and 16 of 20 in control
+logic, over the bars of 26 and 14. ``FIGURE first_copy_cycles`` read 11, the IHL 15 packet's, and
+``FIGURE egress_cycles_per_packet`` read 136. No check is left out of any run. The one weakness known is the
+pacing rule of the model given above, which was not seen to fail on its own.

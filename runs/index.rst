@@ -226,3 +226,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 58.9% at global route
      - 9d28009
+   * - 015 clean build, repairs in order, ECO rounds
+     - final, GDS, views, sign-off
+     - +20.1 ps
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - 59.0% at global route
+     - 213bf9b

@@ -4,62 +4,68 @@ Orthez-MCD is the RoCEv2 multicast receive demultiplexer of one port of a 200 Gb
 UD packet's IPv4 group and partition key in a cuckoo table, walks the group's member list, and sends one copy of
 the payload with its GRH to the DMA write engine for every member QP, requesting one receive WQE per copy on
 the fabric clock. It also carries the NIC's 512-bit host write bus and sideband across the block in exactly two
-cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM macros and about 61,000 cells.
+cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM macros and about 81,000 cells
+after routing.
 
-![orthez_mcd after routing](doc/images/orthez_mcd_final.png)
+![orthez_mcd final layout: macros, cells, the two feedthrough register stages and the pins](doc/images/orthez_mcd_layout.png)
 
-The block is routed to GDS with its hand-off views, and its RTL is frozen (below). It is **not signed off**:
-the latest whole `signoff run` (run 014c, the ECO of commit 9d28009 on the routed database of run 013) gave
-SIGNOFF FAIL. Setup, hold, the clocks, the mutants and every layout group pass. The electrical group stays
-open on a few pins over Liberty's slew limit. The slack and clocks groups fail only because their pending
-rows, from run 013, had nothing left to cover, and those rows are removed. Every open item stands in
-`signoff/pending` and in the table below with its figure and cause.
+The picture is drawn by `make final-image` from the final database of run 015. Green and yellow mark the
+feedthrough's first and second register stages. The routing picture of the same database is
+runs/015-routing.png.
+
+The block is signed off. `make signoff` on the build of run 015 printed SIGNOFF PASS (29 checks passed, 5 not
+applicable), and every one of the project's own checks passed on the same build: scan shift through all 16
+chains, the four-state reset simulation, the SLVT share, the floorplan and scan targets, the clock plan and the
+committed views. The build was made from a clean clone of main by the committed scripts at eight threads
+(run 015). `signoff/pending` is empty. Release 1.0 is the commit that lands this state; its release run and
+what it gave are recorded under runs/ (run 015's record).
 
 ## RTL freeze
 
 The RTL is frozen at commit a05fc32, the command queue correction. Later work changes the bench, the
 constraints and the flow only. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
-cell at the flop's D, with the RTL unchanged. The die measures 289.44 x 146.88 um (42,513 um2), with a core of 285.12 x
-142.56 um at 2.16 um from each edge, measured on the floorplan of run 011, so that the outline can join the
-limits.
+cell at the flop's D, with the RTL unchanged. The outline is frozen with it: a die of 289.44 x 146.88 um
+(42,513 um2) and a core of 285.12 x 142.56 um at 2.16 um from each edge, which the floorplan script writes as
+fixed figures. The floorplan document gives their derivation.
 
 ## Targets and results
 
-Figures from a typical-only SRAM model (every path to or from a macro) are estimates. Timing figures are
-from the final database of run 014c (the ECO of commit 9d28009 on run 013's routed database, built from
-commit aa9db06) with extracted parasitics, as `signoff run` read them, unless the row says otherwise.
+Figures from a typical-only SRAM model (every path to or from a macro) are estimates. Timing figures are from
+the final database of run 015 (commit 213bf9b, built from a clean clone) with extracted parasitics, as
+`signoff run` read them, unless the row says otherwise.
 
-| target | specification | measured | closed | run, commit |
+| target | specification | measured | closed | run |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | WNS +1.4 ps, TNS 0 | yes | run 014c, 9d28009 |
-| feedthrough output budget | 455 ps | met | yes | run 014c, 9d28009 |
-| fabric clock | 1,000 ps | met at both corners | yes | run 014c, 9d28009 |
-| hold at SS and FF | 8 ps uncertainty | +3.9 ps at FF, +34.3 ps at SS | yes | run 014c, 9d28009 |
-| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 345 to 452 ps, skew 107 ps at SS, 85 ps at FF; fab_clk skew 4 ps | yes | `make check-clocks`, run 014c |
-| registers on port paths | within 5% of the period of the mean | 33.8 ps from the mean at SS, none of 1,871 over | yes | sign-off clocks, run 014c |
-| clock-pin slew | 60 ps at TT | 54.0 ps at the worst pin | yes | sign-off clocks, run 014c |
-| slew | Liberty's 320 ps | 4 pins over at SS (562 ps at worst, on a net routed round the payload macros), 2 at TT, 20 at FF | open | sign-off electrical, run 014c |
-| port buffers | a buffer at each port | every port | yes | sign-off electrical, run 014c |
-| first copy descriptor, idle block | at most 11 cycles | 9 (IHL 5), 11 (IHL 15) | yes, bench | bench run latency, d141e14 |
-| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, run 014c |
-| feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run, d141e14 |
-| configuration commands | as the interface specification gives them | every IHL and command count, and refused packets followed by good ones, pass | yes, bench | bench run config, a05fc32 |
-| SLVT share | at most 32% of cells | 1.5% (1,220 of 80,976) | yes | `make check-slvt`, run 014c |
-| starting utilization, outline | 53%, 2:1 | 53.1%, 285.12 x 142.56 um core; 58.9% at global route | yes | floorplan check, run 013 |
-| cells | about 50,000 | 62,755 after synthesis (1.26 times), 80,976 logic cells routed | within the 1.5 limit | sign-off size, run 014c |
-| routing | M1 to M7, grid on M8 and M9 | no router marker after the ECO | yes | run 014c |
-| DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off, run 014c |
-| power at the workload, static IR drop | 2.5% per rail | 96.3 mW (an estimate, the macros' share from their stated powers); IR passes | yes | sign-off, run 014c |
-| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check`, run 014c |
-| four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check`, run 014c |
-| equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off, run 014c |
-| coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage, run 014c, 0b0f835 |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%) | yes | sign-off mutants, run 014c, 0b0f835 |
+| core clock, setup at SS with OCV | 909 ps | WNS +20.1 ps, TNS 0 (+139 ps at TT, +188 ps at FF) | yes | sign-off slack, run 015 |
+| feedthrough output budget | 455 ps | +53.1 ps at SS on the worst bit | yes | sign-off slack, run 015 |
+| fabric clock | 1,000 ps | met at every corner | yes | sign-off slack, run 015 |
+| hold at SS, TT and FF | 8 ps uncertainty | +10.5 ps at FF, +20.3 ps at TT, +29.7 ps at SS, in both modes | yes | sign-off slack, run 015 |
+| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 310 to 392 ps, skew 83 ps at SS; fab_clk skew 5 ps | yes | `make check-clocks`, run 015 |
+| registers on port paths | within 5% of the period of the mean | 35.1 ps from the mean at SS (bound 45.5), none of 1,871 over | yes | sign-off clocks, run 015 |
+| clock-pin slew | 60 ps at TT | 46.4 ps at the worst pin | yes | sign-off clocks, run 015 |
+| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner and mode; worst 313 ps at SS | yes | sign-off electrical, run 015 |
+| port buffers | a buffer at each port | every port | yes | sign-off electrical, run 015 |
+| first copy descriptor, idle block | at most 11 cycles | 11, the worse of IHL 5 (9) and IHL 15 (11) | yes, bench | bench run latency, run 015 |
+| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload, run 015 |
+| feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run, run 015 |
+| SLVT share | at most 32% of cells | 1.4% (1,166 of 80,999) | yes | `make check-slvt`, run 015 |
+| starting utilization, outline | 53%, 2:1, die at most 42,520 um2 | 53.4%, 285.12 x 142.56 um core, die 42,513 um2 | yes | floorplan check and sign-off goals, run 015 |
+| cells | about 50,000 | 62,755 after synthesis (1.26 times), 80,999 logic cells routed | within the 1.5 limit | sign-off size, run 015 |
+| routing | M1 to M7, grid on M8 and M9 | no router marker | yes | sign-off routing, run 015 |
+| DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off, run 015 |
+| power at the workload, static IR drop | 2.5% per rail | 96.5 mW (an estimate, the macros' share from their stated powers); 0.87% on VDD, 0.86% on VSS | yes | sign-off power and ir, run 015 |
+| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check`, run 015 |
+| four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check`, run 015 |
+| equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off, run 015 |
+| coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage, run 015 |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%) | yes | sign-off mutants, run 015 |
+| hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | committed under views/, equal to the rebuilt ones | yes | sign-off rebuilt and `make check-views`, run 015 |
 
-The slew left open lies mostly on one two-pin net from west of the payload macros to their east. Routing takes
-it round the macros, since only M6 runs east to west over them, and `repair_design` does not buffer it, since
-it judges the net by its Steiner tree. The next step is a repeater at the macros' corner on such nets, placed
-from the routed wire (run 014's record).
+Open: nothing that the requirements bound. Known weaknesses, each in run 015's record: the ECO's incremental
+route stopped twice with DRT-1231 at one scan enable pin, so its first round routed every net again; a round's
+reading of hold after its threshold-voltage swaps differed from the next extraction's, and the round after
+mended it; the bench's pacing rule (a packet that misses gives back its room by its last beat) was not seen to
+fail on its own.
 
 ## Use
 
@@ -67,17 +73,18 @@ from the routed wire (run 014's record).
 |---|---|
 | `make check` | the test command, as CI runs it: the bench, mutants, the flow through placement, the early sign-off, the floorplan, scan and SLVT checks and the scan shift simulation on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement into build/orthez_mcd |
-| `make final views` | the clock tree, global and detailed route, ECO, the final database, netlist, SPEF, GDS, and the Liberty views, abstract and feedthrough pin order |
-| `make signoff` | every result rebuilt, `signoff run` over all of it, and the project's own checks; it prints "signed off" only when all pass |
+| `make final views` | the clock tree, global and detailed route, the ECO rounds, the final database, and the views: GDS, netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, the SDC of each mode, the feedthrough pin order and the scan chain order |
+| `make signoff` | every result rebuilt, `signoff run` over all of it, and the project's own checks; it prints "signed off" only when all pass. `SIGNOFF_FLAGS` adds `--record` or `--release` |
+| `make copy-views`, `make check-views` | the built text views into views/ for a commit, and the committed LEF held against the GDS, the RTL's ports and the feedthrough pin order |
 | `make scan-check` | shift through every scan chain of the final database (SCAN_STAGE names another) in Icarus |
 | `make reset-check` | the four-state reset simulation in Icarus, of the synthesized netlist or RESET_NETLIST |
 | `make check-clocks` | insertion delay, skew and port-register spread of each clock at both corners |
 | `make check-floorplan`, `make check-slvt` | the floorplan, scan and SLVT targets |
-| `make final-image` | the layout picture |
+| `make final-image`, `make routing-image` | the layout picture (macros, cells, feedthrough stages and pins) and the routing picture, of the final database or IMAGE_STAGE |
 | `make model` | the two Murphi models of the protocol, outside CI |
 
 Tools: the `signoff` command, which is the project's sign-off; Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog and KLayout; the ASAP7 kit with the OpenROAD-flow-scripts platform files, as installed on the
+Icarus Verilog, KLayout and ImageMagick (for the layout picture); the ASAP7 kit with the OpenROAD-flow-scripts platform files, as installed on the
 machine; and rumur from Debian for `make model`, which installs it when it is missing.
 
 ## Documents
@@ -88,5 +95,7 @@ machine; and rumur from Debian for `make model`, which installs it when it is mi
 - doc/verification.rst: the bench's runs and what each covers
 - doc/models.rst: the Murphi models
 - doc/floorplan.rst: the floorplan's sizes and margins
-- doc/integration.rst: what the chip must provide around the block
+- doc/integration.rst: the integration manual: placement, pins and budgets, clocks, resets, feedthrough, power and scan
+- doc/flow.rst: the flow's stages, repairs and margins
+- views/: the text views that integration reads, generated by `make views` and copied by `make copy-views`
 - runs/: the table of runs and a record of each deciding run
