@@ -272,6 +272,12 @@ database are committed, and wrote ``runs/signoff.csv``::
      - 80,976
      - 80,999, SLVT 1.4%
 
+``signoff run signoff/orthez_mcd.toml --release`` ran on the same build from commit d80aa9c, started while the
+recording run went on, and passed, with the record check comparing its figures to the ones just written::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS orthez_mcd: 30 passed; not applicable: frozen, antenna, levels, faults
+
 The project's own checks passed on the same build in the same ``make signoff``: scan shift through all 16
 chains, the four-state reset simulation of ``final.v``, the SLVT share, the floorplan and scan targets, the
 clock plan at both corners (``core_clk`` skew 83 ps and insertion 310 to 392 ps at SS) and ``make

@@ -13,12 +13,22 @@ The picture is drawn by `make final-image` from the final database of run 015. G
 feedthrough's first and second register stages. The routing picture of the same database is
 runs/015-routing.png.
 
-The block is signed off. `make signoff` on the build of run 015 printed SIGNOFF PASS (29 checks passed, 5 not
-applicable), and every one of the project's own checks passed on the same build: scan shift through all 16
-chains, the four-state reset simulation, the SLVT share, the floorplan and scan targets, the clock plan and the
-committed views. The build was made from a clean clone of main by the committed scripts at eight threads
-(run 015). `signoff/pending` is empty. Release 1.0 is the commit that lands this state; its release run and
-what it gave are recorded under runs/ (run 015's record).
+Release 1.0. The block is signed off. `make signoff` on the build of run 015 printed SIGNOFF PASS (29 checks
+passed, 5 not applicable), every one of the project's own checks passed on the same build (scan shift through
+all 16 chains, the four-state reset simulation, the SLVT share, the floorplan and scan targets, the clock plan
+and the committed views), and `signoff run signoff/orthez_mcd.toml --release` then passed on the same build (30
+passed, with the record check). The build was made from a clean clone of main by the committed scripts at
+eight threads. Both runs started from commit d80aa9c, and release 1.0 is the commit that carries this README,
+which changes only documents and the record since then. `signoff/pending` is empty.
+
+The files that `make views` rebuilds and that are not committed came out of the release build with these
+SHA-256 sums. The three SPEF files are one extraction, since the kit has one set of rules.
+
+| file | SHA-256 |
+|---|---|
+| orthez_mcd.gds | 5a785e54db7bd70d9cc29ee950c1a5e91d8fa8ed4922526a1514c8e91b77bd05 |
+| orthez_mcd.v | d56514155c2c184a6597e93dfa7621c5a8c15b695898798b1f35d31722093198 |
+| orthez_mcd_SS.spef, _TT, _FF | 5541bec4c8101c008d60f11e213162c9f4a2fde47c44080aaeefc28c791551b6 |
 
 ## RTL freeze
 
