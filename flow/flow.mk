@@ -41,8 +41,16 @@ views: $(FLOW_BUILD)/views/$(FLOW_TOP)_FF.lib
 FORCE:
 
 # setup
+# The stamp holds the kit's content and the tools' builds, so that a build on a machine with another
+# kit or tool starts again, and two builds can be compared stage by stage from their stamps. OpenROAD's
+# version line names only its quarter, so its binary, which its usage line names, is hashed.
+FLOW_YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+FLOW_OPENROAD_BINARY := $(shell openroad -help 2>&1 | sed -n 's/^Usage: \([^ ]*\).*/\1/p')
+
 $(FLOW_STAMPS)/setup: FORCE
-	@sh flow/stamp.sh $@ flow/setup.sh setting:$(FLOW_HOME)
+	@test -n "$(FLOW_OPENROAD_BINARY)" || { echo "flow: openroad -help names no binary" >&2; exit 1; }
+	@sh flow/stamp.sh $@ flow/setup.sh setting:$(FLOW_HOME) "setting:$(FLOW_YOSYS_VERSION)" $(FLOW_OPENROAD_BINARY) \
+	  tree:$(FLOW_HOME)/platforms/asap7
 
 $(FLOW_BUILD)/platform.done: $(FLOW_STAMPS)/setup
 	sh flow/setup.sh $(FLOW_BUILD)
@@ -198,3 +206,11 @@ place-image final-image:
 
 routing-image:
 	$(call image_run,routing)
+
+# Content digests of each stage's outputs in the build folder, so that two builds can be compared
+# stage by stage. Every database is written byte for byte the same from the same inputs.
+.PHONY: digests
+digests:
+	cd $(FLOW_BUILD) && sha256sum $(notdir $(wildcard $(addprefix $(FLOW_BUILD)/,synth.v floorplan.odb pdn.odb place.odb \
+	  cts.odb grt.odb route.odb route.spef eco_*.odb eco_*.spef eco.odb final.odb final.v final.spef final.gds))) \
+	  | tee digests.txt

@@ -11,6 +11,7 @@ mkdir -p "$(dirname "$stamp")"
   for input in "$@"; do
     case $input in
       setting:*) echo "$input" ;;
+      tree:*) find "${input#tree:}" -type f -print0 | sort -z | xargs -0 sha256sum ;;
       *) sha256sum "$input" ;;
     esac
   done
