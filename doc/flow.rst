@@ -47,7 +47,8 @@ Stages
      - ``route.spef``
      - extraction of the routed database
    * - ``eco``
-     - ``flow/eco.tcl``, ``flow/port_balance.tcl``, ``flow/repair.tcl``
+     - ``flow/eco.sh``, ``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/port_balance.tcl``,
+       ``flow/repair.tcl``
      - ``eco.odb``
      - rounds of repair on extracted parasitics, each routing only the nets it changed, then fill
    * - ``final``
@@ -180,12 +181,37 @@ more after hold, setup is repaired for any path that hold slowed, and delay cell
 back from hold. Each repair is followed by an incremental global route of what it moved.
 
 The routed database is extracted in a session of its own, with a stamp of its own, so that a change to the
-ECO does not extract it again. The ECO stage then runs in rounds, each an OpenROAD session of its own that
-``flow/eco.sh`` starts, with the round's routed database extracted in a session between rounds. A round reads
-its database and SPEF at both corners. Where nothing fails, or three rounds are spent, it places the fill and
-saves ``eco.odb``. Otherwise it repairs and routes only the nets that it changed. Extraction stays out of the
-repairing session because it rewrites every wire of the database and drops the router's patches, and an
-incremental route of such a database stopped with DRT-0206 on a small design.
+ECO does not extract it again. The ECO stage then runs in rounds that ``flow/eco.sh`` starts. Each round is
+up to three OpenROAD sessions: one that repairs (``flow/eco.tcl``), one that routes what the repair changed
+(``flow/eco_route.tcl``), and one that extracts the routed database for the next round. The repairing
+session reads its database and SPEF at both corners. Where nothing fails, or three rounds are spent, it
+places the fill and saves ``eco.odb``. Otherwise it repairs, legalizes the new and resized cells, writes the
+names of the nets whose pins changed or moved to ``reports/eco_changed_N.txt`` and saves
+``eco_N_repaired.odb``. It never opens the global router. With the router's incremental mode open,
+``repair_timing`` stopped with GRT-0703 on one routed database of release 1.0 and destroyed the wires of 97
+nets on another (run 015). Extraction stays out of the repairing session because it rewrites every wire of
+the database and drops the router's patches.
+
+The routing session destroys the wires of the changed nets, opens the global router's incremental mode,
+takes each changed net's pins off and puts them back, so that the router takes it as a net to route again,
+closes the incremental mode and runs the detailed router. Every other net keeps its wires. The session fails
+when the router leaves a marker or when any signal net of two or more pins has no wire. A failure leads to
+one of two defined continuations in ``flow/eco.sh``.
+
+.. list-table:: Routing failures in an ECO round
+   :header-rows: 1
+
+   * - failure
+     - what follows
+   * - DRT-1231, a pin without access point, at most twice a round
+     - the session runs again with that pin's net unrouted too (``reports/eco_stopped_pins_N.txt``)
+   * - any other stop or marker, or a third DRT-1231
+     - the fallback session destroys every wire, routes every net globally as the route stage does and runs
+       the detailed router
+   * - a stop or marker in the fallback
+     - the stage fails and names the session's log
+
+A failure of the repairing session or of an extraction fails the stage with the name of its log.
 
 The first round first corrects the clock tree in three ways, all at the slow corner (``flow/port_balance.tcl``).
 
@@ -211,10 +237,8 @@ Every round then repairs in the order that global route uses, with the margins b
 changes are estimated from placement and the others keep their extracted parasitics, since a split net
 otherwise kept its old extracted load (run 014). Every cell that kept its master is locked while the new and
 resized cells are legalized, because in run 011 the legalizer moved neighbours across the die and the router
-then walked every region. Only the nets whose pins changed or moved lose their wires. Should the router stop,
-as it did with DRT-1231 on a net the repair had not touched in run 013, the round runs again in a new session
-and routes every net from its global-route guides. ``reports/eco_summary.txt`` gives each round's starting
-slack and the count of each correction and of the nets that changed.
+then walked every region. ``reports/eco_summary.txt`` gives each round's starting slack, the count of each
+correction and of the nets that changed, and how the round was routed.
 
 .. list-table:: Repair margins
    :header-rows: 1
@@ -260,7 +284,8 @@ wire stands and every net keeps its extracted parasitics. A logic cell on a fail
 flavour faster where hold keeps 30 ps, and a cell on a failing hold path one flavour slower where setup keeps
 30 ps, a cell a path a round (``reports/eco_setup_threshold_N.txt``, ``reports/eco_hold_threshold_N.txt``).
 The swaps are made without ``repair_timing``, whose swaps with the global router's incremental mode started
-left the swapped cells' nets without wires (run 015).
+left the swapped cells' nets without wires (run 015). Before a swapping round or the fill saves its database,
+every signal net of two or more pins must have a wire, or the session fails.
 
 The kit has one set of extraction rules, so ``final.spef`` serves the slow and the fast corner alike.
 ``flow/gds.sh`` streams ``final.def`` with KLayout, the platform's layer map and the three cell libraries'

@@ -1,21 +1,62 @@
 #!/bin/sh
-# The ECO's rounds, each in an OpenROAD session of its own, with the routed database of each round
-# extracted in a session between them. The arguments are the OpenROAD command line.
+# The ECO's rounds. Each round repairs in one OpenROAD session (flow/eco.tcl) and routes what it
+# changed in another (flow/eco_route.tcl), and its routed database is extracted in a third before
+# the next round. The arguments are the OpenROAD command line.
 set -eu
 
-status_file=$FLOW_BUILD/reports/eco_status.txt
+reports=$FLOW_BUILD/reports
+status_file=$reports/eco_status.txt
+stop_retries=2
+
+fail() {
+  echo "eco: $*" >&2
+  exit 1
+}
+
+# The router's stop at a pin without access point, DRT-1231, is retried with that pin's net unrouted
+# too, at most twice a round. Any other stop of the routing session, or a third, leads to the
+# fallback that routes every net from a new global route. A stop of the fallback fails the stage.
+route_round() {
+  round=$1
+  shift
+  stops=$reports/eco_stopped_pins_$round.txt
+  rm -f "$stops"
+  attempt=0
+  while :; do
+    session=eco_route_${round}_$attempt
+    if env ECO_ROUND=$round ECO_ROUTE=changed sh flow/run.sh "$session" "$@" flow/eco_route.tcl; then
+      return 0
+    fi
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$FLOW_BUILD/logs/$session.log" | head -n 1)
+    if [ -z "$pin" ] || [ "$attempt" -ge "$stop_retries" ]; then
+      break
+    fi
+    echo "eco: round $round, the router stopped at $pin without access point, so its net is routed again too"
+    echo "$pin" >> "$stops"
+    attempt=$((attempt + 1))
+  done
+  echo "eco: round $round, routing the changed nets failed (logs/$session.log), so every net is routed again"
+  echo "eco: round $round, changed nets not routed, see logs/$session.log; every net routed again" >> "$reports/eco_summary.txt"
+  env ECO_ROUND=$round ECO_ROUTE=all sh flow/run.sh eco_route_${round}_all "$@" flow/eco_route.tcl ||
+    fail "round $round, routing every net failed too, see logs/eco_route_${round}_all.log"
+}
+
 round=1
 while :; do
-  if ! env ECO_ROUND=$round sh flow/run.sh eco_$round "$@" flow/eco.tcl; then
-    if [ "$(cat "$status_file")" != routing ]; then
-      exit 1
-    fi
-    echo "eco: round $round, the incremental route stopped, so every net is routed again"
-    env ECO_ROUND=$round ECO_ROUTE_ALL=1 sh flow/run.sh eco_${round}_all "$@" flow/eco.tcl
-  fi
-  if [ "$(cat "$status_file")" = filled ]; then
-    break
-  fi
-  env EXTRACT_STAGE=eco_$round sh flow/run.sh extract_eco_$round "$@" flow/extract.tcl
+  rm -f "$status_file"
+  env ECO_ROUND=$round sh flow/run.sh eco_$round "$@" flow/eco.tcl ||
+    fail "round $round, the repair session failed, see logs/eco_$round.log"
+  status=$(cat "$status_file" 2>/dev/null || echo none)
+  case $status in
+    filled)
+      break ;;
+    swapped) ;;
+    repaired)
+      route_round $round "$@" ;;
+    *)
+      fail "round $round ended with status $status" ;;
+  esac
+  env EXTRACT_STAGE=eco_$round sh flow/run.sh extract_eco_$round "$@" flow/extract.tcl ||
+    fail "round $round, extraction failed, see logs/extract_eco_$round.log"
   round=$((round + 1))
 done

@@ -3,12 +3,15 @@ source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/port_balance.tcl
 source [file dirname [info script]]/clock_gates.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/eco_common.tcl
 
-# One round of timing closure on a routed database with its extracted parasitics at both corners,
-# which routes only the nets that the round changed. flow/eco.sh runs the rounds, each in a session
-# of its own, and extracts between them: extraction in the session rewrites every wire and drops the
-# router's patches, and a later incremental route of that database stopped with DRT-0206. Where
-# nothing fails, or the last round is spent, the database is filled and saved as the stage's.
+# One round of timing closure on a routed database with its extracted parasitics at both corners.
+# flow/eco.sh runs the rounds, each in sessions of their own, and extracts between them: extraction
+# in the session rewrites every wire and drops the router's patches. This session repairs and saves
+# the changed database for flow/eco_route.tcl to route. It never opens the global router, since
+# repair_timing with an incremental global route open stopped with GRT-0703 on one routed database
+# and, in run 015, destroyed the wires of 97 nets on another. Where nothing fails, or the last round
+# is spent, the database is filled and saved as the stage's.
 set round $::env(ECO_ROUND)
 set eco_rounds 3
 set start_stage [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
@@ -205,9 +208,9 @@ proc mend_hold_on_paths {margin_ps setup_room_ps cell rounds report} {
 
 # Each round repairs slew and capacitance first, with the scan enable free: in run 013 repair_design
 # came last and sped up a path that hold had been mended on, by 40 ps. Setup then aims 20 ps past
-# zero and hold 15 ps, for the nets that the repair estimates from placement. A round that routes
-# every net again aims setup 35 ps past zero: in run 014, which did so, routing took 29 ps of setup
-# and 12 ps of hold. Hold takes only the delay
+# zero and hold 15 ps, for the nets that the repair estimates from placement. The repair does not
+# know whether its nets will be routed alone or, as the fallback, with every other net, so a round
+# that ends short of setup is followed by a threshold-voltage round. Hold takes only the delay
 # cells, since repair_timing -hold took about 20 minutes after global route and the misses left
 # after routing are few. A delay cell needs 45 ps of setup here, less than after global route, since
 # the parasitics are extracted: in run 013 the WQE queue's SRAM address inputs had 49 to 56 ps and
@@ -217,8 +220,7 @@ proc repair_round {block round} {
   repair_slew
   set split [split_slow_nets $block slew_split_${round} $build/reports/eco_slew_nets_$round.txt]
   unset_dont_use [repair_only_cells]
-  set setup_margin [expr {[info exists ::env(ECO_ROUTE_ALL)] ? 35 : 20}]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
   set_dont_use [repair_only_cells]
   unset_case_analysis [get_ports scan_en]
   set mended [mend_hold_on_paths 15 45 $::hold_mend_cell 4 $build/reports/eco_hold_mend_$round.txt]
@@ -396,56 +398,26 @@ proc legalize_new_cells {block cells} {
   check_placement -verbose
 }
 
-proc destroy_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-proc write_status {status} {
-  set handle [open $::build/reports/eco_status.txt w]
-  puts $handle $status
-  close $handle
-}
-
-# Only the nets whose pins changed or moved lose their wires, and the router keeps the rest. Should
-# the router stop, as DRT-1231 did in run 013 at a scan flop's SE pin on a net that the repair had
-# not touched, the session ends with the status "routing", and flow/eco.sh runs the round again
-# with ECO_ROUTE_ALL set, which destroys every wire and routes every net from its guides, as run 014
-# did. A second route in the session that stopped did not recover on a small design.
-proc route_round {block signatures round} {
-  global build min_routing_layer max_routing_layer droute_end_iteration
-  set changed {}
+# The nets whose pins changed or moved, one name a line, for the routing session.
+proc write_changed_nets {block signatures report} {
+  set changed 0
+  set handle [open $report w]
   dict for {name pins} [net_signatures $block] {
     if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
-      lappend changed [$block findNet $name]
+      puts $handle $name
+      incr changed
     }
   }
-  set how "changed nets routed"
-  if {[info exists ::env(ECO_ROUTE_ALL)]} {
-    destroy_wires [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
-    set how "every net routed again"
-  } else {
-    destroy_wires $changed
-  }
-  global_route -end_incremental
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  set report $build/reports/eco_drc_$round.rpt
-  write_status routing
-  detailed_route -output_drc $report -droute_end_iter $droute_end_iteration -verbose 1
-  return [format "%d nets changed, %s, %d router violations" [llength $changed] $how [drc_count $report]]
+  close $handle
+  return $changed
 }
 
 # Rounds go on while anything fails, up to three. Each round's first line holds the slack it starts
 # from, on the extraction of the round before.
-write_status repairing
-set handle [open $build/reports/eco_summary.txt [expr {$round == 1 && ![info exists ::env(ECO_ROUTE_ALL)] ? "w" : "a"}]]
+file delete -force $build/reports/eco_status.txt
+set handle [open $build/reports/eco_summary.txt [expr {$round == 1 ? "w" : "a"}]]
 set misses [eco_misses $block $round]
 puts $handle "[slack_summary "round $round, start"], [dict get $misses slew] nets over the slew limit"
-set status routed
 if {[nothing_to_repair $misses]} {
   puts $handle "eco: round $round, nothing to repair"
   set status filled
@@ -454,26 +426,33 @@ if {[nothing_to_repair $misses]} {
   set status filled
 } elseif {[threshold_round_fits $misses]} {
   puts $handle "eco: round $round, [threshold_round $block $round]"
+  set status swapped
 } else {
   set signatures [net_signatures $block]
   set cells [remember_cells $block]
-  global_route -start_incremental
   set edits ""
   if {$round == 1} {
     set edits "[clock_corrections $block $misses], "
   }
   append edits [repair_round $block $round]
   legalize_new_cells $block $cells
-  puts $handle "eco: round $round, $edits, [route_round $block $signatures $round]"
+  set changed [write_changed_nets $block $signatures $build/reports/eco_changed_$round.txt]
+  puts $handle "eco: round $round, $edits, $changed nets changed"
+  set status repaired
 }
 close $handle
 
-write_status $status
-if {$status eq "routed"} {
+# A swap round keeps every wire, and this holds it to that before its database is used.
+if {$status eq "swapped"} {
+  require_wired_nets $block "eco: round $round"
   save_stage eco_$round
+} elseif {$status eq "repaired"} {
+  save_stage eco_${round}_repaired
 } else {
+  require_wired_nets $block "eco: round $round"
   filler_placement $fill_cells
   check_placement
   global_connect
   save_stage eco
 }
+write_status $status

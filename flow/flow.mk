@@ -115,7 +115,7 @@ $(FLOW_BUILD)/route.spef: $(FLOW_STAMPS)/extract_route
 
 # timing closure on the routed database with extracted parasitics
 $(FLOW_STAMPS)/eco: FORCE $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef
-	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/eco.sh flow/extract.tcl \
+	@sh flow/stamp.sh $@ $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco.sh flow/extract.tcl \
 	  flow/repair.tcl flow/port_balance.tcl flow/clock_gates.tcl flow/scan.tcl $(FLOW_STAGE_INPUTS)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco
