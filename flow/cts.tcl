@@ -4,6 +4,12 @@ source [file dirname [info script]]/clock_gates.tcl
 
 read_repair_corners
 read_db $build/place.odb
+
+# Cells are mirrored for wire length straight after the database is read. Run at the end of this
+# session, after the repairs, the same command mirrored 6 of 84,106 cells otherwise in a second
+# build from the same placement (run 016), which changes the global route. On a database just read
+# it gives the same result in every session and at any thread count.
+optimize_mirroring
 read_constraints func
 set_parasitic_estimates
 set_wire_rc -clock -layer $clock_layer
@@ -145,7 +151,6 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -4,6 +4,9 @@ source [file dirname [info script]]/repair.tcl
 
 read_repair_corners
 read_db $build/cts.odb
+
+# mirroring of the tree's and the repairs' cells, on the database just read, as in the clock tree stage
+optimize_mirroring
 set ::clock_tree_built 1
 read_constraints func
 set_parasitic_estimates

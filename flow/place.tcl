@@ -52,7 +52,6 @@ puts [format "place: after setup repair, WNS %.1f ps, TNS %.1f ps" \
 set_dont_use [repair_only_cells]
 
 detailed_placement
-optimize_mirroring
 
 # Legalization moves cells up to 36 um here, and a feedthrough output lost 75 ps between the repair
 # and the final report, so a second, incremental repair follows it.
