@@ -192,11 +192,15 @@ names of the nets whose pins changed or moved to ``reports/eco_changed_N.txt`` a
 nets on another (run 015). Extraction stays out of the repairing session because it rewrites every wire of
 the database and drops the router's patches.
 
-The routing session destroys the wires of the changed nets, opens the global router's incremental mode,
-takes each changed net's pins off and puts them back, so that the router takes it as a net to route again,
-closes the incremental mode and runs the detailed router. Every other net keeps its wires. The session fails
-when the router leaves a marker or when any signal net of two or more pins has no wire. A failure leads to
-one of two defined continuations in ``flow/eco.sh``.
+The routing session reads the round's starting database, opens the global router's incremental mode and
+replays the repair as plain database edits (``reports/eco_edits_N.tcl``): new nets and cells, master swaps,
+moves and connections. The global router takes the nets that these edits touch as nets to route again.
+Nets made before the incremental mode opens get no guides, and the detailed router then leaves them
+without a wire and reports no marker, which run 016 saw on 398 new nets. The replayed database must equal
+the repaired one net by net, with every pin's cell, master and place (``reports/eco_signatures_N.txt``). The
+session then destroys the wires of the changed nets, closes the incremental mode and runs the detailed
+router, and every other net keeps its wires. It fails when the router leaves a marker or when any signal net
+of two or more pins has no wire. A failure leads to one of two defined continuations in ``flow/eco.sh``.
 
 .. list-table:: Routing failures in an ECO round
    :header-rows: 1

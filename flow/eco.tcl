@@ -7,11 +7,12 @@ source [file dirname [info script]]/eco_common.tcl
 
 # One round of timing closure on a routed database with its extracted parasitics at both corners.
 # flow/eco.sh runs the rounds, each in sessions of their own, and extracts between them: extraction
-# in the session rewrites every wire and drops the router's patches. This session repairs and saves
-# the changed database for flow/eco_route.tcl to route. It never opens the global router, since
-# repair_timing with an incremental global route open stopped with GRT-0703 on one routed database
-# and, in run 015, destroyed the wires of 97 nets on another. Where nothing fails, or the last round
-# is spent, the database is filled and saved as the stage's.
+# in the session rewrites every wire and drops the router's patches. This session repairs, saves the
+# changed database and writes the changes as plain database edits for flow/eco_route.tcl to replay
+# and route. It never opens the global router, since repair_timing with an incremental global route
+# open stopped with GRT-0703 on one routed database and, in run 015, destroyed the wires of 97 nets
+# on another. Where nothing fails, or the last round is spent, the database is filled and saved as
+# the stage's.
 set round $::env(ECO_ROUND)
 set eco_rounds 3
 set start_stage [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
@@ -52,21 +53,6 @@ proc slack_summary {step} {
   }
   puts $line
   return $line
-}
-
-# each net's pins, their cells and places, to find the nets that a repair touched
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[join [$inst getLocation] ,][$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
 }
 
 # misses of the present parasitics, the clock corrections only in the first round
@@ -430,6 +416,7 @@ if {[nothing_to_repair $misses]} {
 } else {
   set signatures [net_signatures $block]
   set cells [remember_cells $block]
+  set before [netlist_state $block]
   set edits ""
   if {$round == 1} {
     set edits "[clock_corrections $block $misses], "
@@ -437,6 +424,8 @@ if {[nothing_to_repair $misses]} {
   append edits [repair_round $block $round]
   legalize_new_cells $block $cells
   set changed [write_changed_nets $block $signatures $build/reports/eco_changed_$round.txt]
+  write_netlist_edits $before [netlist_state $block] $build/reports/eco_edits_$round.tcl
+  write_signatures $block $build/reports/eco_signatures_$round.txt
   puts $handle "eco: round $round, $edits, $changed nets changed"
   set status repaired
 }

@@ -1,14 +1,16 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_common.tcl
 
-# Routes one ECO round's repaired database. By default only the nets that the repair changed lose
-# their wires and guides, and an incremental global route gives them new guides. With ECO_ROUTE
-# set to "all", the fallback of flow/eco.sh, every wire is destroyed and the round is routed as
-# the route stage routes, from a global route of every net.
+# Routes one ECO round. By default the session reads the round's starting database, opens the
+# global router's incremental mode, replays the repair as the plain database edits that flow/eco.tcl
+# wrote, destroys the wires of the nets that changed, and routes them. The incremental global route
+# needs the edits made while it is open: new nets made before it opens get no guides, and in run 016
+# the detailed router then left 398 of them without a wire and reported no marker. With ECO_ROUTE
+# set to "all", the fallback of flow/eco.sh, the session reads the repaired database, destroys every
+# wire and routes the round as the route stage routes, from a global route of every net.
 set round $::env(ECO_ROUND)
 set mode $::env(ECO_ROUTE)
-read_db $build/eco_${round}_repaired.odb
-set block [ord::get_db_block]
+set start_stage [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
 
 proc read_names {path} {
   if {![file exists $path]} {
@@ -20,31 +22,49 @@ proc read_names {path} {
   return [lsearch -all -inline -not -exact $names ""]
 }
 
-# Nets named by the router's stops in earlier sessions of this round, from their pins. DRT-1231 can
-# stop the router at a pin of a net that the repair did not touch, and a second route with that
-# net's wires destroyed too then completes.
-set nets {}
-foreach name [read_names $build/reports/eco_changed_$round.txt] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route: round $round names net $name, which the database does not hold"
-  }
-  dict set nets $name $net
-}
-foreach pin [read_names $build/reports/eco_stopped_pins_$round.txt] {
-  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-    error "eco_route: unread pin name $pin"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco_route: no instance $inst_name for the router's stop at $pin"
-  }
-  set net [[$inst findITerm $term_name] getNet]
-  if {$net ne "NULL"} {
-    dict set nets [$net getName] $net
-  }
+proc read_text {path} {
+  set handle [open $path r]
+  set text [read $handle]
+  close $handle
+  return $text
 }
 
+# the changed nets, and the nets of the pins where the router stopped in earlier sessions of this
+# round: DRT-1231 can stop it at a pin of a net that the repair did not touch
+proc nets_to_route {block round} {
+  global build
+  set nets {}
+  foreach name [read_names $build/reports/eco_changed_$round.txt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: round $round names net $name, which the database does not hold"
+    }
+    dict set nets $name $net
+  }
+  foreach pin [read_names $build/reports/eco_stopped_pins_$round.txt] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+      error "eco_route: unread pin name $pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance $inst_name for the router's stop at $pin"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+if {$mode eq "all"} {
+  read_db $build/eco_${round}_repaired.odb
+} elseif {$mode eq "changed"} {
+  read_db $build/$start_stage.odb
+} else {
+  error "eco_route: ECO_ROUTE is $mode, neither changed nor all"
+}
+set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -60,21 +80,22 @@ if {$mode eq "all"} {
   global_route -congestion_report_file $build/reports/eco_congestion_$round.rpt -congestion_iterations 50 \
     -allow_congestion -verbose
   set how "every net routed again"
-} elseif {$mode eq "changed"} {
-  # The global router takes each net that changes a connection while its incremental mode is open
-  # as one to route again, so each changed net's pins are taken off and put back.
-  destroy_wires [dict values $nets]
+} else {
   global_route -start_incremental
-  dict for {name net} $nets {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
+  source $build/reports/eco_edits_$round.tcl
+
+  # The replayed database must equal the repaired one, net by net, with every pin's cell, master
+  # and place.
+  set replayed $build/reports/eco_signatures_${round}_replayed.txt
+  write_signatures $block $replayed
+  if {[read_text $replayed] ne [read_text $build/reports/eco_signatures_$round.txt]} {
+    error "eco_route: round $round, the replayed edits do not give the repaired database"
   }
+
+  set nets [nets_to_route $block $round]
+  destroy_wires [dict values $nets]
   global_route -end_incremental -allow_congestion
   set how "[dict size $nets] nets routed again"
-} else {
-  error "eco_route: ECO_ROUTE is $mode, neither changed nor all"
 }
 
 set report $build/reports/eco_drc_$round.rpt
