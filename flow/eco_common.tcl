@@ -185,10 +185,13 @@ proc eco_destroy_net {name} {
   odb::dbNet_destroy [eco_find Net $name]
 }
 
+# Nets are written in order of name, since a database lists a net made after a removal in another
+# order than the session that made it, and the replay check compares the files.
 proc write_signatures {block path} {
+  set signatures [net_signatures $block]
   set handle [open $path w]
-  dict for {name pins} [net_signatures $block] {
-    puts $handle [list $name $pins]
+  foreach name [lsort [dict keys $signatures]] {
+    puts $handle [list $name [dict get $signatures $name]]
   }
   close $handle
 }
