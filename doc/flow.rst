@@ -215,6 +215,9 @@ of two or more pins has no wire. A failure leads to one of two defined continuat
    * - a stop or marker in the fallback
      - the stage fails and names the session's log
 
+The fallback is a last resort. In run 016 it routed every net of round 1 with no marker but lost 75 ps of
+the setup that the round had repaired for, so the next round repaired again.
+
 A failure of the repairing session or of an extraction fails the stage with the name of its log.
 
 The first round first corrects the clock tree in three ways, all at the slow corner (``flow/port_balance.tcl``).

@@ -11,7 +11,8 @@ scan chains. What the ports carry is given in the interface specification (Orthe
 block produces it in the specification (Orthez-MCD specification).
 
 Some figures come only from the signed-off final database. They stand in tables with the make target or the
-report that gives them. They are the figures of run 015, whose final database is the one released.
+report that gives them. They are the figures of run 015, the final
+database of release 1.0, which a clean checkout does not rebuild (run 016).
 
 Views
 -----

@@ -235,3 +235,39 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 59.0% at global route
      - 213bf9b
+   * - 016 global route twice from run 015's clock tree, step by step
+     - global route
+     - +4.5 ps
+     - 0
+     - −11.9 ps
+     - 0
+     - −
+     - 59.0%
+     - 8813062 and a probe copy of flow/grt.tcl
+   * - 016 ECO rounds on run 015's routed database, replayed edits
+     - ECO, filled (scratch)
+     - +20.1 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - −
+     - 8db720b
+   * - 016 second build of the fixed flow, to global route
+     - global route
+     - +10.0 ps
+     - 0
+     - +5.0 ps
+     - 0
+     - −
+     - 59.1%
+     - c57def1
+   * - 016 release build of 8db720b, stopped in the ECO's second fallback
+     - ECO round 2
+     - −55.5 ps
+     - −375.7 ps
+     - −12.2 ps
+     - 0
+     - 0
+     - 59.1% at global route
+     - 8db720b

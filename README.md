@@ -13,22 +13,30 @@ The picture is drawn by `make final-image` from the final database of run 015. G
 feedthrough's first and second register stages. The routing picture of the same database is
 runs/015-routing.png.
 
-Release 1.0. The block is signed off. `make signoff` on the build of run 015 printed SIGNOFF PASS (29 checks
-passed, 5 not applicable), every one of the project's own checks passed on the same build (scan shift through
-all 16 chains, the four-state reset simulation, the SLVT share, the floorplan and scan targets, the clock plan
-and the committed views), and `signoff run signoff/orthez_mcd.toml --release` then passed on the same build (30
-passed, with the record check). The build was made from a clean clone of main by the committed scripts at
-eight threads. Both runs started from commit d80aa9c, and release 1.0 is the commit that carries this README,
-which changes only documents and the record since then. `signoff/pending` is empty.
+Release 1.0 (tag `release-1.0`, commit 8813062) does not rebuild from its own checkout. It was built stage
+by stage, with two stamps written by hand and ECO rounds run outside make, and a clean checkout's `make signoff` gave another global route and then stopped in the ECO with
+GRT-0703, so it built no final database, GDS or view. Release 1.0's README said that its build was made from
+a clean clone by the committed scripts, which was not so. Release 1.0.1 is to replace it with the same RTL
+(a05fc32), constraints, floorplan, bench and lock, and a fixed flow. The fixes made so far (run 016):
 
-The files that `make views` rebuilds and that are not committed came out of the release build with these
-SHA-256 sums. The three SPEF files are one extraction, since the kit has one set of rules.
+- The clock tree stage repeats. It mirrored cells at the end of its session, where the same command gave
+  another result in a second build from the same placement, and now mirrors them right after it reads its
+  database, as global route does.
+- The ECO's repairing session never opens the global router. A second session replays the repair as plain
+  database edits inside the global router's incremental mode and routes the changed nets. DRT-1231 is
+  retried with the stopped pin's net, any other routing failure falls back to routing every net from a new
+  global route, and no ECO database is saved with an unwired net.
+- The setup stamp holds the kit's files and the tools' builds, `make digests` lists each stage's output
+  hashes, and each stage writes its wall time and peak memory.
 
-| file | SHA-256 |
-|---|---|
-| orthez_mcd.gds | 5a785e54db7bd70d9cc29ee950c1a5e91d8fa8ed4922526a1514c8e91b77bd05 |
-| orthez_mcd.v | d56514155c2c184a6597e93dfa7621c5a8c15b695898798b1f35d31722093198 |
-| orthez_mcd_SS.spef, _TT, _FF | 5541bec4c8101c008d60f11e213162c9f4a2fde47c44080aaeefc28c791551b6 |
+Release 1.0.1 is not made. Its build, one `make signoff` from an empty folder on a clean checkout of
+8db720b, repeated a second build through global route, routed with no marker, and then ran the ECO's
+fallback twice, because the replay check compared its files in order and failed on two right replays.
+Routing every net cost 75 ps of setup, and the build was stopped in round 2. The check is corrected
+(6bce12a), but no build of the corrected flow has reached a final database, so the block is not signed off
+at main. `signoff/pending` is empty because no sign-off run of this flow exists, not because one passed; the
+lock check refuses a row of the project's own there. The table
+below gives release 1.0's figures.
 
 ## RTL freeze
 
@@ -40,9 +48,10 @@ fixed figures. The floorplan document gives their derivation.
 
 ## Targets and results
 
-Figures from a typical-only SRAM model (every path to or from a macro) are estimates. Timing figures are from
-the final database of run 015 (commit 213bf9b, built from a clean clone) with extracted parasitics, as
-`signoff run` read them, unless the row says otherwise.
+Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures are release
+1.0's, from the final database of run 015 (commit 213bf9b), which was built stage by stage and which a clean
+checkout does not rebuild, with extracted parasitics as `signoff run` read them, unless the row says
+otherwise. "Closed" means closed on that database.
 
 | target | specification | measured | closed | run |
 |---|---|---|---|---|
@@ -71,11 +80,19 @@ the final database of run 015 (commit 213bf9b, built from a clean clone) with ex
 | mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%) | yes | sign-off mutants, run 015 |
 | hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | committed under views/, equal to the rebuilt ones | yes | sign-off rebuilt and `make check-views`, run 015 |
 
-Open: nothing that the requirements bound. Known weaknesses, each in run 015's record: the ECO's incremental
-route stopped twice with DRT-1231 at one scan enable pin, so its first round routed every net again; a round's
-reading of hold after its threshold-voltage swaps differed from the next extraction's, and the round after
-mended it; the bench's pacing rule (a packet that misses gives back its room by its last beat) was not seen to
-fail on its own.
+Open:
+
+- Release 1.0.1: a build of the corrected flow from an empty folder, `make signoff` with `--record`, the
+  views, `--release` and the tag, then a second clean build of the tag with the same GDS, netlist and SPEF
+  checksums. Run 016's record gives what its build reached.
+- Whether `route.odb`, the ECO and the GDS repeat between two builds. Two builds of the fixed flow gave
+  equal databases through the clock tree and equal global route logs, and their `grt.odb` differ in one
+  stored table that was not traced.
+- DRT-1231 stops the ECO's detailed router at a scan enable pin of run 015's database. The ECO retries with
+  that pin's net unrouted, which completed there; its cause is not found.
+- Known weaknesses from run 015's record: a round's reading of hold after its threshold-voltage swaps
+  differed from the next extraction's, and the bench's pacing rule (a packet that misses gives back its room
+  by its last beat) was not seen to fail on its own.
 
 ## Use
 
