@@ -10,16 +10,16 @@ stopped inside ``repair_timing`` with the global router's incremental mode open:
 
 ``flow/eco.sh`` read the status ``repairing`` and exited without its fallback, so no GDS or view was built.
 This run finds why the build did not repeat, makes the clock tree stage repeat, redesigns the ECO round so
-that no failure leaves the stage without a defined continuation, and builds release 1.0.1.
+that no failure leaves the stage without a defined continuation, and tries to build release 1.0.1.
 
 Global route repeats from one clock tree database
-------------------------------------------------
+-------------------------------------------------
 
 ``flow/grt.tcl`` was run twice side by side from run 015's ``cts.odb``, at eight threads, with a dump after
 each step of every cell's name, master, place and orientation, every net's pins, the guides and the slack at
 both corners. A third run went through global route with ``OMP_NUM_THREADS=4`` beside two other jobs, since
-OpenROAD uses OpenMP. The dumps were equal at every step, and the two full runs ended on run 015's figures.
-The second full run was stopped after the first setup repair to free memory.
+OpenROAD uses OpenMP. The second full run was stopped after the first setup repair to free memory. The dumps were equal at every
+step that two runs reached, and the full run ended on run 015's figures.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +73,8 @@ the same 79,676 nets with the same pins. Six cells differ in orientation only::
 
 Each row fixes a cell's orientation up to a mirror about the vertical axis (R0 against MY, MX against R180),
 and only ``optimize_mirroring`` makes that mirror. The stage ran it last, after the tree, the gate copies,
-the chain order and the repairs. Run on the rebuilt ``cts.odb`` just read, the same command mirrored the same 3,939 cells in four sessions, two at eight threads and two at one.
-A mirrored cell moves its pins, so global route takes other tracks from there on, which is what the clean
+the chain order and the repairs. Run on the rebuilt ``cts.odb`` just read, the same command mirrored the
+same 3,939 cells in four sessions, two at eight threads and two at one. A mirrored cell moves its pins, so global route takes other tracks from there on, which is what the clean
 build of release 1.0 showed with the clock tree's figures unchanged. The clean build's own ``cts.odb`` is not
 at hand, so that it differed in this way is inferred, not seen.
 
