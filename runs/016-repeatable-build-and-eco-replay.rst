@@ -272,8 +272,14 @@ Run on run 015's with one edit left out, it found them different, so it is seen 
 6bce12a the release build's folder ran the ECO again from its own ``route.odb`` (``make final views``; every
 earlier stage kept its stamp). That run is a candidate, not a release, since its folder was not empty.
 
-The candidate's round 1 repeated the repair of the stopped build, and its replay passed the corrected check
-and went on to the detailed router, which read 1,278 markers at 30% of its first pass at 10:31.
+The candidate's round 1 repeated the repair of the stopped build, and its replay passed the corrected check.
+The detailed router then stopped after its first pass over the die, at another pin than in run 015's
+database, a scan input::
+
+    [ERROR DRT-1231] Pin u_table.u_engine.status_decided\[1\]$_SDFFCE_PP0P_/SI does not have access point
+
+``flow/eco.sh`` started the session again with that pin's net unrouted too, and the session ended in that
+retry. So DRT-1231 is not tied to one pin or one database, and the retry costs about half an hour a stop.
 
 Not run or not checked
 ----------------------
@@ -283,8 +289,8 @@ Not run or not checked
   and it does not rebuild from its checkout.
 - The second release build, and so whether ``route.odb``, the ECO and the GDS repeat between builds. The
   two ``grt.odb`` of this run differ in one stored table that was not traced.
-- The replay path to a routed database on the release build's own ``route.odb``, which the candidate run
-  above was still on when the session ended, and a stop of the router with DRT-1231 in the fixed flow.
+- The replay path to a routed database on the release build's own ``route.odb``: the candidate run above was
+  in its retry after DRT-1231 when the session ended.
 - Why the fallback lost 75 ps of setup in the release build against 40 ps in run 015, and why DRT-1231
   stops the router at the same scan enable pin of run 015's database. Neither cause was found.
 - Whether the mirroring at the end of the placement stage ever varied: the placement databases of run 015

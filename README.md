@@ -88,8 +88,8 @@ Open:
 - Whether `route.odb`, the ECO and the GDS repeat between two builds. Two builds of the fixed flow gave
   equal databases through the clock tree and equal global route logs, and their `grt.odb` differ in one
   stored table that was not traced.
-- DRT-1231 stops the ECO's detailed router at a scan enable pin of run 015's database. The ECO retries with
-  that pin's net unrouted, which completed there; its cause is not found.
+- DRT-1231 stops the ECO's detailed router at a scan pin, on run 015's database and on run 016's at another
+  pin. The ECO retries with that pin's net unrouted, which completed on run 015's; its cause is not found.
 - Known weaknesses from run 015's record: a round's reading of hold after its threshold-voltage swaps
   differed from the next extraction's, and the bench's pacing rule (a packet that misses gives back its room
   by its last beat) was not seen to fail on its own.
