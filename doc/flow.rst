@@ -184,8 +184,9 @@ The routed database is extracted in a session of its own, with a stamp of its ow
 ECO does not extract it again. The ECO stage then runs in rounds that ``flow/eco.sh`` starts. Each round is
 up to three OpenROAD sessions: one that repairs (``flow/eco.tcl``), one that routes what the repair changed
 (``flow/eco_route.tcl``), and one that extracts the routed database for the next round. The repairing
-session reads its database and SPEF at both corners. Where nothing fails, or three rounds are spent, it
-places the fill and saves ``eco.odb``. Otherwise it repairs, legalizes the new and resized cells, writes the
+session reads its database and SPEF at both corners. Where setup keeps 15 ps and hold 5 ps, with no other
+miss, or where three rounds are spent, it places the fill and saves ``eco.odb``. These targets are the
+release's slack, since a round that stopped at zero in run 016 left setup at +6.1 ps. Otherwise it repairs, legalizes the new and resized cells, writes the
 names of the nets whose pins changed or moved to ``reports/eco_changed_N.txt`` and saves
 ``eco_N_repaired.odb``. It never opens the global router. With the router's incremental mode open,
 ``repair_timing`` stopped with GRT-0703 on one routed database of release 1.0 and destroyed the wires of 97
@@ -200,7 +201,7 @@ without a wire and reports no marker, which run 016 saw on 398 new nets. The rep
 the repaired one net by net, with every pin's cell, master and place (``reports/eco_signatures_N.txt``). The
 session then destroys the wires of the changed nets, closes the incremental mode and runs the detailed
 router, and every other net keeps its wires. It fails when the router leaves a marker or when any signal net
-of two or more pins has no wire. A failure leads to one of two defined continuations in ``flow/eco.sh``.
+of two or more pins has no wire. A failure leads to one of the defined continuations in ``flow/eco.sh``.
 
 .. list-table:: Routing failures in an ECO round
    :header-rows: 1
@@ -210,13 +211,17 @@ of two or more pins has no wire. A failure leads to one of two defined continuat
    * - DRT-1231, a pin without access point, at most twice a round
      - the session runs again with that pin's net unrouted too (``reports/eco_stopped_pins_N.txt``)
    * - any other stop or marker, or a third DRT-1231
-     - the fallback session destroys every wire, routes every net globally as the route stage does and runs
-       the detailed router
-   * - a stop or marker in the fallback
+     - the first fallback replays the edits the same way, destroys the wire of every signal net, keeps the
+       guides of the incremental global route and runs the detailed router
+   * - a stop or marker in the first fallback
+     - the last fallback reads the repaired database, destroys every wire and guide, routes every net
+       globally as the route stage does and runs the detailed router
+   * - a stop or marker in the last fallback
      - the stage fails and names the session's log
 
-The fallback is a last resort. In run 016 it routed every net of round 1 with no marker but lost 75 ps of
-the setup that the round had repaired for, so the next round repaired again.
+The last fallback loses the placement of the routes. In run 016 it routed every net of round 1 with no
+marker but lost 75 ps of the setup that the round had repaired for, so the next round repaired again. The
+first fallback keeps each net on its global route.
 
 A failure of the repairing session or of an extraction fails the stage with the name of its log.
 
@@ -285,8 +290,8 @@ where its route turns (``flow/repair.tcl``), because ``repair_design`` judges a 
 misses that repair leaves get a delay cell on their fastest path, at the pin nearest the endpoint where setup
 keeps its room, since at the endpoint the room is often missing.
 
-A round whose only misses are setup paths within 30 ps or hold paths within 15 ps changes threshold voltages
-alone and routes nothing. The kit's LVT, RVT and SLVT cells share their footprint and pin shapes, so every
+A round that is short of the targets only on setup paths above -30 ps or hold paths above -15 ps changes
+threshold voltages alone and routes nothing. The kit's LVT, RVT and SLVT cells share their footprint and pin shapes, so every
 wire stands and every net keeps its extracted parasitics. A logic cell on a failing setup path goes one
 flavour faster where hold keeps 30 ps, and a cell on a failing hold path one flavour slower where setup keeps
 30 ps, a cell a path a round (``reports/eco_setup_threshold_N.txt``, ``reports/eco_hold_threshold_N.txt``).

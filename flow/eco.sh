@@ -15,7 +15,8 @@ fail() {
 
 # The router's stop at a pin without access point, DRT-1231, is retried with that pin's net unrouted
 # too, at most twice a round. Any other stop of the routing session, or a third, leads to the
-# fallback that routes every net from a new global route. A stop of the fallback fails the stage.
+# fallbacks. The first routes every signal net again on the guides of the replayed round, the
+# second from a new global route of every net. A stop of the second fails the stage.
 route_round() {
   round=$1
   shift
@@ -35,8 +36,13 @@ route_round() {
     echo "$pin" >> "$stops"
     attempt=$((attempt + 1))
   done
-  echo "eco: round $round, routing the changed nets failed (logs/$session.log), so every net is routed again"
-  echo "eco: round $round, changed nets not routed, see logs/$session.log; every net routed again" >> "$reports/eco_summary.txt"
+  echo "eco: round $round, routing the changed nets failed (logs/$session.log), so every signal net is routed again on its guides"
+  echo "eco: round $round, changed nets not routed, see logs/$session.log" >> "$reports/eco_summary.txt"
+  if env ECO_ROUND=$round ECO_ROUTE=wires sh flow/run.sh eco_route_${round}_wires "$@" flow/eco_route.tcl; then
+    return 0
+  fi
+  echo "eco: round $round, routing on the replayed guides failed (logs/eco_route_${round}_wires.log), so every net is routed again"
+  echo "eco: round $round, signal nets not routed on the replayed guides, see logs/eco_route_${round}_wires.log" >> "$reports/eco_summary.txt"
   env ECO_ROUND=$round ECO_ROUTE=all sh flow/run.sh eco_route_${round}_all "$@" flow/eco_route.tcl ||
     fail "round $round, routing every net failed too, see logs/eco_route_${round}_all.log"
 }

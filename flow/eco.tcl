@@ -15,6 +15,12 @@ source [file dirname [info script]]/eco_common.tcl
 # the stage's.
 set round $::env(ECO_ROUND)
 set eco_rounds 3
+
+# The rounds aim at the release's slack, not at zero. In run 016 a round that began at +6.1 ps of
+# setup found nothing to repair and left the block 9 ps short of it. The flow's slack equalled
+# sign-off's within 0.1 ps in run 015.
+set setup_target_ps 15
+set hold_target_ps 5
 set start_stage [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
 read_repair_corners
 read_db $build/$start_stage.odb
@@ -101,7 +107,9 @@ proc eco_misses {block round} {
 }
 
 proc nothing_to_repair {misses} {
-  return [expr {[dict get $misses setup] >= 0 && [dict get $misses hold] >= 0 && [dict get $misses slew] == 0 &&
+  global setup_target_ps hold_target_ps
+  return [expr {[dict get $misses setup] >= $setup_target_ps && [dict get $misses hold] >= $hold_target_ps &&
+    [dict get $misses slew] == 0 &&
     ![dict size [dict get $misses early]] && ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
 }
 
@@ -214,15 +222,17 @@ proc repair_round {block round} {
   return [format "%d buffers for slew, %d delay cells for hold" $split $mended]
 }
 
-# A round whose misses are only setup paths within 30 ps or hold paths within 15 ps changes threshold
-# voltages alone. The LVT, RVT and SLVT cells share their footprint and pin shapes and differ only in
-# their implant layers, so the wires stand and nothing is routed again, and every net keeps its
-# extracted parasitics. Each round that routed every net again lost 29 to 40 ps of the setup that it
+# A round that is short of the targets only on setup paths above -30 ps or hold paths above -15 ps
+# changes threshold voltages alone. The LVT, RVT and SLVT cells share their footprint and pin shapes
+# and differ only in their implant layers, so the wires stand and nothing is routed again, and every
+# net keeps its extracted parasitics. Each round that routed every net again lost 29 to 40 ps of the setup that it
 # had repaired (runs 014 and 015), so a second such round would miss again.
 proc threshold_round_fits {misses} {
+  global setup_target_ps hold_target_ps
   set setup [dict get $misses setup]
   set hold [dict get $misses hold]
-  return [expr {($setup < 0 || $hold < 0) && $setup > -30 && $hold > -15 && [dict get $misses slew] == 0 &&
+  return [expr {($setup < $setup_target_ps || $hold < $hold_target_ps) && $setup > -30 && $hold > -15 &&
+    [dict get $misses slew] == 0 &&
     ![dict size [dict get $misses early]] && ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
 }
 

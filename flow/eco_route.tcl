@@ -6,8 +6,11 @@ source [file dirname [info script]]/eco_common.tcl
 # wrote, destroys the wires of the nets that changed, and routes them. The incremental global route
 # needs the edits made while it is open: new nets made before it opens get no guides, and in run 016
 # the detailed router then left 398 of them without a wire and reported no marker. With ECO_ROUTE
-# set to "all", the fallback of flow/eco.sh, the session reads the repaired database, destroys every
-# wire and routes the round as the route stage routes, from a global route of every net.
+# set to "wires", the first fallback of flow/eco.sh, the session replays the edits the same way but
+# destroys the wires of every signal net and keeps the guides. With ECO_ROUTE set to "all", the last
+# fallback, it reads the repaired database, destroys every wire and guide and routes the round as
+# the route stage routes, from a global route of every net. In the release build of run 016 that
+# cost 75 ps of setup.
 set round $::env(ECO_ROUND)
 set mode $::env(ECO_ROUTE)
 set start_stage [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
@@ -59,10 +62,10 @@ proc nets_to_route {block round} {
 
 if {$mode eq "all"} {
   read_db $build/eco_${round}_repaired.odb
-} elseif {$mode eq "changed"} {
+} elseif {$mode in {changed wires}} {
   read_db $build/$start_stage.odb
 } else {
-  error "eco_route: ECO_ROUTE is $mode, neither changed nor all"
+  error "eco_route: ECO_ROUTE is $mode, not changed, wires or all"
 }
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -92,10 +95,15 @@ if {$mode eq "all"} {
     error "eco_route: round $round, the replayed edits do not give the repaired database"
   }
 
-  set nets [nets_to_route $block $round]
-  destroy_wires [dict values $nets]
+  if {$mode eq "wires"} {
+    set nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+    set how "every signal net routed again on its guides"
+  } else {
+    set nets [dict values [nets_to_route $block $round]]
+    set how "[llength $nets] nets routed again"
+  }
+  destroy_wires $nets
   global_route -end_incremental -allow_congestion
-  set how "[dict size $nets] nets routed again"
 }
 
 set report $build/reports/eco_drc_$round.rpt
