@@ -24,8 +24,6 @@ set hold_target_ps 5
 set start_stage [expr {$round == 1 ? "route" : "eco_[expr {$round - 1}]"}]
 read_repair_corners
 read_db $build/$start_stage.odb
-set ::clock_tree_built 1
-read_constraints func
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_dont_use [repair_only_cells]
@@ -43,6 +41,13 @@ proc read_parasitics {spef} {
 # the database's parasitics, extracted in a session of their own
 set_parasitic_estimates
 read_parasitics $build/$start_stage.spef
+
+# The constraints come after the parasitics, since each port budget's reference pin is the register
+# nearest the clock's mean arrival when they are read. Read first, they took a register 32 ps from
+# the routed mean at FF, and a scan input that the ECO read at +29.3 ps of hold missed by 1.3 ps in
+# sign-off (run 017).
+set ::clock_tree_built 1
+read_constraints func
 
 # Setup is read in functional mode. Hold is read with the scan enable free, whose own setup
 # paths to every scan flop would otherwise read about -880 ps in the functional clock.

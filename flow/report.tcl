@@ -5,8 +5,6 @@ set stage $::env(REPORT_STAGE)
 set corner $::env(REPORT_CORNER)
 read_libraries [dict get $corner_libraries $corner]
 read_db $build/$stage.odb
-set ::clock_tree_built 1
-read_constraints func
 set block [ord::get_db_block]
 
 set spef $build/$stage.spef
@@ -19,6 +17,10 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+
+# after the parasitics, for the port budgets' reference pins
+set ::clock_tree_built 1
+read_constraints func
 
 set prefix $build/reports/${stage}_$corner
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout input} -digits 1 \

@@ -102,9 +102,9 @@ if {$view eq "layout"} {
 } elseif {$view in {func shift}} {
   read_libraries SS
   read_db $build/final.odb
+  read_spef $build/final.spef
   set ::clock_tree_built 1
   read_constraints $view
-  read_spef $build/final.spef
 
   # The mode's constraints as written, with each port budget's reference pin resolved: the
   # register nearest the clock's mean arrival at SS, as sign-off finds it.
@@ -152,11 +152,11 @@ if {$view eq "layout"} {
   puts $handle [join $lines "\n"]
   close $handle
 
+  read_spef $build/final.spef
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) func
   read_sdc constraints/func.sdc
   read_sdc $view_sdc
-  read_spef $build/final.spef
 
   # the model adds the source latency itself
   set_clock_latency -source 0 [all_clocks]

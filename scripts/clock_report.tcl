@@ -27,8 +27,6 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
 
 read_libraries [dict get $corner_libraries $corner]
 read_db $database
-set ::clock_tree_built 1
-read_constraints func
 set spef $build/$stage.spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -39,6 +37,10 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+
+# after the parasitics, for the port budgets' reference pins
+set ::clock_tree_built 1
+read_constraints func
 set block [ord::get_db_block]
 
 # registers on port paths, traced through logic from the ports other than clocks and resets
