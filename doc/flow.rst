@@ -141,6 +141,14 @@ of 15 ps. Hold repair uses plain buffers, at the tree stage and after global rou
 are slow at the slow corner and broke setup on paths that also feed an earlier-clocked register (run 006).
 The slow and the fast corner are loaded together only in the repairing sessions.
 
+Each port budget's reference pin is the register nearest the clock's mean arrival at the moment the
+constraints are read, and it stays fixed after that. The ECO, the reports, the views and
+``make check-clocks`` therefore read the routed parasitics before the constraints, as sign-off does. With the
+constraints read first, the ECO took a register 32 ps from the routed mean at FF as its reference, read a
+scan input's hold at +29.3 ps, and left it to miss by 1.3 ps in sign-off (run 017). The placement, clock
+tree and global route stages still read the constraints ahead of their estimates, so their port-path hold is
+approximate, and the ECO repairs what they leave.
+
 ``make check-clocks`` reports, at each corner, each clock's insertion delay and skew over its registers, its
 SRAMs' arrival, and the spread of the registers on port paths about their mean, into
 ``reports/clocks_STAGE_CORNER.txt``. It fails when a clock reaches no register, when clocks are ideal, or
@@ -307,7 +315,9 @@ Views
 -----
 
 Each timing model is written in an OpenROAD session of its own, with one corner loaded, on the final SPEF,
-because with several corners loaded the fast model took the slow corner's clock-to-output. The constraints
+because with several corners loaded the fast model took the slow corner's clock-to-output. Each session
+reads the SPEF before the constraints, so that the model's port budgets count from the register nearest
+that corner's routed mean, as sign-off's do. The constraints
 are read from a run-time copy of ``constraints/interface.sdc`` without its ``set_driving_cell`` line, because
 ``write_timing_model`` would count the clock port's driver into every arc, and a top gives each pin its own
 driver. Each text view opens with a line that says ``make views`` generated it. ``make copy-views`` copies
