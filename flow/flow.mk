@@ -208,9 +208,11 @@ routing-image:
 	$(call image_run,routing)
 
 # Content digests of each stage's outputs in the build folder, so that two builds can be compared
-# stage by stage. Every database is written byte for byte the same from the same inputs.
+# stage by stage. The SPEF is hashed without its date line and the GDS without its timestamps, since
+# both carry the time they were written. In runs 016 and 017 the databases of two builds still
+# differed in one stored count, with equal logs and equal extracted SPEF.
 .PHONY: digests
 digests:
-	cd $(FLOW_BUILD) && sha256sum $(notdir $(wildcard $(addprefix $(FLOW_BUILD)/,synth.v floorplan.odb pdn.odb place.odb \
+	set -o pipefail; cd $(FLOW_BUILD) && $(PYTHON_EXE) $(CURDIR)/scripts/content_digest.py $(notdir $(wildcard $(addprefix $(FLOW_BUILD)/,synth.v floorplan.odb pdn.odb place.odb \
 	  cts.odb grt.odb route.odb route.spef eco_*.odb eco_*.spef eco.odb final.odb final.v final.spef final.gds))) \
 	  | tee digests.txt
