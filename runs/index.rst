@@ -271,3 +271,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 59.1% at global route
      - 8db720b
+   * - 017 release build of 920b1ca, one ``make signoff`` from an empty folder, sign-off fails clocks
+     - sign-off
+     - +20.5 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 59.1% at global route
+     - 920b1ca

@@ -28,8 +28,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-set core [list -clock core_clk -reference_pin [get_pins {u_replication.u_copy_queue.entries[1834]$_DFF_P_/CLK}]]
-set fabric [list -clock fab_clk -reference_pin [get_pins {u_replication.u_wqe_fifo.g_write_sync[2].u_sync.q$_SDFF_PP0_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_payload_path.u_copy_egress.copy_user[27]$_DFF_P_/CLK}]]
+set fabric [list -clock fab_clk -reference_pin [get_pins {u_replication.u_wqe_fifo.g_read_sync[2].u_sync.d$_SDFFE_PP0P_/CLK}]]
 
 # ingress, west, core_clk
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser s_axis_tvalid}]

@@ -9,34 +9,74 @@ after routing.
 
 ![orthez_mcd final layout: macros, cells, the two feedthrough register stages and the pins](doc/images/orthez_mcd_layout.png)
 
-The picture is drawn by `make final-image` from the final database of run 015. Green and yellow mark the
-feedthrough's first and second register stages. The routing picture of the same database is
-runs/015-routing.png.
+The picture is drawn by `make final-image` from the final database of release 1.0.1's build (run 017).
+Green and yellow mark the feedthrough's first and second register stages. The routing picture of the same
+database is runs/017-routing.png.
+
+## Release 1.0.1
 
 Release 1.0 (tag `release-1.0`, commit 8813062) does not rebuild from its own checkout. It was built stage
-by stage, with two stamps written by hand and ECO rounds run outside make, and a clean checkout's `make signoff` gave another global route and then stopped in the ECO with
-GRT-0703, so it built no final database, GDS or view. Release 1.0's README said that its build was made from
-a clean clone by the committed scripts, which was not so. Release 1.0.1 is to replace it with the same RTL
-(a05fc32), constraints, floorplan, bench and lock, and a fixed flow. The fixes made so far (run 016):
+by stage, with two stamps written by hand and ECO rounds run outside make, and a clean checkout's `make
+signoff` gave another global route and then stopped in the ECO with GRT-0703. Its README said that its
+build was made from a clean clone by the committed scripts, which was not so.
+
+Release 1.0.1 is to replace it with the same RTL (a05fc32), constraints, floorplan, bench and lock, and a
+corrected flow. Its first build was one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder on
+a clean clone of 920b1ca, at the default eight threads (run 017). Main's flow differs from release 1.0's in
+these ways:
 
 - The clock tree stage repeats. It mirrored cells at the end of its session, where the same command gave
   another result in a second build from the same placement, and now mirrors them right after it reads its
-  database, as global route does.
+  database, as global route does (run 016).
 - The ECO's repairing session never opens the global router. A second session replays the repair as plain
   database edits inside the global router's incremental mode and routes the changed nets. DRT-1231 is
-  retried with the stopped pin's net, any other routing failure falls back to routing every net from a new
-  global route, and no ECO database is saved with an unwired net.
-- The setup stamp holds the kit's files and the tools' builds, `make digests` lists each stage's output
-  hashes, and each stage writes its wall time and peak memory.
+  retried with the stopped pin's net, other routing failures fall back first to routing every signal net on
+  the replayed guides and then to a new global route, and no ECO database is saved with an unwired net
+  (runs 016 and 017).
+- The ECO's rounds aim at +15 ps of setup and +5 ps of hold instead of zero (run 017).
+- The ECO, the final reports, the views and `make check-clocks` read the parasitics before the constraints,
+  so that each port budget's reference pin is the register nearest the routed mean, as in sign-off. Read
+  the other way, the ECO judged a scan input's hold 31 ps too well, and it missed by 1.3 ps in sign-off
+  (run 017).
+- The setup stamp holds the kit's files and the tools' builds, each stage writes its wall time and peak
+  memory, and `make digests` lists each stage's output digests.
 
-Release 1.0.1 is not made. Its build, one `make signoff` from an empty folder on a clean checkout of
-8db720b, repeated a second build through global route, routed with no marker, and then ran the ECO's
-fallback twice, because the replay check compared its files in order and failed on two right replays.
-Routing every net cost 75 ps of setup, and the build was stopped in round 2. The check is corrected
-(6bce12a), but no build of the corrected flow has reached a final database, so the block is not signed off
-at main. `signoff/pending` is empty because no sign-off run of this flow exists, not because one passed; the
-lock check refuses a row of the project's own there. The table
-below gives release 1.0's figures.
+The build's final files have these digests, from scripts/content_digest.py, which `make digests` now runs
+(sha256, the GDS without its timestamps and the SPEF without its date line, which give the time of writing):
+
+| file | digest |
+|---|---|
+| final.gds | 5debb8ee0bd93df828e9ba582c093a56a2ef7f91818565c77f0e603f52cff10b |
+| final.v | 9b7cc7b03c51741f570e543e7615ec4dae16c1e537805ab3e76fe1173c7b4f84 |
+| final.spef | a3acae0e8412b301c3f249c5e7fc538ba6e6f18a5972767e7dbe9f36456864e8 |
+
+Release 1.0.1 is not made, and the block is not signed off at main. The build reached GDS and every
+view, and sign-off failed in two groups:
+
+```
+FAIL  clocks       15 of 16 items passed, 2156 s
+        fail port_skew/func/SS/core_clk: 0.050273 ns (at most 0.04545), m_axis_tdata[209]$_DFF_P_/CLK at 0.4174, mean 0.3672; 111 of 1871 port registers over
+SIGNOFF FAIL orthez_mcd (not signed off): 27 passed; failed: clocks, rebuilt; not applicable: frozen, antenna, levels, faults, record
+```
+
+`rebuilt` failed because the checkout still held release 1.0's views, and the views of this build are now
+committed. The port-register spread is a real miss, and the project's own clock check failed with it
+(skew 125 ps against 120). Release 1.0's tree met both (run 015); the ECO's clock corrections measure port
+registers about their own mean, which is not sign-off's, and none was moved. So no `--release` run was
+made and no tag was set. The digests above are the first build's; the second build that would repeat them
+has not run.
+
+| target | specification | run 017 build of 920b1ca | closed |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 909 ps | WNS +20.5 ps, TNS 0 (+185 ps at TT, +241 ps at FF) | yes |
+| hold at SS, TT and FF | 8 ps uncertainty | +7.6 ps at FF, +17.9 ps at TT, +29.2 ps at SS, in both modes | yes |
+| registers on port paths | within 5% of the period of the mean | 50.3 ps from the mean at SS (bound 45.5), 111 of 1,871 over | no |
+| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 327 to 452 ps, skew 125 ps at SS; fab_clk skew 3 ps | no |
+| SLVT share | at most 32% of cells | 1.5% (1,221 of 81,893) | yes |
+| scan, four-state reset, floorplan | as below | pass on the final netlist and database | yes |
+| other sign-off groups | sign-off | 27 groups pass, among them slack, electrical, drc, lvs, ir, power (96.4 mW, an estimate), bench, coverage and mutants | yes |
+
+The table under Targets and results keeps release 1.0's figures, which no checkout rebuilds.
 
 ## RTL freeze
 
@@ -48,7 +88,7 @@ fixed figures. The floorplan document gives their derivation.
 
 ## Targets and results
 
-Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures are release
+Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures below are release
 1.0's, from the final database of run 015 (commit 213bf9b), which was built stage by stage and which a clean
 checkout does not rebuild, with extracted parasitics as `signoff run` read them, unless the row says
 otherwise. "Closed" means closed on that database.
@@ -78,18 +118,22 @@ otherwise. "Closed" means closed on that database.
 | equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off, run 015 |
 | coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage, run 015 |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%) | yes | sign-off mutants, run 015 |
-| hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | committed under views/, equal to the rebuilt ones | yes | sign-off rebuilt and `make check-views`, run 015 |
+| hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | release 1.0's are under its tag; views/ at main holds run 017's build, whose LEF and pin order equal release 1.0's | yes at the tag | sign-off rebuilt and `make check-views`, runs 015 and 017 |
 
 Open:
 
-- Release 1.0.1: a build of the corrected flow from an empty folder, `make signoff` with `--record`, the
-  views, `--release` and the tag, then a second clean build of the tag with the same GDS, netlist and SPEF
-  checksums. Run 016's record gives what its build reached.
-- Whether `route.odb`, the ECO and the GDS repeat between two builds. Two builds of the fixed flow gave
-  equal databases through the clock tree and equal global route logs, and their `grt.odb` differ in one
-  stored table that was not traced.
-- DRT-1231 stops the ECO's detailed router at a scan pin, on run 015's database and on run 016's at another
-  pin. The ECO retries with that pin's net unrouted, which completed on run 015's; its cause is not found.
+- Release 1.0.1. The port registers' spread about sign-off's mean and the clock skew must be closed in the
+  flow, then one clean build with `--record`, the views, `--release` and the tag, and a second clean build
+  of the tag with the same digests. Each build takes about four hours here, and detailed route peaks at
+  33 GB, so the two cannot overlap.
+- Whether the whole build repeats. Two builds gave equal files through the clock tree, equal global and
+  detailed route logs and route SPEF equal but for its date (runs 016 and 017). Their `grt.odb` and
+  `route.odb` differ in one stored count, not traced, and no second build has reached the ECO or the GDS.
+- DRT-1231 stops the ECO's first routing session at `u_table.u_engine.status_decided[1]/SI` in every build
+  of the current flow, and the retry routes clean, which costs about 30 minutes. Its cause is not found.
+- The ECO's first fallback, which routes every signal net on the replayed guides, has not run on this design.
+- The placement, clock tree and global route stages read the constraints before their parasitics, so their
+  port budgets count from a register chosen without wires.
 - Known weaknesses from run 015's record: a round's reading of hold after its threshold-voltage swaps
   differed from the next extraction's, and the bench's pacing rule (a packet that misses gives back its room
   by its last beat) was not seen to fail on its own.
