@@ -233,7 +233,13 @@ first fallback keeps each net on its global route.
 
 A failure of the repairing session or of an extraction fails the stage with the name of its log.
 
-The first round first corrects the clock tree in three ways, all at the slow corner (``flow/port_balance.tcl``).
+The first round first corrects the clock tree in four ways, all at the slow corner (``flow/port_balance.tcl``).
+Each register's offset is measured as sign-off and the port budgets measure it, with the procedure that the
+constraints source: the active edge midway between the early and the late arrival, about the mean of every
+register of the clock. Until run 018 the ECO took the late arrival of the port registers about their own
+mean, which lay 27 ps after sign-off's mean, and run 017 left 111 port registers outside the window with
+none of them moved. Each correction aims at three quarters of the specification's window and measures the
+tree again after the one before.
 
 .. list-table::
    :header-rows: 1
@@ -241,17 +247,23 @@ The first round first corrects the clock tree in three ways, all at the slow cor
    * - correction
      - applies to
      - report
-   * - one ``BUFx12`` in front of the clock drivers of each parent net
-     - drivers whose registers on port paths all come earlier than three quarters of the specification's window
-       about the mean
-     - ``reports/eco_port_registers.txt``
-   * - the register's clock pin moves to the nearest leaf of its own ungated tree, at most 15 um away, whose
-       registers all lie within three quarters of the window
-     - registers on port paths later than three quarters of the window after the mean
-     - ``reports/eco_late_port_registers.txt``
+   * - the driver goes to SLVT, which keeps its footprint and pins
+     - gates and tree buffers that drive any register later than the window
+     - ``reports/eco_faster_clock_drivers.txt``
+   * - the gate's clock pin moves to the input of its leaf buffer, one level up the gate tree
+     - gates of port registers still later than the window, whose enable keeps 45 ps of setup slack
+     - ``reports/eco_earlier_port_gates.txt``
+   * - one ``BUFx12`` in front of the clock drivers of each parent net, in two passes
+     - drivers of port registers earlier than the window, whose latest register stays 20 ps inside it
+     - ``reports/eco_early_port_drivers_1.txt`` and ``_2.txt``
    * - the SRAM clock pins move to a ``BUFx12`` of their own beside them, driven from the leaf buffer's input
      - leaves that clock SRAMs and whose register clock pins pass 70 ps of slew
      - ``reports/eco_summary.txt``
+
+In run 017's routed database the gate tree came 45 ps later than the register tree, where the estimates of
+the clock tree stage had them level. A buffer in front of the register tree's root would even them, but it
+cost 23 ps of setup a buffer on the gates' enables, which are checked at the gates' clock inputs. The
+corrections above leave the register tree's root alone and move only the drivers at the ends of the spread.
 
 Every round then repairs in the order that global route uses, with the margins below. Nets that a repair
 changes are estimated from placement and the others keep their extracted parasitics, since a split net

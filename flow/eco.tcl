@@ -75,16 +75,20 @@ proc eco_misses {block round} {
   dict set misses hold [slack_ps [sta::worst_slack_cmd min]]
   set_case_analysis 0 [get_ports scan_en]
   dict set misses slew [dict size [slew_violator_nets]]
+  dict set misses faster 0
+  dict set misses gates 0
   dict set misses early {}
   dict set misses slow_leaves {}
-  dict set misses late 0
   if {$round > 1} {
     return $misses
   }
 
-  # Clock drivers whose port registers all come earlier than three quarters of the specification's
-  # window about the mean get a tree buffer in front.
-  dict set misses early [early_port_drivers $block core_clk $clock_period_ps 0.75 $build/reports/eco_port_registers.txt]
+  # Clock corrections aim at three quarters of the specification's window about the mean, at the
+  # slow corner, where the tree's spread is widest.
+  set window [expr {0.75 * 0.05 * $clock_period_ps}]
+  dict set misses faster [faster_clock_drivers core_clk slow $window 0 $build/reports/eco_faster_clock_drivers.txt]
+  dict set misses gates [earlier_port_gates $block core_clk slow $window 45 0 $build/reports/eco_earlier_port_gates.txt]
+  dict set misses early [early_port_drivers $block core_clk slow $window 20 $build/reports/eco_early_port_drivers_1.txt]
 
   # Leaves that clock SRAMs and whose register clock pins pass 70 ps of slew at SS. The specification's
   # limit is 60 ps at TT, and TT slew was 0.76 of SS on this tree in run 013, so 70 ps leaves about 7 ps.
@@ -107,27 +111,37 @@ proc eco_misses {block round} {
     }
   }
   dict set misses slow_leaves $slow_leaves
-  dict set misses late [late_port_registers $block core_clk $clock_period_ps 0.75 15 0 $build/reports/eco_late_port_registers.txt]
   return $misses
+}
+
+proc clock_misses {misses} {
+  return [expr {[dict get $misses faster] || [dict get $misses gates] || [dict size [dict get $misses early]] ||
+    [dict size [dict get $misses slow_leaves]]}]
 }
 
 proc nothing_to_repair {misses} {
   global setup_target_ps hold_target_ps
   return [expr {[dict get $misses setup] >= $setup_target_ps && [dict get $misses hold] >= $hold_target_ps &&
-    [dict get $misses slew] == 0 &&
-    ![dict size [dict get $misses early]] && ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
+    [dict get $misses slew] == 0 && ![clock_misses $misses]}]
 }
 
-# the clock corrections of the first round
+# The clock corrections of the first round, each measured again after the one before: late drivers
+# to SLVT, the late gates of port registers one level up the gate tree, and a tree buffer in front
+# of the drivers of early port registers, in two passes, since one buffer left the feedthrough's
+# first stage up to 46 ps early in run 017's database.
 proc clock_corrections {block misses} {
   global clock_buffer clock_period_ps build
+  set window [expr {0.75 * 0.05 * $clock_period_ps}]
+  set faster [faster_clock_drivers core_clk slow $window 1 $build/reports/eco_faster_clock_drivers.txt]
+  set gates [earlier_port_gates $block core_clk slow $window 45 1 $build/reports/eco_earlier_port_gates.txt]
   set balanced 0
-  dict for {parent pins} [dict get $misses early] {
-    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -buffer_name port_balance_$balanced \
-      -net_name port_balance_net_$balanced
-    incr balanced
+  foreach pass {1 2} {
+    dict for {parent pins} [early_port_drivers $block core_clk slow $window 20 $build/reports/eco_early_port_drivers_$pass.txt] {
+      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -buffer_name port_balance_$balanced \
+        -net_name port_balance_net_$balanced
+      incr balanced
+    }
   }
-  set late [late_port_registers $block core_clk $clock_period_ps 0.75 15 1 $build/reports/eco_late_port_registers.txt]
 
   # The SRAM clock pins of each slow leaf go to a tree buffer of their own beside them, driven from
   # the leaf buffer's own input, so that the SRAMs keep their number of tree levels.
@@ -151,8 +165,8 @@ proc clock_corrections {block misses} {
     $buffer setPlacementStatus PLACED
     incr sram_buffers
   }
-  return [format "%d tree buffers for port registers, %d port registers moved, %d tree buffers for SRAMs" \
-    $balanced $late $sram_buffers]
+  return [format "%d clock drivers to SLVT, %d gates one level up, %d tree buffers for port registers, %d tree buffers for SRAMs" \
+    $faster $gates $balanced $sram_buffers]
 }
 
 # Hold misses left after repair, each mended with a delay cell at the pin nearest the endpoint on its
@@ -237,8 +251,7 @@ proc threshold_round_fits {misses} {
   set setup [dict get $misses setup]
   set hold [dict get $misses hold]
   return [expr {($setup < $setup_target_ps || $hold < $hold_target_ps) && $setup > -30 && $hold > -15 &&
-    [dict get $misses slew] == 0 &&
-    ![dict size [dict get $misses early]] && ![dict size [dict get $misses slow_leaves]] && [dict get $misses late] == 0}]
+    [dict get $misses slew] == 0 && ![clock_misses $misses]}]
 }
 
 # Hold misses mended by threshold voltage alone: a cell on the fastest path, nearest the endpoint, where

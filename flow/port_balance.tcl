@@ -12,15 +12,6 @@ proc port_registers {block clocks} {
   return [dict values $found]
 }
 
-proc port_arrivals {block clock} {
-  set arrivals {}
-  foreach inst [port_registers $block {core_clk fab_clk}] {
-    if {[clock_root [iterm_net $inst CLK]] ne $clock} continue
-    dict set arrivals $inst [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
-  }
-  return $arrivals
-}
-
 proc clock_driver {inst} {
   foreach iterm [[iterm_net $inst CLK] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -30,102 +21,154 @@ proc clock_driver {inst} {
   return ""
 }
 
-# The specification holds the registers on port paths within 5% of the period of their mean
-# arrival at every corner. This finds the clock drivers whose port registers all come earlier than
-# the given share of that window at the slow corner, by their parent net, so that one tree buffer
-# can go in front of each group. A threshold-voltage swap of such drivers was tried first and moved
-# nothing, since the RVT buffer's smaller input made the parent net as much faster as the buffer
-# was slower.
-proc early_port_drivers {block clock period_ps share report} {
-  set window [expr {0.05 * $period_ps * $share}]
-  set arrivals [port_arrivals $block $clock]
-  set all [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
-
-  set offsets {}
-  dict for {inst arrival} $arrivals {
-    dict lappend offsets [clock_driver $inst] [expr {$arrival - $mean}]
-  }
-  set handle [open $report w]
-  puts $handle [format "# %s: %d port registers, mean %.1f ps, window %.1f ps" $clock [llength $all] $mean $window]
-  puts $handle "# parent_net driver latest_port_register_ps"
-  set early {}
-  dict for {driver values} $offsets {
-    set latest [tcl::mathfunc::max {*}$values]
-    if {$latest >= -$window} continue
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set parent [[$driver findITerm $input] getNet]
-    dict lappend early [$parent getName] "[$driver getName]/$input"
-    puts $handle [format "%-40s %-44s %6.1f" [$parent getName] [$driver getName] $latest]
-  }
-  close $handle
-  return $early
+proc clock_input {driver} {
+  return [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
 }
 
-# Port registers later than the given share of the window after the mean move to the nearest leaf of
-# their own ungated tree whose registers all lie within that share of the mean. Run 013 left
-# u_payload_path.ready 50 ps after the mean on a leaf that arrives late, with a leaf 9 um away
-# arriving 38 ps earlier. Only leaves that a tree buffer drives are used, so no register changes
-# its clock gate. With apply at 0 the moves are only counted and reported.
-proc late_port_registers {block clock period_ps share distance_um apply report} {
-  set window [expr {0.05 * $period_ps * $share}]
-  set arrivals [port_arrivals $block $clock]
-  set all [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
-  set reach [expr {$distance_um * [$block getDbUnitsPerMicron]}]
-
-  # leaves of each tree, with the span of their registers' arrivals
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set tree [tree_name $inst]
-    if {$tree eq "" || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [register_master [[$iterm getInst] getMaster]]} {
-        lappend loads [get_property [sta::find_pin "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
-      }
-    }
-    if {![llength $loads]} continue
-    dict lappend leaves $tree [list $net [inst_center $inst] [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+# The specification holds the registers on port paths within 5% of the period of the clock's mean
+# arrival, and sign-off takes each register's active edge midway between its early and late arrival
+# and the mean over every register of the clock. The ECO measured port registers by their late
+# arrival about their own mean, 27 ps later than sign-off's mean at SS, and moved none of the 111
+# registers that sign-off then found outside (run 017). These offsets use the procedure that the
+# constraints source for their port budgets, so that both measure alike.
+proc clock_offsets {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    error "clock offsets: $clock has no propagated arrival at corner $corner"
   }
+  set mean [dict get $means $corner]
+  set offsets {}
+  dict for {pin corners} $pins {
+    dict set offsets [sta::sta_to_db_inst [$pin instance]] [expr {([dict get $corners $corner] - $mean) * 1e12}]
+  }
+  return $offsets
+}
 
-  set handle [open $report w]
-  puts $handle [format "# %s: mean %.1f ps, window %.1f ps" $clock $mean $window]
-  puts $handle "# register offset_ps from_net to_net to_offset_ps distance_um"
-  set moved 0
-  dict for {inst arrival} $arrivals {
-    if {$arrival - $mean <= $window} continue
-    set driver [clock_driver $inst]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set tree [tree_name $driver]
-    if {$tree eq "" || ![dict exists $leaves $tree]} continue
-    set iterm [$inst findITerm CLK]
-    set from [$iterm getNet]
-    lassign [inst_center $inst] x y
-    set best ""
-    foreach leaf [dict get $leaves $tree] {
-      lassign $leaf net location earliest latest
-      if {$net eq $from || $earliest - $mean < -$window || $latest - $mean > $window} continue
-      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-      if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
-        set best $net
-        set best_distance $distance
-        set best_offset [expr {$latest - $mean}]
-      }
+proc port_offsets {block clock corner} {
+  set offsets [clock_offsets $clock $corner]
+  set ports {}
+  foreach inst [port_registers $block {core_clk fab_clk}] {
+    if {[dict exists $offsets $inst]} {
+      dict set ports $inst [dict get $offsets $inst]
     }
-    if {$best eq ""} {
-      puts $handle [format "%-56s %6.1f %-36s none" [$inst getName] [expr {$arrival - $mean}] [$from getName]]
+  }
+  return $ports
+}
+
+# Clock drivers, gates and tree buffers alike, of any register later than the window go to SLVT,
+# which shares their footprint and pins. This trims the late end of the tree for the clock plan's
+# skew as well as for the port registers, and it leaves the gates' enable timing alone, since a
+# gate's enable is checked at its clock input. In run 017 the routed gate tree came 45 ps later
+# than the register tree, where the estimates had them level. A buffer in front of the register
+# tree's root evened them but cost 23 ps of setup a buffer on the gates' enables.
+proc faster_clock_drivers {clock corner window apply report} {
+  set drivers {}
+  dict for {inst offset} [clock_offsets $clock $corner] {
+    if {$offset <= $window} continue
+    set driver [clock_driver $inst]
+    if {$driver eq ""} continue
+    set name [$driver getName]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] < $offset} {
+      dict set drivers $name $offset
+    }
+  }
+  set handle [open $report w]
+  puts $handle [format "# %s at %s: drivers of registers more than %.1f ps after the mean" $clock $corner $window]
+  puts $handle "# driver latest_register_ps from to"
+  set swapped 0
+  dict for {name offset} $drivers {
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} continue
+    if {$apply} {
+      replace_cell $name ${base}_ASAP7_75t_SL
+    }
+    puts $handle [format "%-64s %6.1f %s %s" $name $offset $master ${base}_ASAP7_75t_SL]
+    incr swapped
+  }
+  close $handle
+  return $swapped
+}
+
+# Gates of port registers still later than the window take their clock from the input of their
+# leaf buffer, one level up the gate tree, which brings their registers about one buffer's delay
+# earlier. A gate's enable is checked at its clock input, so only gates whose enable keeps at least
+# the given setup slack are moved. In run 017 the egress output gates' registers stayed 46 ps after
+# the mean at SS with SLVT gates, and their enables had 91 to 179 ps.
+proc earlier_port_gates {block clock corner window enable_room_ps apply report} {
+  set gates {}
+  dict for {inst offset} [port_offsets $block $clock $corner] {
+    if {$offset <= $window} continue
+    set gate [clock_driver $inst]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set name [$gate getName]
+    if {![dict exists $gates $name] || [lindex [dict get $gates $name] 1] < $offset} {
+      dict set gates $name [list $gate $offset]
+    }
+  }
+  set handle [open $report w]
+  puts $handle [format "# %s at %s: gates of port registers more than %.1f ps after the mean" $clock $corner $window]
+  puts $handle "# gate latest_port_register_ps enable_slack_ps from_net to_net"
+  set moved 0
+  dict for {name entry} $gates {
+    lassign $entry gate offset
+    set clock_pin [$gate findITerm CLK]
+    set from [$clock_pin getNet]
+    set leaf [net_driver $from]
+    set enable [get_property [sta::find_pin "$name/ENA"] slack_max]
+    if {$leaf eq "" || [tree_name $leaf] eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      puts $handle [format "%-64s %6.1f %6.1f %-32s none, no tree buffer" $name $offset $enable [$from getName]]
       continue
     }
-    if {$apply} {
-      $iterm disconnect
-      $iterm connect $best
+    if {$enable < $enable_room_ps} {
+      puts $handle [format "%-64s %6.1f %6.1f %-32s none, enable" $name $offset $enable [$from getName]]
+      continue
     }
+    set parent [[$leaf findITerm A] getNet]
+    if {$apply} {
+      $clock_pin disconnect
+      $clock_pin connect $parent
+    }
+    puts $handle [format "%-64s %6.1f %6.1f %-32s %s" $name $offset $enable [$from getName] [$parent getName]]
     incr moved
-    puts $handle [format "%-56s %6.1f %-36s %-36s %6.1f %5.1f" [$inst getName] [expr {$arrival - $mean}] [$from getName] \
-      [$best getName] $best_offset [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
   close $handle
   return $moved
+}
+
+# Clock drivers of port registers earlier than the window, by their parent net, so that one tree
+# buffer can go in front of each group. A driver is taken only where its latest register, port or
+# not, stays the given room inside the window, since the buffer delays all of them by about 15 ps.
+# A threshold-voltage swap of such drivers was tried first and moved nothing, since the RVT buffer's
+# smaller input made the parent net as much faster as the buffer was slower.
+proc early_port_drivers {block clock corner window room_ps report} {
+  set offsets [clock_offsets $clock $corner]
+  set ports {}
+  foreach inst [port_registers $block {core_clk fab_clk}] {
+    dict set ports $inst 1
+  }
+  set spans {}
+  dict for {inst offset} $offsets {
+    set driver [clock_driver $inst]
+    if {$driver eq ""} continue
+    lassign [expr {[dict exists $spans $driver] ? [dict get $spans $driver] : {1e9 -1e9}}] earliest latest
+    if {[dict exists $ports $inst]} {
+      set earliest [expr {min($earliest, $offset)}]
+    }
+    dict set spans $driver [list $earliest [expr {max($latest, $offset)}]]
+  }
+
+  set handle [open $report w]
+  puts $handle [format "# %s at %s: drivers of port registers more than %.1f ps before the mean" $clock $corner $window]
+  puts $handle "# parent_net driver earliest_port_register_ps latest_register_ps"
+  set early {}
+  dict for {driver span} $spans {
+    lassign $span earliest latest
+    if {$earliest >= -$window || $latest > $window - $room_ps} continue
+    set input [clock_input $driver]
+    set parent [[$driver findITerm $input] getNet]
+    dict lappend early [$parent getName] "[$driver getName]/$input"
+    puts $handle [format "%-40s %-44s %6.1f %6.1f" [$parent getName] [$driver getName] $earliest $latest]
+  }
+  close $handle
+  return $early
 }
