@@ -193,8 +193,11 @@ ECO does not extract it again. The ECO stage then runs in rounds that ``flow/eco
 up to three OpenROAD sessions: one that repairs (``flow/eco.tcl``), one that routes what the repair changed
 (``flow/eco_route.tcl``), and one that extracts the routed database for the next round. The repairing
 session reads its database and SPEF at both corners. Where setup keeps 15 ps and hold 5 ps, with no other
-miss, or where three rounds are spent, it places the fill and saves ``eco.odb``. These targets are the
-release's slack, since a round that stopped at zero in run 016 left setup at +6.1 ps. Otherwise it repairs, legalizes the new and resized cells, writes the
+miss, or where five rounds are spent, it places the fill and saves ``eco.odb``. These targets are the
+release's slack, since a round that stopped at zero in run 016 left setup at +6.1 ps. A round whose clock
+tree needs correcting is a clock round, described below, and routes nothing. A round short of setup or hold
+by little changes threshold voltages alone and routes nothing either. Otherwise it repairs, legalizes the
+new and resized cells, writes the
 names of the nets whose pins changed or moved to ``reports/eco_changed_N.txt`` and saves
 ``eco_N_repaired.odb``. It never opens the global router. With the router's incremental mode open,
 ``repair_timing`` stopped with GRT-0703 on one routed database of release 1.0 and destroyed the wires of 97
@@ -233,37 +236,43 @@ first fallback keeps each net on its global route.
 
 A failure of the repairing session or of an extraction fails the stage with the name of its log.
 
-The first round first corrects the clock tree in four ways, all at the slow corner (``flow/port_balance.tcl``).
-Each register's offset is measured as sign-off and the port budgets measure it, with the procedure that the
-constraints source: the active edge midway between the early and the late arrival, about the mean of every
-register of the clock. Until run 018 the ECO took the late arrival of the port registers about their own
-mean, which lay 27 ps after sign-off's mean, and run 017 left 111 port registers outside the window with
-none of them moved. Each correction aims at three quarters of the specification's window and measures the
-tree again after the one before.
+A round whose clock tree needs correcting is a clock round, which changes threshold voltages on the tree
+and nothing else (``flow/port_balance.tcl``). The flavours share their footprint and pins, so the round
+routes nothing and every net keeps its extracted parasitics. Each register's offset is measured as sign-off
+and the port budgets measure it, with the procedure that the constraints source: the active edge midway
+between the early and the late arrival, about the mean of every register of the clock. The corrections aim
+at three quarters of the specification's window at the slow corner. Each step measures the tree again after
+the one before, and the steps repeat, up to four passes, until they swap nothing. Pass 0 in the report
+names is the count at the start of the round, before any swap.
 
 .. list-table::
    :header-rows: 1
 
-   * - correction
+   * - change
      - applies to
      - report
-   * - the driver goes to SLVT, which keeps its footprint and pins
+   * - to SLVT
      - gates and tree buffers that drive any register later than the window
-     - ``reports/eco_faster_clock_drivers.txt``
-   * - the gate's clock pin moves to the input of its leaf buffer, one level up the gate tree
-     - gates of port registers still later than the window, whose enable keeps 45 ps of setup slack
-     - ``reports/eco_earlier_port_gates.txt``
-   * - one ``BUFx12`` in front of the clock drivers of each parent net, in two passes
-     - drivers of port registers earlier than the window, whose latest register stays 20 ps inside it
-     - ``reports/eco_early_port_drivers_1.txt`` and ``_2.txt``
-   * - the SRAM clock pins move to a ``BUFx12`` of their own beside them, driven from the leaf buffer's input
-     - leaves that clock SRAMs and whose register clock pins pass 70 ps of slew
-     - ``reports/eco_summary.txt``
+     - ``reports/eco_round_N_pass_P_faster_clock_drivers.txt``
+   * - to SLVT
+     - tree buffers in front of the drivers of port registers still later than the window
+     - ``reports/eco_round_N_pass_P_faster_port_leaves.txt``
+   * - LVT to RVT
+     - tree buffers in front of leaves of port registers earlier than the window, where every register
+       below them comes at least 10 ps before the mean
+     - ``reports/eco_round_N_pass_P_slower_port_parents.txt``
 
-In run 017's routed database the gate tree came 45 ps later than the register tree, where the estimates of
-the clock tree stage had them level. A buffer in front of the register tree's root would even them, but it
-cost 23 ps of setup a buffer on the gates' enables, which are checked at the gates' clock inputs. The
-corrections above leave the register tree's root alone and move only the drivers at the ends of the spread.
+Until run 018 the ECO took the late arrival of the port registers about their own mean, 24 ps after
+sign-off's mean at SS, and run 017 left 111 port registers outside the window with none of them moved. In
+run 017's routed database the gate tree came 45 ps later than the register tree, where the clock tree
+stage's estimates had them level. A buffer or an RVT buffer in front of the register tree's root evened them,
+but cost 23 ps of setup on the gates' enables, which are checked at the gates' clock inputs. Gates moved
+one level up the gate tree and buffers in front of early leaves, made in a repairing round, changed the
+routes of the tree's nets: a leaf of the loaded parent came 66 ps late at FF once routed. The clock round
+therefore leaves the wires alone and changes only the ends of the spread.
+
+A repairing round also gives the SRAM clock pins of a leaf whose register clock pins pass 70 ps of slew a
+``BUFx12`` of their own beside them, driven from the leaf buffer's input.
 
 Every round then repairs in the order that global route uses, with the margins below. Nets that a repair
 changes are estimated from placement and the others keep their extracted parasitics, since a split net

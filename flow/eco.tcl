@@ -14,7 +14,7 @@ source [file dirname [info script]]/eco_common.tcl
 # on another. Where nothing fails, or the last round is spent, the database is filled and saved as
 # the stage's.
 set round $::env(ECO_ROUND)
-set eco_rounds 3
+set eco_rounds 5
 
 # The rounds aim at the release's slack, not at zero. In run 016 a round that began at +6.1 ps of
 # setup found nothing to repair and left the block 9 ps short of it. The flow's slack equalled
@@ -66,7 +66,7 @@ proc slack_summary {step} {
   return $line
 }
 
-# misses of the present parasitics, the clock corrections only in the first round
+# misses of the present parasitics
 proc eco_misses {block round} {
   global clock_period_ps macro_masters build
   set misses {}
@@ -75,20 +75,15 @@ proc eco_misses {block round} {
   dict set misses hold [slack_ps [sta::worst_slack_cmd min]]
   set_case_analysis 0 [get_ports scan_en]
   dict set misses slew [dict size [slew_violator_nets]]
-  dict set misses faster 0
-  dict set misses gates 0
-  dict set misses early {}
-  dict set misses slow_leaves {}
-  if {$round > 1} {
-    return $misses
-  }
 
   # Clock corrections aim at three quarters of the specification's window about the mean, at the
-  # slow corner, where the tree's spread is widest.
+  # slow corner, where the tree's spread is widest. Here they are only counted, as pass 0.
   set window [expr {0.75 * 0.05 * $clock_period_ps}]
-  dict set misses faster [faster_clock_drivers core_clk slow $window 0 $build/reports/eco_faster_clock_drivers.txt]
-  dict set misses gates [earlier_port_gates $block core_clk slow $window 45 0 $build/reports/eco_earlier_port_gates.txt]
-  dict set misses early [early_port_drivers $block core_clk slow $window 20 $build/reports/eco_early_port_drivers_1.txt]
+  set report $build/reports/eco_round_${round}_pass_0
+  dict set misses clock_swaps [expr {
+    [faster_clock_drivers core_clk slow $window 0 ${report}_faster_clock_drivers.txt] +
+    [faster_port_leaves $block core_clk slow $window 0 ${report}_faster_port_leaves.txt] +
+    [slower_port_parents $block core_clk slow $window 10 0 ${report}_slower_port_parents.txt]}]
 
   # Leaves that clock SRAMs and whose register clock pins pass 70 ps of slew at SS. The specification's
   # limit is 60 ps at TT, and TT slew was 0.76 of SS on this tree in run 013, so 70 ps leaves about 7 ps.
@@ -114,37 +109,38 @@ proc eco_misses {block round} {
   return $misses
 }
 
-proc clock_misses {misses} {
-  return [expr {[dict get $misses faster] || [dict get $misses gates] || [dict size [dict get $misses early]] ||
-    [dict size [dict get $misses slow_leaves]]}]
-}
-
 proc nothing_to_repair {misses} {
   global setup_target_ps hold_target_ps
   return [expr {[dict get $misses setup] >= $setup_target_ps && [dict get $misses hold] >= $hold_target_ps &&
-    [dict get $misses slew] == 0 && ![clock_misses $misses]}]
+    [dict get $misses slew] == 0 && [dict get $misses clock_swaps] == 0 && ![dict size [dict get $misses slow_leaves]]}]
 }
 
-# The clock corrections of the first round, each measured again after the one before: late drivers
-# to SLVT, the late gates of port registers one level up the gate tree, and a tree buffer in front
-# of the drivers of early port registers, in two passes, since one buffer left the feedthrough's
-# first stage up to 46 ps early in run 017's database.
-proc clock_corrections {block misses} {
-  global clock_buffer clock_period_ps build
+# A clock round changes threshold voltages on the clock tree alone, each step measured again after
+# the one before and the steps repeated until they swap nothing. It routes nothing, so every net
+# keeps its extracted parasitics. Run 018's first build moved 23 gates one level up the gate tree and buffered early leaves in a repairing round
+# instead. Once routed, a leaf of the loaded parent net came 66 ps late at FF, the skew rose to
+# 172 ps and hold at FF fell to -36 ps, where the repairing session had read -8 ps.
+proc clock_round {block round} {
+  global clock_period_ps build
+  est::set_parasitics_src detailed_routing
   set window [expr {0.75 * 0.05 * $clock_period_ps}]
-  set faster [faster_clock_drivers core_clk slow $window 1 $build/reports/eco_faster_clock_drivers.txt]
-  set gates [earlier_port_gates $block core_clk slow $window 45 1 $build/reports/eco_earlier_port_gates.txt]
-  set balanced 0
-  foreach pass {1 2} {
-    dict for {parent pins} [early_port_drivers $block core_clk slow $window 20 $build/reports/eco_early_port_drivers_$pass.txt] {
-      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -buffer_name port_balance_$balanced \
-        -net_name port_balance_net_$balanced
-      incr balanced
-    }
+  set line ""
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set report $build/reports/eco_round_${round}_pass_$pass
+    set faster [faster_clock_drivers core_clk slow $window 1 ${report}_faster_clock_drivers.txt]
+    set leaves [faster_port_leaves $block core_clk slow $window 1 ${report}_faster_port_leaves.txt]
+    set slower [slower_port_parents $block core_clk slow $window 10 1 ${report}_slower_port_parents.txt]
+    append line [format "%s%d clock drivers and %d tree buffers to SLVT, %d tree buffers to RVT" \
+      [expr {$pass > 1 ? "; then " : ""}] $faster $leaves $slower]
+    if {$faster + $leaves + $slower == 0} break
   }
+  return "$line, nothing routed"
+}
 
-  # The SRAM clock pins of each slow leaf go to a tree buffer of their own beside them, driven from
-  # the leaf buffer's own input, so that the SRAMs keep their number of tree levels.
+# The SRAM clock pins of each slow leaf go to a tree buffer of their own beside them, driven from
+# the leaf buffer's own input, so that the SRAMs keep their number of tree levels.
+proc sram_clock_buffers {block misses} {
+  global clock_buffer
   set sram_buffers 0
   dict for {name pins} [dict get $misses slow_leaves] {
     set leaf [$block findNet $name]
@@ -165,8 +161,7 @@ proc clock_corrections {block misses} {
     $buffer setPlacementStatus PLACED
     incr sram_buffers
   }
-  return [format "%d clock drivers to SLVT, %d gates one level up, %d tree buffers for port registers, %d tree buffers for SRAMs" \
-    $faster $gates $balanced $sram_buffers]
+  return "$sram_buffers tree buffers for SRAMs"
 }
 
 # Hold misses left after repair, each mended with a delay cell at the pin nearest the endpoint on its
@@ -251,7 +246,7 @@ proc threshold_round_fits {misses} {
   set setup [dict get $misses setup]
   set hold [dict get $misses hold]
   return [expr {($setup < $setup_target_ps || $hold < $hold_target_ps) && $setup > -30 && $hold > -15 &&
-    [dict get $misses slew] == 0 && ![clock_misses $misses]}]
+    [dict get $misses slew] == 0 && ![dict size [dict get $misses slow_leaves]]}]
 }
 
 # Hold misses mended by threshold voltage alone: a cell on the fastest path, nearest the endpoint, where
@@ -426,7 +421,7 @@ proc write_changed_nets {block signatures report} {
   return $changed
 }
 
-# Rounds go on while anything fails, up to three. Each round's first line holds the slack it starts
+# Rounds go on while anything fails, up to five. Each round's first line holds the slack it starts
 # from, on the extraction of the round before.
 file delete -force $build/reports/eco_status.txt
 set handle [open $build/reports/eco_summary.txt [expr {$round == 1 ? "w" : "a"}]]
@@ -438,6 +433,9 @@ if {[nothing_to_repair $misses]} {
 } elseif {$round > $eco_rounds} {
   puts $handle "eco: misses remain after $eco_rounds rounds"
   set status filled
+} elseif {[dict get $misses clock_swaps]} {
+  puts $handle "eco: round $round, [clock_round $block $round]"
+  set status swapped
 } elseif {[threshold_round_fits $misses]} {
   puts $handle "eco: round $round, [threshold_round $block $round]"
   set status swapped
@@ -445,11 +443,7 @@ if {[nothing_to_repair $misses]} {
   set signatures [net_signatures $block]
   set cells [remember_cells $block]
   set before [netlist_state $block]
-  set edits ""
-  if {$round == 1} {
-    set edits "[clock_corrections $block $misses], "
-  }
-  append edits [repair_round $block $round]
+  set edits "[sram_clock_buffers $block $misses], [repair_round $block $round]"
   legalize_new_cells $block $cells
   set changed [write_changed_nets $block $signatures $build/reports/eco_changed_$round.txt]
   write_netlist_edits $before [netlist_state $block] $build/reports/eco_edits_$round.tcl

@@ -55,12 +55,20 @@ proc port_offsets {block clock corner} {
   return $ports
 }
 
-# Clock drivers, gates and tree buffers alike, of any register later than the window go to SLVT,
-# which shares their footprint and pins. This trims the late end of the tree for the clock plan's
-# skew as well as for the port registers, and it leaves the gates' enable timing alone, since a
-# gate's enable is checked at its clock input. In run 017 the routed gate tree came 45 ps later
-# than the register tree, where the estimates had them level. A buffer in front of the register
-# tree's root evened them but cost 23 ps of setup a buffer on the gates' enables.
+proc swap_flavour {name master flavour} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base from] || $from eq $flavour} {
+    return ""
+  }
+  replace_cell $name ${base}_ASAP7_75t_$flavour
+  return ${base}_ASAP7_75t_$flavour
+}
+
+# Clock drivers, gates and tree buffers alike, of any register later than the window go to SLVT.
+# The flavours share their footprint and pins, so the wires stand and the round that swaps them
+# routes nothing. This trims the late end of the tree for the clock plan's skew as well as for the
+# port registers, and it leaves the gates' enable timing alone, since a gate's enable is checked
+# at its clock input. In run 017 the routed gate tree came 45 ps later than the register tree,
+# where the estimates had them level.
 proc faster_clock_drivers {clock corner window apply report} {
   set drivers {}
   dict for {inst offset} [clock_offsets $clock $corner] {
@@ -68,107 +76,107 @@ proc faster_clock_drivers {clock corner window apply report} {
     set driver [clock_driver $inst]
     if {$driver eq ""} continue
     set name [$driver getName]
-    if {![dict exists $drivers $name] || [dict get $drivers $name] < $offset} {
-      dict set drivers $name $offset
+    if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 1] < $offset} {
+      dict set drivers $name [list $driver $offset]
     }
   }
   set handle [open $report w]
   puts $handle [format "# %s at %s: drivers of registers more than %.1f ps after the mean" $clock $corner $window]
-  puts $handle "# driver latest_register_ps from to"
+  puts $handle "# driver latest_register_ps from"
   set swapped 0
-  dict for {name offset} $drivers {
-    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} continue
+  dict for {name entry} $drivers {
+    lassign $entry driver offset
+    set master [[$driver getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R)$} $master]} continue
     if {$apply} {
-      replace_cell $name ${base}_ASAP7_75t_SL
+      swap_flavour $name $master SL
     }
-    puts $handle [format "%-64s %6.1f %s %s" $name $offset $master ${base}_ASAP7_75t_SL]
+    puts $handle [format "%-64s %6.1f %s" $name $offset $master]
     incr swapped
   }
   close $handle
   return $swapped
 }
 
-# Gates of port registers still later than the window take their clock from the input of their
-# leaf buffer, one level up the gate tree, which brings their registers about one buffer's delay
-# earlier. A gate's enable is checked at its clock input, so only gates whose enable keeps at least
-# the given setup slack are moved. In run 017 the egress output gates' registers stayed 46 ps after
-# the mean at SS with SLVT gates, and their enables had 91 to 179 ps.
-proc earlier_port_gates {block clock corner window enable_room_ps apply report} {
-  set gates {}
+# The tree buffers in front of the drivers of port registers still later than the window go to SLVT
+# too. In run 017's routed database the egress output gates were SLVT already and their registers
+# stayed 46 ps after the mean at SS. Their leaf buffers in SLVT brought them to 37 ps.
+proc faster_port_leaves {block clock corner window apply report} {
+  set leaves {}
   dict for {inst offset} [port_offsets $block $clock $corner] {
     if {$offset <= $window} continue
-    set gate [clock_driver $inst]
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
-    set name [$gate getName]
-    if {![dict exists $gates $name] || [lindex [dict get $gates $name] 1] < $offset} {
-      dict set gates $name [list $gate $offset]
-    }
-  }
-  set handle [open $report w]
-  puts $handle [format "# %s at %s: gates of port registers more than %.1f ps after the mean" $clock $corner $window]
-  puts $handle "# gate latest_port_register_ps enable_slack_ps from_net to_net"
-  set moved 0
-  dict for {name entry} $gates {
-    lassign $entry gate offset
-    set clock_pin [$gate findITerm CLK]
-    set from [$clock_pin getNet]
-    set leaf [net_driver $from]
-    set enable [get_property [sta::find_pin "$name/ENA"] slack_max]
-    if {$leaf eq "" || [tree_name $leaf] eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-      puts $handle [format "%-64s %6.1f %6.1f %-32s none, no tree buffer" $name $offset $enable [$from getName]]
-      continue
-    }
-    if {$enable < $enable_room_ps} {
-      puts $handle [format "%-64s %6.1f %6.1f %-32s none, enable" $name $offset $enable [$from getName]]
-      continue
-    }
-    set parent [[$leaf findITerm A] getNet]
-    if {$apply} {
-      $clock_pin disconnect
-      $clock_pin connect $parent
-    }
-    puts $handle [format "%-64s %6.1f %6.1f %-32s %s" $name $offset $enable [$from getName] [$parent getName]]
-    incr moved
-  }
-  close $handle
-  return $moved
-}
-
-# Clock drivers of port registers earlier than the window, by their parent net, so that one tree
-# buffer can go in front of each group. A driver is taken only where its latest register, port or
-# not, stays the given room inside the window, since the buffer delays all of them by about 15 ps.
-# A threshold-voltage swap of such drivers was tried first and moved nothing, since the RVT buffer's
-# smaller input made the parent net as much faster as the buffer was slower.
-proc early_port_drivers {block clock corner window room_ps report} {
-  set offsets [clock_offsets $clock $corner]
-  set ports {}
-  foreach inst [port_registers $block {core_clk fab_clk}] {
-    dict set ports $inst 1
-  }
-  set spans {}
-  dict for {inst offset} $offsets {
     set driver [clock_driver $inst]
     if {$driver eq ""} continue
-    lassign [expr {[dict exists $spans $driver] ? [dict get $spans $driver] : {1e9 -1e9}}] earliest latest
-    if {[dict exists $ports $inst]} {
-      set earliest [expr {min($earliest, $offset)}]
+    set leaf [net_driver [[$driver findITerm [clock_input $driver]] getNet]]
+    if {$leaf eq "" || [tree_name $leaf] eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set name [$leaf getName]
+    if {![dict exists $leaves $name] || [lindex [dict get $leaves $name] 1] < $offset} {
+      dict set leaves $name [list $leaf $offset]
     }
-    dict set spans $driver [list $earliest [expr {max($latest, $offset)}]]
   }
-
   set handle [open $report w]
-  puts $handle [format "# %s at %s: drivers of port registers more than %.1f ps before the mean" $clock $corner $window]
-  puts $handle "# parent_net driver earliest_port_register_ps latest_register_ps"
-  set early {}
-  dict for {driver span} $spans {
-    lassign $span earliest latest
-    if {$earliest >= -$window || $latest > $window - $room_ps} continue
-    set input [clock_input $driver]
-    set parent [[$driver findITerm $input] getNet]
-    dict lappend early [$parent getName] "[$driver getName]/$input"
-    puts $handle [format "%-40s %-44s %6.1f %6.1f" [$parent getName] [$driver getName] $earliest $latest]
+  puts $handle [format "# %s at %s: tree buffers in front of port registers more than %.1f ps after the mean" \
+    $clock $corner $window]
+  puts $handle "# buffer latest_port_register_ps from"
+  set swapped 0
+  dict for {name entry} $leaves {
+    lassign $entry leaf offset
+    set master [[$leaf getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R)$} $master]} continue
+    if {$apply} {
+      swap_flavour $name $master SL
+    }
+    puts $handle [format "%-64s %6.1f %s" $name $offset $master]
+    incr swapped
   }
   close $handle
-  return $early
+  return $swapped
+}
+
+# Port registers earlier than the window sit on leaves of the register tree. The tree buffer in front
+# of such a leaf goes from LVT to RVT where every register below it comes at least the given margin
+# before the mean, so that no register below it passes the mean. A leaf buffer alone in RVT moved
+# nothing, since its smaller input made its parent net as much faster as it was slower. On run 017's
+# routed database eight such buffers in RVT brought the earliest port register from 51 to 40 ps
+# before the mean at SS, and cost 5 ps of setup.
+proc slower_port_parents {block clock corner window margin_ps apply report} {
+  set offsets [clock_offsets $clock $corner]
+  set below {}
+  dict for {inst offset} $offsets {
+    set leaf [clock_driver $inst]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set parent [net_driver [[$leaf findITerm A] getNet]]
+    if {$parent eq ""} continue
+    set name [$parent getName]
+    dict set below $name [expr {[dict exists $below $name] ? max([dict get $below $name], $offset) : $offset}]
+  }
+  set parents {}
+  dict for {inst offset} [port_offsets $block $clock $corner] {
+    if {$offset >= -$window} continue
+    set leaf [clock_driver $inst]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set parent [net_driver [[$leaf findITerm A] getNet]]
+    if {$parent eq "" || [tree_name $parent] eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+    dict set parents [$parent getName] $parent
+  }
+  set handle [open $report w]
+  puts $handle [format "# %s at %s: tree buffers in front of leaves of port registers more than %.1f ps before the mean" \
+    $clock $corner $window]
+  puts $handle "# buffer latest_register_below_ps from action"
+  set swapped 0
+  dict for {name parent} $parents {
+    set master [[$parent getMaster] getName]
+    set latest [dict get $below $name]
+    if {$latest > -$margin_ps || ![regexp {_ASAP7_75t_L$} $master]} {
+      puts $handle [format "%-64s %6.1f %s left" $name $latest $master]
+      continue
+    }
+    if {$apply} {
+      swap_flavour $name $master R
+    }
+    puts $handle [format "%-64s %6.1f %s RVT" $name $latest $master]
+    incr swapped
+  }
+  close $handle
+  return $swapped
 }
