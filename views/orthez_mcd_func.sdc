@@ -28,7 +28,7 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-set core [list -clock core_clk -reference_pin [get_pins {u_payload_path.u_copy_egress.copy_user[27]$_DFF_P_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_replication.u_copy_queue.entries[398]$_DFF_P_/CLK}]]
 set fabric [list -clock fab_clk -reference_pin [get_pins {u_replication.u_wqe_fifo.g_read_sync[2].u_sync.d$_SDFFE_PP0P_/CLK}]]
 
 # ingress, west, core_clk
