@@ -11,8 +11,7 @@ scan chains. What the ports carry is given in the interface specification (Orthe
 block produces it in the specification (Orthez-MCD specification).
 
 Some figures come only from the signed-off final database. They stand in tables with the make target or the
-report that gives them. They are the figures of run 015, the final
-database of release 1.0, which a clean checkout does not rebuild (run 016).
+report that gives them. They are the figures of run 018, the final database of release 1.0.1.
 
 Views
 -----
@@ -236,16 +235,16 @@ and the block's see one arrival. The timing models carry the insertion delay as 
      - ``fab_clk`` at its registers
      - source
    * - SS
-     - 267 to 346 ps, mean 308 ps
+     - 275 to 382 ps, mean 337 ps
      - 76 to 80 ps, mean 78 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_SS.txt``
    * - TT
-     - 205 to 269 ps, mean 237 ps
-     - 57 to 60 ps, mean 59 ps
+     - 210 to 305 ps, mean 263 ps
+     - 57 to 61 ps, mean 59 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_TT.txt``
    * - FF
-     - 169 to 225 ps, mean 196 ps
-     - 45 to 49 ps, mean 48 ps
+     - 173 to 260 ps, mean 220 ps
+     - 46 to 50 ps, mean 48 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_FF.txt``
 
 These figures count from the pin with no driver and no derate, as the timing models do. ``make check-clocks``
@@ -355,10 +354,10 @@ block leaves.
      - 96.5 mW
      - sign-off power, ``make signoff``
    * - block's worst static drop, every M9 strap fed
-     - 0.87%, 35% of the limit
+     - 0.93%, 37% of the limit
      - sign-off ir, ``make signoff``
    * - left to the chip's grid down to the M9 straps
-     - 1.63%
+     - 1.57%
      - the limit less the block's drop
 
 Scan

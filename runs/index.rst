@@ -280,3 +280,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 59.1% at global route
      - 920b1ca
+   * - 018 release 1.0.1 of 67542d9, clock rounds, one ``make signoff`` from an empty folder, SIGNOFF PASS and ``--release`` pass
+     - sign-off
+     - +20.3 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 59.1% at global route
+     - 67542d9
