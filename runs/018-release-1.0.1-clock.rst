@@ -14,8 +14,8 @@ Two faults added up.
 The ECO measured port registers by their late arrival about their own mean. Sign-off takes each register's
 active edge midway between its early and late arrival and the mean over every register of the clock, with
 the same procedure that the constraints source for their port budgets. On run 017's routed database the two
-means lay 24 ps apart at SS (365 ps against 389 ps at the start of round 1), so the ECO found no port register more than
-34 ps late, moved none, and buffered 9 early groups.
+means lay 24 ps apart at SS (365 ps against 389 ps at the start of round 1), so the ECO found no port
+register more than 34 ps late, moved none, and buffered 9 early groups.
 
 The routed gate tree also came much later than the register tree, where the clock tree stage's estimates had
 them level. An OpenROAD session on run 017's ``route.odb`` and ``route.spef``, with the offsets measured as
@@ -48,8 +48,9 @@ The egress output registers, behind the gates of ``u_egress_slice``, came up to 
 feedthrough's first stage, on register tree leaves, up to 53 ps early. The root net of the gate tree,
 ``clknet_0_core_clk``, shows part of the cause. Its detailed route is 165 um long for pins that span 121 um,
 44 um of it on M1 to M3, although the clock is given M4 and above, and its wire delay was 41 ps against
-10.6 ps in release 1.0. The global route's guide already held the detour, up and back over 24 um on M3. The guide was the same when the net was routed again inside the
-global router's incremental mode. Why the router left the clock's layers was not traced.
+10.6 ps in release 1.0. The global route's guide already held the detour, up and back over 24 um on M3.
+The guide was the same when the net was routed again inside the global router's incremental mode. Why the
+router left the clock's layers was not traced.
 
 What was tried
 --------------
@@ -132,8 +133,9 @@ routed, round 1 of the copy read::
 
 The 15 gates moved onto ``clknet_4_14__f_core_clk`` were routed with that net, and in the worst hold
 path at FF the leaf ``clkbuf_leaf_122_core_clk`` on it switched 98 ps after its parent, where its
-neighbours ``clkbuf_leaf_120`` and ``clkbuf_leaf_102`` switched 31 to 32 ps after. Its registers captured 66 ps late, which gave the hold misses at FF. The
-release build was stopped in detailed route, since its ECO would have taken the same path.
+neighbours ``clkbuf_leaf_120`` and ``clkbuf_leaf_102`` switched 31 to 32 ps after. Its registers captured
+66 ps late, which gave the hold misses at FF. The release build was stopped in detailed route, since its
+ECO would have taken the same path.
 
 Fix
 ---
@@ -208,8 +210,8 @@ up to the ECO, whose first line equals run 017's::
 
 Round 2's routing stopped with DRT-1231 at the same scan pin as in every build of the current flow, and the
 retry routed clean. After the repair, 11 drivers of registers came later than the window again, and round 3
-swapped them to SLVT without routing. Rounds 1, 3 and 4 change only threshold voltages, so each of them read what the next
-extraction read.
+swapped them to SLVT without routing. Rounds 1, 3 and 4 change only threshold voltages, so each of them
+read what the next extraction read.
 
 The first ``signoff run`` failed only ``rebuilt``, since the checkout still held run 017's views::
 
