@@ -8,7 +8,7 @@ untimed SystemVerilog. It holds the group table, the member list and the counter
 them, and it acts as the scoreboard. The design stands once as ``dut``, with its default parameters, and the
 bench reaches no signal inside it.
 
-The bench is built by Verilator with ``--binary --timing`` and runs once for each of its twelve runs, chosen by
+The bench is built by Verilator with ``--binary --timing`` and runs once for each of its thirteen runs, chosen by
 a plusarg such as ``+test=workload``. A run that passes ends with the line ``BENCH PASS``. A run that fails
 prints ``BENCH FAIL`` with the core cycle, the port and the expected and seen values, calls ``$error`` and
 stops. Every run has a watchdog of 60,000 core cycles (80,000 for the table run).
@@ -231,6 +231,16 @@ Runs
        losses only among those made before the reset ended, ``wqe_lost`` between the lost requests not on the
        port and four more, nothing lost while idle
      - R7, R8
+   * - ``pacing``
+     - six rounds in which ``m_axis_tready`` falls once the copy of a 4,096-byte packet to one member has started,
+       so that it and two more packets hold 48 to 51 segments and two records, then four paced misses or drops of
+       10 to 16 segments (an absent group, a destination QP that fails in beat 1, a slot of bad parity) and a paced
+       hit or miss of as many. Then one paced stream of 60 two-beat packets in blocks of four misses or drops of
+       one kind and a hit or miss
+     - every hit kept and ``drop_no_space`` and ``drop_miss`` exact at each round's reply. Prints how many paced
+       packets started at the first cycle at which the model gave them room, with segments and with a record as
+       the limit, and fails below 6 and 12
+     - the pacing rule for packets that miss or are dropped
 
 Every run also checks the feedthrough in every cycle, through both resets.
 
@@ -312,8 +322,19 @@ at 1, which gave counter 4 as 134,221,842 against 4,114, bit 1 of the count of f
 stuck at 0, after which the capacity case dropped one of its twelve packets, a stash retry that arms itself again
 while it kicks with the other stash entry in use, which answered after 104 cycles, frames that end before their
 last header byte taken as good, which sent copies that the model did not expect, and 4,000 frames and 60 void
-packets instead of 4,100 and 65, which left the two counters short of 4,096. The pacing rule that a packet that misses or is dropped gives its
-room back by its last beat was not seen to fail on its own.
+packets instead of 4,100 and 65, which left the two counters short of 4,096.
+
+The pacing rule that a packet that misses or is dropped gives its room back by its last beat is shown by the
+``pacing`` run. On the committed RTL, 24 of its paced packets started at the first cycle at which the segments of
+the packet before them were sure to be back, and 57 at the first cycle of a sure record. It was seen to fail at each
+of nine seeds on three faults, each in a copy built outside the repository. The first keeps the written segments of
+a packet whose lookup resolved with count 0 out of the free pool for 63 cycles, after which the run dropped the last
+hit of a round ("dropped although a record and 11 segments were free") or, at two seeds, a miss or drop before it,
+which the round's reply counted in ``drop_no_space``. The second holds the packet-context slot of a miss for 40
+cycles after ingress has finished with it, and the third returns the packet-queue record of a packet dropped for a
+late check or for table parity 40 cycles late. Each dropped the hit that follows four packets of its kind in the
+stream of two-beat packets. At one seed, the first and third faults pass the other twelve runs with the same results
+as the committed RTL, and the second fails the ``table``, ``headers``, ``drops`` and ``changes`` runs too.
 
 Mutants that no run catches
 ---------------------------
@@ -347,5 +368,7 @@ State
 In run 015's sign-off every run of the bench passed, in RTL and at gate level (24 gate-level runs), with lines
 at 100% and branches at 99.8% and no exclusion. The mutants reached 28 of 30 over all and 16 of 20 in control
 logic, over the bars of 26 and 14. ``FIGURE first_copy_cycles`` read 11, the IHL 15 packet's, and
-``FIGURE egress_cycles_per_packet`` read 136. No check is left out of any run. The one weakness known is the
-pacing rule of the model given above, which was not seen to fail on its own.
+``FIGURE egress_cycles_per_packet`` read 136. No check is left out of any run. The ``pacing`` run, added
+after that sign-off, shows the pacing rule of the model given above, which until then was not seen to fail on its
+own. With it the sign-off's bench group alone passed all thirteen runs in RTL. It has not run at gate level, in the
+coverage count or against the mutants.
