@@ -362,6 +362,10 @@ output in any run that fits the bench's time, for the reasons given.
      - A free slot loads the flag in every cycle, so the reset value lasts one cycle, and no packet is admitted
        before the table clear after reset has ended.
 
+The ``wqe_fifo.sv`` mutant that takes ``write_hold`` out of the write accept also survives. It changes only
+which word a write loads while the FIFO's pointers are held at a reset handshake. Whether any order of resets
+and writes lets the fabric side read such a word was not analysed, and no run is known to catch it.
+
 State
 -----
 
@@ -370,5 +374,13 @@ at 100% and branches at 99.8% and no exclusion. The mutants reached 28 of 30 ove
 logic, over the bars of 26 and 14. ``FIGURE first_copy_cycles`` read 11, the IHL 15 packet's, and
 ``FIGURE egress_cycles_per_packet`` read 136. No check is left out of any run. The ``pacing`` run, added
 after that sign-off, shows the pacing rule of the model given above, which until then was not seen to fail on its
-own. With it the sign-off's bench group alone passed all thirteen runs in RTL. It has not run at gate level, in the
-coverage count or against the mutants.
+own. Run 019 ran the sign-off's bench, coverage, gate simulation and mutant groups with it over release 1.0.1's
+final netlist. All thirteen runs passed in RTL and at gate level (26 gate-level runs), lines stayed at 100% and
+branches at 99.8%, and the mutants reached 28 of 30 over all and 17 of 20 in control logic. The ``pacing`` run
+catches the control mutant that inverts a segment's hold flag on a lookup result, which no run caught before.
+
+The ``pacing`` run has limits. The model allows a packet's room back up to 24 cycles after its last beat, and the
+RTL returns it a few cycles after, so a release delayed by less than about 20 cycles passes. Its catch of the
+first fault rests on about five segments of a miss still being held at the sure time. It sends IHL 5 headers
+only, so admission at beat 1 and frames that end early are never the limiting case, and the third fault shows
+only where four drops come in a row.
