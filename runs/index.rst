@@ -289,3 +289,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 59.1% at global route
      - 67542d9
+   * - 019 second build of ``release-1.0.1`` from an empty folder, SIGNOFF PASS, equal GDS, netlist and SPEF; bench run ``pacing``
+     - sign-off
+     - +20.3 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 59.1% at global route
+     - 8582093

@@ -25,8 +25,9 @@ corrected flow. It was built by one `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone of 67542d9, at the default eight threads (run 018). Its views and runs/signoff.csv were then
 committed as 8582093, which changes no stage input, and on that commit over the same build folder `make
 signoff` printed SIGNOFF PASS with every own check passing and `signoff run signoff/orthez_mcd.toml
---release` printed SIGNOFF PASS. The tag `release-1.0.1` names 8582093. The flow differs from release
-1.0's in these ways:
+--release` printed SIGNOFF PASS. The tag `release-1.0.1` names 8582093. A second `make signoff` on another
+clean checkout of the tag, with another empty build folder, printed SIGNOFF PASS with the same figures and
+final files (run 019). The flow differs from release 1.0's in these ways:
 
 - The clock tree stage repeats. It mirrored cells at the end of its session, where the same command gave
   another result in a second build from the same placement, and now mirrors them right after it reads its
@@ -50,18 +51,22 @@ signoff` printed SIGNOFF PASS with every own check passing and `signoff run sign
 - The setup stamp holds the kit's files and the tools' builds, each stage writes its wall time and peak
   memory, and `make digests` lists each stage's output digests.
 
-The build's final files have these digests, from scripts/content_digest.py, which `make digests` runs
-(sha256, the GDS without its timestamps and the SPEF without its date line, which give the time of writing):
+Two builds of the tag, each one `make signoff` on its own clean checkout with its own empty build folder,
+on the same machine, gave final files with equal digests, from scripts/content_digest.py, which `make digests`
+runs (sha256, the GDS without its timestamps and the SPEF without its date line, which give the time of
+writing):
 
-| file | digest |
+| file | digest, first build (run 018) and second build (run 019) |
 |---|---|
 | final.gds | fc1adc542f5e5eb9454b6efed8bf981eba10e58d654ec8cfeb14e6da343cfd1c |
 | final.v | 6277c74085f381fe7de10a8e24d8293c9b0ebcf529921aa25ac9d52abcb886d6 |
 | final.spef | a98be06837d0a319e389853f7de5ade393391f2f317ae90aec6c1441e8ebc365 |
 
-These are the first build's. The second clean build of the tag, which must print SIGNOFF PASS and repeat
-them, has not run. A second build started beside the first was stopped by the kernel in detailed route when
-memory ran out, after its stages through the clock tree had given the first build's digests (run 018).
+The second build printed SIGNOFF PASS with the `rebuilt` and `record` checks passing and every own check
+passing (run 019). Its ECO rounds printed the first build's lines, every SPEF along the way was equal, and so
+was every file through the clock tree. The databases from global route on differ in one stored table, which
+reaches no extracted net, netlist or shape. The flow took 3 hours 39 minutes alone on this machine, and
+15,220 s in the first build, which shared the machine with another for two hours.
 
 ## RTL freeze
 
@@ -76,7 +81,8 @@ fixed figures. The floorplan document gives their derivation.
 Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures below are
 release 1.0.1's, from the final database of run 018's build of 67542d9, as `signoff run --release` read
 them at 8582093 with extracted parasitics, unless the row says otherwise. The last column gives release
-1.0's figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database.
+1.0's figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database. The
+second build of the tag (run 019) gave every figure of the sign-off's report again.
 
 | target | specification | release 1.0.1, run 018 | closed | how measured | release 1.0, run 015 |
 |---|---|---|---|---|---|
@@ -102,17 +108,13 @@ them at 8582093 with extracted parasitics, unless the row says otherwise. The la
 | four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check` | pass |
 | equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off | pass |
 | coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage | the same |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%) | yes | sign-off mutants | the same |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%); on main with the `pacing` run, 17 of 20 (run 019) | yes | sign-off mutants | the same |
 | hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | views/ at 8582093, from run 018's build; LEF and pin order unchanged from release 1.0 | yes | sign-off rebuilt and `make check-views` | under its tag |
 
 Open:
 
-- The second clean build of `release-1.0.1`, on another empty build folder, which must print SIGNOFF PASS
-  and give the digests above. It takes about five hours here, and it cannot share the machine with another
-  build, since an ECO routing peaked at 38.0 GB of the 47 (run 018).
-- Whether the ECO and the final files repeat between builds. Two builds gave equal files through the clock
-  tree, equal global route figures and, in runs 016 and 017, equal detailed route logs. Their `grt.odb` and
-  `route.odb` differ in one stored count, not traced, and no second build has reached the ECO or the GDS.
+- The databases of two builds differ from global route on in one stored table, whose first difference
+  lies 298 KB into the file. It was not traced (run 019).
 - DRT-1231 stops the ECO's first routing session at `u_table.u_engine.status_decided[1]/SI` in every build
   of the current flow, and the retry routes clean, which costs about 40 minutes. Its cause is not found.
 - The ECO's first fallback, which routes every signal net on the replayed guides, has not run on this design.
@@ -122,10 +124,13 @@ Open:
   version of them would not make the stages run again.
 - Why the routed gate tree's root net `clknet_0_core_clk` leaves the clock layers (165 um of wire for pins
   121 um apart) was not traced (run 018).
-- Known weaknesses from run 015's record: a round's reading of hold after its threshold-voltage swaps
-  differed from the next extraction's, and the bench's pacing rule (a packet that misses gives back its room
-  by its last beat) was not seen to fail on its own. Two mutants over all and four in control logic survive,
-  and the bench has no test that catches them.
+- Known weakness from run 015's record: a round's reading of hold after its threshold-voltage swaps
+  differed from the next extraction's.
+- The bench's `pacing` run, added on main after the tag, shows the model's pacing rule, which no fault had
+  broken before. It misses a release delayed by less than about 20 cycles and sends IHL 5 headers only. With
+  it the bench, coverage, gate simulation and mutant groups pass over the release's netlist, but the full
+  sign-off has not run with it (run 019). Two mutants over all and three in control logic survive, and the
+  bench has no test that catches them. The WQE FIFO's survivor was not analysed.
 
 ## Use
 
