@@ -117,9 +117,10 @@ proc nothing_to_repair {misses} {
 
 # A clock round changes threshold voltages on the clock tree alone, each step measured again after
 # the one before and the steps repeated until they swap nothing. It routes nothing, so every net
-# keeps its extracted parasitics. Run 018's first build moved 23 gates one level up the gate tree and buffered early leaves in a repairing round
-# instead. Once routed, a leaf of the loaded parent net came 66 ps late at FF, the skew rose to
-# 172 ps and hold at FF fell to -36 ps, where the repairing session had read -8 ps.
+# keeps its extracted parasitics. Run 018's first fix moved 23 gates one level up the gate tree and
+# buffered early leaves in a repairing round instead. Routed on a copy of run 017's database, a leaf
+# of the loaded parent net came 66 ps late at FF, the skew rose to 172 ps and hold at FF fell to
+# -36 ps, where the repairing session had read -8 ps.
 proc clock_round {block round} {
   global clock_period_ps build
   est::set_parasitics_src detailed_routing

@@ -17,8 +17,11 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 FLOW_RUN = sh flow/run.sh
 FLOW_TOP := orthez_mcd
+# The constraints source the sign-off command's SDC procedures from outside the checkout, so their
+# content is a stage input too.
+FLOW_SDC_PROCEDURES := $(shell sed -n 's/^source \(.*sdc\.tcl\)$$/\1/p' constraints/interface.sdc)
 FLOW_STAGE_INPUTS = flow/settings.tcl flow/settings_route.tcl flow/common.tcl constraints/func.sdc constraints/interface.sdc \
-  setting:$(FLOW_THREADS)
+  $(FLOW_SDC_PROCEDURES) setting:$(FLOW_THREADS)
 
 # timing of a stage at one corner, in a session of its own
 flow_report = env REPORT_STAGE=$(1) REPORT_CORNER=$(2) $(FLOW_RUN) report_$(1)_$(2) $(FLOW_OPENROAD) flow/report.tcl
@@ -79,7 +82,7 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_STAMPS)/pdn
 
 $(FLOW_STAMPS)/place: FORCE $(FLOW_BUILD)/pdn.odb
 	@sh flow/stamp.sh $@ $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan.tcl flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/interface.sdc \
-	  setting:$(FLOW_THREADS)
+	  $(FLOW_SDC_PROCEDURES) setting:$(FLOW_THREADS)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place
 	$(FLOW_RUN) place $(FLOW_OPENROAD) flow/place.tcl

@@ -68,6 +68,11 @@ was every file through the clock tree. The databases from global route on differ
 reaches no extracted net, netlist or shape. The flow took 3 hours 39 minutes alone on this machine, and
 15,220 s in the first build, which shared the machine with another for two hours.
 
+Main after the tag adds the bench's `pacing` run (run 019). Its flow differs from the tag's in one comment
+of flow/eco.tcl and in the stage stamps, which now also hold the sign-off command's SDC procedures that the
+constraints source, so that a new version of them makes the stages from placement on run again. No stage
+command changed, so the release's layout, views and figures stand for main, but no build of main has run.
+
 ## RTL freeze
 
 The RTL is frozen at commit a05fc32, the command queue correction. Later work changes the bench, the
@@ -120,8 +125,6 @@ Open:
 - The ECO's first fallback, which routes every signal net on the replayed guides, has not run on this design.
 - The placement, clock tree and global route stages read the constraints before their parasitics, so their
   port budgets count from a register chosen without wires.
-- The constraints source the sign-off command's SDC procedures, which no stage stamp holds, so a new
-  version of them would not make the stages run again.
 - Why the routed gate tree's root net `clknet_0_core_clk` leaves the clock layers (165 um of wire for pins
   121 um apart) was not traced (run 018).
 - Known weakness from run 015's record: a round's reading of hold after its threshold-voltage swaps
