@@ -21,8 +21,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=table", "+test=config", "+test=headers", "+test=malformed",
-                 "+test=drops", "+test=backpressure", "+test=changes", "+test=parity", "+test=core_reset", "+test=fab_reset",
-                 "+test=pacing"]
+                 "+test=drops", "+test=backpressure", "+test=changes", "+test=parity", "+test=core_reset", "+test=fab_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/reference_model.sv",

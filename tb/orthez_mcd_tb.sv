@@ -2134,12 +2134,14 @@ module orthez_mcd_tb;
       "headers": test_headers();
       "malformed": test_malformed();
       "drops": test_drops();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_pacing();
+      end
       "changes": test_changes();
       "parity": test_parity();
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();
-      "pacing": test_pacing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

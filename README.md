@@ -65,12 +65,13 @@ writing):
 The second build printed SIGNOFF PASS with the `rebuilt` and `record` checks passing and every own check
 passing (run 019). Its ECO rounds printed the first build's lines, every SPEF along the way was equal, and so
 was every file through the clock tree. The databases from global route on differ in one stored table, which
-reaches no extracted net, netlist or shape. The flow took 3 hours 39 minutes alone on this machine, and
-15,220 s in the first build, which shared the machine with another for two hours.
+reaches no extracted net, netlist or shape. The flow took 13,149 s (3 hours 39 minutes) alone on this
+machine, and 15,220 s in the first build, which shared the machine with another build for two hours.
 
-Main after the tag adds the bench's `pacing` run (run 019). Its flow differs from the tag's in one comment
-of flow/eco.tcl and in the stage stamps, which now also hold the sign-off command's SDC procedures that the
-constraints source, so that a new version of them makes the stages from placement on run again. No stage
+Main after the tag adds a pacing part to the bench's `backpressure` run (run 019). Its flow differs from the
+tag's in one comment of flow/eco.tcl and in the stage stamps, which now also hold the sign-off command's SDC
+procedures that the constraints source, so that a new version of them makes the stages from placement on run
+again. No stage
 command changed, so the release's layout, views and figures stand for main, but no build of main has run.
 
 ## RTL freeze
@@ -113,7 +114,7 @@ second build of the tag (run 019) gave every figure of the sign-off's report aga
 | four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check` | pass |
 | equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off | pass |
 | coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage | the same |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%); on main with the `pacing` run, 17 of 20 (run 019) | yes | sign-off mutants | the same |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%); on main with the pacing part, 17 of 20 (run 019) | yes | sign-off mutants | the same |
 | hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | views/ at 8582093, from run 018's build; LEF and pin order unchanged from release 1.0 | yes | sign-off rebuilt and `make check-views` | under its tag |
 
 Open:
@@ -129,10 +130,10 @@ Open:
   121 um apart) was not traced (run 018).
 - Known weakness from run 015's record: a round's reading of hold after its threshold-voltage swaps
   differed from the next extraction's.
-- The bench's `pacing` run, added on main after the tag, shows the model's pacing rule, which no fault had
-  broken before. It misses a release delayed by less than about 20 cycles and sends IHL 5 headers only. With
-  it the bench, coverage, gate simulation and mutant groups pass over the release's netlist, but the full
-  sign-off has not run with it (run 019). Two mutants over all and three in control logic survive, and the
+- The pacing part of the bench's `backpressure` run, added on main after the tag, shows the model's pacing
+  rule, which no fault had broken before. It misses a release delayed by less than about 20 cycles and sends
+  IHL 5 headers only. With it the design, bench, coverage, gate simulation and mutant groups pass over the
+  release's netlist, but the full sign-off has not run with it (run 019). Two mutants over all and three in control logic survive, and the
   bench has no test that catches them. The WQE FIFO's survivor was not analysed.
 
 ## Use
