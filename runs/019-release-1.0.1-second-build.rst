@@ -229,3 +229,14 @@ still being held at the sure time. It sends IHL 5 headers only. Mutant 93, which
 the WQE FIFO's write accept, still survives and was not analysed. The full sign-off has not run with the
 pacing part in the bench, only its five bench groups. Inside ``backpressure`` the faults ran at seed 1 only. The table in which the two builds' databases differ
 was not traced, and the cause of DRT-1231 at ``status_decided[1]/SI`` was not sought.
+
+After the run
+-------------
+
+CI of 368ffb6 failed the lock check, since the bench is locked at release 1.0.1's content::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 1 of 3 locked files are missing or changed: tb/orthez_mcd_tb.sv
+
+Commit 68b3acd puts the locked bench back, so the pacing part is not in the bench, the control mutants are 16 of
+20 again and the pacing rule stays a known weakness. The results above remain those of the bench at 368ffb6.

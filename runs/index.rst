@@ -289,7 +289,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 59.1% at global route
      - 67542d9
-   * - 019 second build of ``release-1.0.1`` from an empty folder, SIGNOFF PASS, equal GDS, netlist and SPEF; pacing part of the bench
+   * - 019 second build of ``release-1.0.1`` from an empty folder, SIGNOFF PASS, equal GDS, netlist and SPEF; pacing part of the bench, taken out since the bench is locked
      - sign-off
      - +20.3 ps
      - 0

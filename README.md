@@ -68,11 +68,9 @@ was every file through the clock tree. The databases from global route on differ
 reaches no extracted net, netlist or shape. The flow took 13,149 s (3 hours 39 minutes) alone on this
 machine, and 15,220 s in the first build, which shared the machine with another build for two hours.
 
-Main after the tag adds a pacing part to the bench's `backpressure` run (run 019). Its flow differs from the
-tag's in one comment of flow/eco.tcl and in the stage stamps, which now also hold the sign-off command's SDC
-procedures that the constraints source, so that a new version of them makes the stages from placement on run
-again. No stage
-command changed, so the release's layout, views and figures stand for main, but no build of main has run.
+Main after the tag differs from it in one comment of flow/eco.tcl and in the stage stamps, which now also
+hold the sign-off command's SDC procedures that the constraints source, so that a new version of them makes
+the stages from placement on run again. No stage command changed. The bench is locked at the tag's content.
 
 ## RTL freeze
 
@@ -114,7 +112,7 @@ second build of the tag (run 019) gave every figure of the sign-off's report aga
 | four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check` | pass |
 | equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off | pass |
 | coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage | the same |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%); on main with the pacing part, 17 of 20 (run 019) | yes | sign-off mutants | the same |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%) | yes | sign-off mutants | the same |
 | hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | views/ at 8582093, from run 018's build; LEF and pin order unchanged from release 1.0 | yes | sign-off rebuilt and `make check-views` | under its tag |
 
 Open:
@@ -130,11 +128,11 @@ Open:
   121 um apart) was not traced (run 018).
 - Known weakness from run 015's record: a round's reading of hold after its threshold-voltage swaps
   differed from the next extraction's.
-- The pacing part of the bench's `backpressure` run, added on main after the tag, shows the model's pacing
-  rule, which no fault had broken before. It misses a release delayed by less than about 20 cycles and sends
-  IHL 5 headers only. With it the design, bench, coverage, gate simulation and mutant groups pass over the
-  release's netlist, but the full sign-off has not run with it (run 019). Two mutants over all and three in control logic survive, and the
-  bench has no test that catches them. The WQE FIFO's survivor was not analysed.
+- No run of the bench is seen to fail on the model's pacing rule, that a packet that misses or is dropped
+  gives its room back by its last beat. A test that caught three faults of the rule (run 019, commit 368ffb6)
+  changed the locked bench and is not in it. Two mutants over all and four in control logic survive. The
+  reasons for four of them are in the verification document. The WQE FIFO's survivor was not analysed, and
+  the payload buffer manager's was caught only by that test.
 
 ## Use
 
