@@ -298,3 +298,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 59.1% at global route
      - 8582093
+   * - 020 the two release builds' databases compared, no build; they differ in the numbering of two pin access classes of the hold buffer
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+     - −
+     - 8582093

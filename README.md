@@ -64,9 +64,10 @@ writing):
 
 The second build printed SIGNOFF PASS with the `rebuilt` and `record` checks passing and every own check
 passing (run 019). Its ECO rounds printed the first build's lines, every SPEF along the way was equal, and so
-was every file through the clock tree. The databases from global route on differ in one stored table, which
-reaches no extracted net, netlist or shape. The flow took 13,149 s (3 hours 39 minutes) alone on this
-machine, and 15,220 s in the first build, which shared the machine with another build for two hours.
+was every file through the clock tree. The databases from global route on differ where pin access numbered two
+classes of the hold buffer in another order. Every instance's preferred access points, the extracted nets, the
+netlist and the shapes are equal (run 020). The flow took 13,149 s (3 hours 39 minutes) alone on this machine,
+and 15,220 s in the first build, which shared the machine with another build for two hours.
 
 Main after the tag differs from it in one comment of flow/eco.tcl and in the stage stamps, which now also
 hold the sign-off command's SDC procedures that the constraints source, so that a new version of them makes
@@ -117,8 +118,10 @@ second build of the tag (run 019) gave every figure of the sign-off's report aga
 
 Open:
 
-- The databases of two builds differ from global route on in one stored table, whose first difference
-  lies 298 KB into the file. It was not traced (run 019).
+- The databases of two builds differ from global route on where global route's pin access numbered two
+  pin access classes of the hold buffer in another order. Every instance's class and preferred access
+  points in the final database are equal, but one later table of the database that differs was not
+  identified (run 020).
 - DRT-1231 stops the ECO's first routing session at `u_table.u_engine.status_decided[1]/SI` in every build
   of the current flow, and the retry routes clean, which costs about 40 minutes. Its cause is not found.
 - The ECO's first fallback, which routes every signal net on the replayed guides, has not run on this design.
