@@ -347,12 +347,17 @@ output in any run that fits the bench's time, for the reasons given.
    * - ``packet_context.sv``, the reset value of a slot's lookup flag stuck at 1
      - A free slot loads the flag in every cycle, so the reset value lasts one cycle, and no packet is admitted
        before the table clear after reset has ended.
+   * - ``wqe_fifo.sv``, ``write_hold`` taken out of the write accept
+     - The term changes only which word a write loads while the pointers are held, since the hold clears the
+       write pointer ahead of any increment. The WQE queue starts no read of its RAM while the FIFO holds, and
+       writes the FIFO in the cycle after its read, so a write meets the hold only in the hold's first cycle.
+       It then loads the word at the old write pointer, which the queue's room check keeps out of the words
+       the fabric side has yet to read. After the handshake both pointers start at zero and every word is
+       written again before the write pointer that reaches the fabric side covers it.
 
-Two more control mutants survive with no reason found. The ``wqe_fifo.sv`` mutant that takes ``write_hold``
-out of the write accept changes only which word a write loads while the FIFO's pointers are held at a reset
-handshake. Whether any order of resets and writes lets the fabric side read such a word was not analysed. The
-``payload_buffer_manager.sv`` mutant that inverts a segment's hold flag when a lookup result comes in a pop's
-cycle was caught by the pacing test above, which is not in the bench.
+One more control mutant survives with no reason of this kind. The ``payload_buffer_manager.sv`` mutant that
+inverts a segment's hold flag when a lookup result comes in a pop's cycle was caught by the pacing test above,
+which is not in the bench.
 
 State
 -----

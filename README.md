@@ -134,8 +134,8 @@ Open:
 - No run of the bench is seen to fail on the model's pacing rule, that a packet that misses or is dropped
   gives its room back by its last beat. A test that caught three faults of the rule (run 019, commit 368ffb6)
   changed the locked bench and is not in it. Two mutants over all and four in control logic survive. The
-  reasons for four of them are in the verification document. The WQE FIFO's survivor was not analysed, and
-  the payload buffer manager's was caught only by that test.
+  verification document gives, from reading the RTL, why five of them change no output, and the payload
+  buffer manager's was caught only by that test.
 
 ## Use
 
