@@ -365,5 +365,6 @@ State
 In run 015's sign-off every run of the bench passed, in RTL and at gate level (24 gate-level runs), with lines at
 100% and branches at 99.8% and no exclusion. The mutants reached 28 of 30 over all and 16 of 20 in control logic,
 over the bars of 26 and 14. ``FIGURE first_copy_cycles`` read 11, the IHL 15 packet's, and ``FIGURE
-egress_cycles_per_packet`` read 136. No check is left out of any run. The known weakness is the pacing rule of the
+egress_cycles_per_packet`` read 136. No check is left out of any run. The sign-off of main's build in run 021,
+with the bench that the tag holds, gave the same results. The known weakness is the pacing rule of the
 model given above, which no run of the bench is seen to fail on.

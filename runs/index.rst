@@ -307,3 +307,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - −
      - −
      - 8582093
+   * - 021 clean build of main (68b3acd), one ``make signoff`` from an empty folder, SIGNOFF PASS, the release's GDS, netlist and SPEF
+     - sign-off
+     - +20.3 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 59.1% at global route
+     - 68b3acd

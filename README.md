@@ -69,9 +69,13 @@ classes of the hold buffer in another order. Every instance's preferred access p
 netlist and the shapes are equal (run 020). The flow took 13,149 s (3 hours 39 minutes) alone on this machine,
 and 15,220 s in the first build, which shared the machine with another build for two hours.
 
-Main after the tag differs from it in one comment of flow/eco.tcl and in the stage stamps, which now also
-hold the sign-off command's SDC procedures that the constraints source, so that a new version of them makes
-the stages from placement on run again. No stage command changed. The bench is locked at the tag's content.
+Main after the tag differs from it in one comment of flow/eco.tcl, in documents and in the stage stamps, which
+now also hold the sign-off command's SDC procedures that the constraints source, so that a new version of them
+makes the stages from placement on run again. The bench is locked at the tag's content. One `make signoff`
+from an empty build folder on a clean clone of main (68b3acd) printed SIGNOFF PASS with every own check
+passing (run 021). It gave the GDS, netlist and SPEF digests above, and every figure of the sign-off's report
+but the RTL simulation time and every text report of the flow were equal to the second build's. So the figures
+below stand for main too.
 
 ## RTL freeze
 
@@ -84,10 +88,10 @@ fixed figures. The floorplan document gives their derivation.
 ## Targets and results
 
 Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures below are
-release 1.0.1's, from the final database of run 018's build of 67542d9, as `signoff run --release` read
-them at 8582093 with extracted parasitics, unless the row says otherwise. The last column gives release
-1.0's figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database. The
-second build of the tag (run 019) gave every figure of the sign-off's report again.
+release 1.0.1's, from the final database of run 018's build of 67542d9, as `signoff run --release` read them
+at 8582093 with extracted parasitics, unless the row says otherwise. The last column gives release 1.0's
+figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database. The second build
+of the tag (run 019) and the build of main (run 021) gave every figure of the sign-off's report again.
 
 | target | specification | release 1.0.1, run 018 | closed | how measured | release 1.0, run 015 |
 |---|---|---|---|---|---|
