@@ -13,8 +13,8 @@ Build
 A clean clone of 68b3acd in ``/work/main68``, with ``build`` a link to an empty folder under
 ``/var/cache/orthez_mcd``, ran ``make signoff`` at the default eight threads, without flags, from 12:19. The
 machine had been up since 00:14 the same day and ran no other build. Beside it ran a CI run of ad84ae2 on a
-clean clone at four threads, which ended before global route, and the database reads of run 020, each under
-3 GB, before detailed route began. The commits after 68b3acd change documents only.
+clean clone at four threads, which ended before global route, and single-thread database reads for run 020
+and for this record, each under 3 GB. The commits after 68b3acd change documents only.
 
 The flow passed at 15:35, 3 hours 16 minutes after the start. The sign-off ended at 16:01 and printed::
 
@@ -33,8 +33,8 @@ and the project's own checks ended at 16:05 with::
     signed off
 
 Each of the 94 figures in the sign-off's report equals the second build's but the RTL simulation time (5.1 s
-against 6.9 s). The setup slack at SS is +20.3 ps and the hold slack at FF +10.4 ps. The bench ran at the locked
-bench's content, so the mutants are 28 of 30 and 16 of 20 in control logic, as in run 018.
+against 6.9 s). The setup slack at SS is +20.3 ps and the hold slack at FF +10.4 ps. The bench is the tag's, which the
+lock holds, so the mutants are 28 of 30 and 16 of 20 in control logic, as in run 018.
 
 Files
 -----
