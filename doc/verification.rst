@@ -198,6 +198,16 @@ Runs
        cycles inside packets, to eight groups of one to eight members
      - every beat and request, held beats and requests unchanged until taken
      - R1
+   * - ``backpressure``, then its pacing part
+     - six rounds in which ``m_axis_tready`` falls once the copy of a 4,096-byte packet to one member has started,
+       so that it and two more packets hold 48 to 51 segments and two records, then four paced misses or drops of
+       10 to 16 segments (an absent group, a destination QP that fails in beat 1, a slot of bad parity) and a paced
+       hit or miss of as many. Then one paced stream of 60 two-beat packets in blocks of four misses or drops of
+       one kind and a hit or miss
+     - every hit kept and ``drop_no_space`` and ``drop_miss`` exact at each round's reply. Prints how many paced
+       packets started at the first cycle at which the model gave them room, with segments and with a record as
+       the limit, and fails below 6 and 12
+     - the pacing rule for packets that miss or are dropped
    * - ``changes``
      - deletes, updates and member writes under traffic, a 64-member group walked by three packets while its
        delete is answered and its member region then rewritten with new QPs, and adds that move groups under
@@ -314,13 +324,21 @@ while it kicks with the other stash entry in use, which answered after 104 cycle
 last header byte taken as good, which sent copies that the model did not expect, and 4,000 frames and 60 void
 packets instead of 4,100 and 65, which left the two counters short of 4,096.
 
-No run of the bench is seen to fail on the model's pacing rule that a packet that misses or is dropped gives
-its room back by its last beat. A copy of the RTL that keeps the written segments of a packet whose lookup resolved
-with count 0 out of the free pool for 63 cycles passed all twelve runs with every printed figure equal to the
-committed RTL's (run 019). A test of the rule that stalls egress until three packets hold most of the buffer and
-then offers paced misses and drops caught that fault and two more, a miss's packet-context slot and a dropped
-packet's queue record each released 40 cycles late (run 019, commit 368ffb6). The bench is locked at release
-1.0.1's content, so that test is not in it, and the rule stays a known weakness.
+The pacing rule that a packet that misses or is dropped gives its room back by its last beat is shown by the pacing
+part of the ``backpressure`` run, which follows the backpressure traffic once that has drained, since the sign-off
+allows twelve runs. On the committed RTL, 24 of its paced packets started at the first cycle at which the segments
+of the packet before them were sure to be back, and 57 at the first cycle of a sure record. It was seen to fail at
+each of nine seeds on three faults, each in a copy built outside the repository. The first keeps the written
+segments of a packet whose lookup resolved with count 0 out of the free pool for 63 cycles, after which the run
+dropped the last hit of a round ("dropped although a record and 11 segments were free") or, at two seeds, a miss or
+drop before it, which the round's reply counted in ``drop_no_space``. The second holds the packet-context slot of a
+miss for 40 cycles after ingress has finished with it, and the third returns the packet-queue record of a packet
+dropped for a late check or for table parity 40 cycles late. Each dropped the hit that follows four packets of its
+kind in the stream of two-beat packets. These results come from the pacing part run on its own. At one seed, the
+first and third faults pass the twelve runs without the pacing part with the same results as the committed RTL, and
+the second fails the ``table``, ``headers``, ``drops`` and ``changes`` runs too. With the pacing part inside the
+``backpressure`` run, each of the three faults failed that run at seed 1, the first with a packet dropped although
+a record and 13 segments were free.
 
 Mutants that no run catches
 ---------------------------
@@ -355,9 +373,8 @@ output in any run that fits the bench's time, for the reasons given.
        the fabric side has yet to read. After the handshake both pointers start at zero and every word is
        written again before the write pointer that reaches the fabric side covers it.
 
-One more control mutant survives with no reason of this kind. The ``payload_buffer_manager.sv`` mutant that
-inverts a segment's hold flag when a lookup result comes in a pop's cycle was caught by the pacing test above,
-which is not in the bench.
+The ``payload_buffer_manager.sv`` mutant that inverts a segment's hold flag when a lookup result comes in a
+pop's cycle survived every run until the pacing part was added, which catches it.
 
 State
 -----
@@ -365,6 +382,15 @@ State
 In run 015's sign-off every run of the bench passed, in RTL and at gate level (24 gate-level runs), with lines at
 100% and branches at 99.8% and no exclusion. The mutants reached 28 of 30 over all and 16 of 20 in control logic,
 over the bars of 26 and 14. ``FIGURE first_copy_cycles`` read 11, the IHL 15 packet's, and ``FIGURE
-egress_cycles_per_packet`` read 136. No check is left out of any run. The sign-off of main's build in run 021,
-with the bench that the tag holds, gave the same results. The known weakness is the pacing rule of the
-model given above, which no run of the bench is seen to fail on.
+egress_cycles_per_packet`` read 136. No check is left out of any run.
+
+The pacing part of the ``backpressure`` run was added after that sign-off. Run 019 ran the sign-off's design,
+bench, coverage, gate simulation and mutant groups with it over release 1.0.1's final netlist. All twelve runs
+passed in RTL and at gate level, lines stayed at 100% and branches at 99.8%, and the mutants reached 28 of 30
+over all and 17 of 20 in control logic. The bench was then locked with the pacing part in it.
+
+The pacing part has limits. The model allows a packet's room back up to 24 cycles after its last beat, and the
+RTL returns it a few cycles after, so a release delayed by less than about 20 cycles passes. Its catch of the
+first fault rests on about five segments of a miss still being held at the sure time. It sends IHL 5 headers
+only, so admission at beat 1 and frames that end early are never the limiting case, and the third fault shows
+only where four drops come in a row.

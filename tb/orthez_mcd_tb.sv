@@ -122,6 +122,10 @@ module orthez_mcd_tb;
   int model_index;
   int packets_taken = 0;
 
+  // paced packets started at the first cycle of sure room, by the limit that held them one cycle before
+  int paced_on_records = 0;
+  int paced_on_segments = 0;
+
   // keys and members touched by configuration packets that have not been answered
   int busy_keys[bit [43:0]];
   int busy_members[int];
@@ -302,7 +306,15 @@ module orthez_mcd_tb;
 
     // the next beat
     if (!job_active && jobs.size() > 0) begin
-      if (!jobs[0].paced || model.room(model.segments_needed(jobs[0].data), core_cycle + 1)) begin
+      int need = model.segments_needed(jobs[0].data);
+      if (!jobs[0].paced || model.room(need, core_cycle + 1)) begin
+        if (jobs[0].paced && !model.room(need, core_cycle)) begin
+          if (model.room(0, core_cycle)) begin
+            paced_on_segments++;
+          end else begin
+            paced_on_records++;
+          end
+        end
         job = jobs.pop_front();
         job_active = 1;
         beat_index = 0;
@@ -1822,6 +1834,104 @@ module orthez_mcd_tb;
     exact_capacity_case(single, '{1800, 8, 1800, 1800, 1800, 8, 1800, 1800, 1800, 260, 260, 260});
   endtask
 
+  // packets that give their room back at their last beat: a miss, a check failed in beat 1, a slot of bad parity
+  localparam int DROP_MISS = 0;
+  localparam int DROP_MALFORMED = 1;
+  localparam int DROP_PARITY = 2;
+
+  function automatic data_options_t dropped_options(input int kind, input bit [43:0] present, input bit [43:0] damaged,
+                                                    input int length);
+    data_options_t o = data_options((kind == DROP_MISS) ? random_key() : (kind == DROP_PARITY) ? damaged : present,
+                                    length);
+    if (kind == DROP_MALFORMED) begin
+      o.dest_qp = 24'hfffffe;
+    end
+    return o;
+  endfunction
+
+  // a payload that needs exactly this many segments at IHL 5 without immediate data or pad
+  function automatic int segment_length(input int segments);
+    return (segments == 17) ? 4096 : 256 * segments - 4 - $urandom_range(255);
+  endfunction
+
+  // Three packets to one member hold 48 to 51 segments while egress stalls in the first one's copy, which has
+  // given back its record. Four misses or drops then take the rest of the buffer in turn, each but the first
+  // waiting for the segments of the one before, and a last packet, a hit or a miss, waits for those of the fourth.
+  task automatic pacing_segments_round(input bit [43:0] single, input bit [43:0] damaged, input int last_kind,
+                                       input bit last_hits);
+    int held = 48 + $urandom_range(3);
+    send_data(data_options(single, 4096));
+    while (!model.frame_active) begin
+      @(posedge core_clk);
+    end
+    egress_ready_mode = READY_LOW;
+    send_data(data_options(single, 4096));
+    send_data(data_options(single, segment_length(held - 34)));
+    for (int i = 0; i < 4; i++) begin
+      send_data(dropped_options((i == 3) ? last_kind : $urandom_range(2), single, damaged,
+                                segment_length(61 - held + $urandom_range(3))));
+    end
+    if (last_hits) begin
+      send_data(data_options(single, segment_length(61 - held + $urandom_range(3))));
+    end else begin
+      send_data(dropped_options(DROP_MISS, single, damaged, segment_length(61 - held + $urandom_range(3))));
+    end
+    wait_jobs();
+    egress_ready_mode = READY_HIGH;
+    wait_quiet();
+    read_counters();
+  endtask
+
+  // Two-beat packets in blocks of five, sent in one stream. The four misses or drops of a block, and the packets
+  // before them, hold every record, so each packet from the fifth on waits for the record of the one four places
+  // before it. The fifth of a block hits in half the blocks.
+  task automatic pacing_records(input bit [43:0] single, input bit [43:0] damaged);
+    for (int block = 0; block < 12; block++) begin
+      for (int i = 0; i < 4; i++) begin
+        send_data(dropped_options(block % 3, single, damaged, $urandom_range(12)));
+      end
+      if ((block / 3) % 2 == 0) begin
+        send_data(data_options(single, $urandom_range(12)));
+      end else begin
+        send_data(dropped_options($urandom_range(2), single, damaged, $urandom_range(12)));
+      end
+    end
+    wait_quiet();
+    read_counters();
+  endtask
+
+  // Paced packets offered at the first cycle at which the model gives them room, behind packets that miss or are
+  // dropped after their admission beat, first with segments and then with records as the limit.
+  task automatic test_pacing();
+    bit [43:0] single = random_key();
+    bit [43:0] damaged = random_key();
+    int segments_before;
+    int records_before;
+    int on_segments;
+    int on_records;
+    write_members(0, 2);
+    add_group(single, 0, 1);
+    add_group(damaged, 1, 1, 1);
+    wait_quiet();
+
+    segments_before = paced_on_segments;
+    for (int round = 0; round < 6; round++) begin
+      pacing_segments_round(single, damaged, round % 3, round < 3);
+    end
+    on_segments = paced_on_segments - segments_before;
+
+    records_before = paced_on_records;
+    pacing_records(single, damaged);
+    on_records = paced_on_records - records_before;
+
+    $display("pacing: %0d packets started at the first cycle of room for their segments, %0d for their record",
+             on_segments, on_records);
+    if (on_segments < 6 || on_records < 12) begin
+      fail($sformatf("pacing: %0d packets started as segments came back and %0d as a record did, fewer than one a round",
+                     on_segments, on_records));
+    end
+  endtask
+
   // core reset alone: full lanes with wqe_req_ready low, a copy cut off, a packet cut off
   task automatic test_core_reset();
     bit [43:0] key = random_key();
@@ -2024,7 +2134,10 @@ module orthez_mcd_tb;
       "headers": test_headers();
       "malformed": test_malformed();
       "drops": test_drops();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_pacing();
+      end
       "changes": test_changes();
       "parity": test_parity();
       "core_reset": test_core_reset();

@@ -13,9 +13,21 @@ The picture is drawn by `make final-image` from the final database of release 1.
 Green and yellow mark the feedthrough's first and second register stages. The routing picture of the same
 database is runs/018-routing.png.
 
+## Releases
+
+Each release is named by its commit. A clone holds no tags, so nothing here relies on one.
+
+| release | commit | runs | what changed |
+|---|---|---|---|
+| 1.0 | 8813062 | 015 | first release; its build does not repeat from its own checkout |
+| 1.0.1 | 8582093 | 018, 019, 021 | the same RTL, constraints and floorplan with a corrected flow that one `make signoff` rebuilds from an empty build folder; views and runs/signoff.csv from run 018 |
+
+Main after 1.0.1 works toward release 1.1, which recovers hold, clock tree and power cells on the same RTL,
+outline, floorplan and constraints. Release 1.0.1 stays buildable from its own commit.
+
 ## Release 1.0.1
 
-Release 1.0 (tag `release-1.0`, commit 8813062) does not rebuild from its own checkout. It was built stage
+Release 1.0 (commit 8813062) does not rebuild from its own checkout. It was built stage
 by stage, with two stamps written by hand and ECO rounds run outside make, and a clean checkout's `make
 signoff` gave another global route and then stopped in the ECO with GRT-0703. Its README said that its
 build was made from a clean clone by the committed scripts, which was not so.
@@ -25,8 +37,8 @@ corrected flow. It was built by one `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone of 67542d9, at the default eight threads (run 018). Its views and runs/signoff.csv were then
 committed as 8582093, which changes no stage input, and on that commit over the same build folder `make
 signoff` printed SIGNOFF PASS with every own check passing and `signoff run signoff/orthez_mcd.toml
---release` printed SIGNOFF PASS. The tag `release-1.0.1` names 8582093. A second `make signoff` on another
-clean checkout of the tag, with another empty build folder, printed SIGNOFF PASS with the same figures and
+--release` printed SIGNOFF PASS. A second `make signoff` on another
+clean checkout of 8582093, with another empty build folder, printed SIGNOFF PASS with the same figures and
 final files (run 019). The flow differs from release 1.0's in these ways:
 
 - The clock tree stage repeats. It mirrored cells at the end of its session, where the same command gave
@@ -51,7 +63,7 @@ final files (run 019). The flow differs from release 1.0's in these ways:
 - The setup stamp holds the kit's files and the tools' builds, each stage writes its wall time and peak
   memory, and `make digests` lists each stage's output digests.
 
-Two builds of the tag, each one `make signoff` on its own clean checkout with its own empty build folder,
+Two builds of 8582093, each one `make signoff` on its own clean checkout with its own empty build folder,
 on the same machine, gave final files with equal digests, from scripts/content_digest.py, which `make digests`
 runs (sha256, the GDS without its timestamps and the SPEF without its date line, which give the time of
 writing):
@@ -69,9 +81,11 @@ classes of the hold buffer in another order. Every instance's preferred access p
 netlist and the shapes are equal (run 020). The flow took 13,149 s (3 hours 39 minutes) alone on this machine,
 and 15,220 s in the first build, which shared the machine with another build for two hours.
 
-Main after the tag differs from it in one comment of flow/eco.tcl, in documents and in the stage stamps, which
-now also hold the sign-off command's SDC procedures that the constraints source, so that a new version of them
-makes the stages from placement on run again. The bench is locked at the tag's content. One `make signoff`
+Main after 8582093 differs from it in one comment of flow/eco.tcl, in documents, in the bench and in the stage
+stamps, which now also hold the sign-off command's SDC procedures that the constraints source, so that a new
+version of them makes the stages from placement on run again. The bench is locked with the pacing part of its
+`backpressure` run (commit 368ffb6), which catches three faults of the model's pacing rule and the payload
+buffer manager's mutant that no other run catches (run 019). One `make signoff`
 from an empty build folder on a clean clone of main (68b3acd) printed SIGNOFF PASS with every own check
 passing (run 021). It gave the GDS, netlist and SPEF digests above, and every figure of the sign-off's report
 but the RTL simulation time and every text report of the flow were equal to the second build's. So the figures
@@ -91,7 +105,7 @@ Figures from a typical-only SRAM model (every path to or from a macro) are estim
 release 1.0.1's, from the final database of run 018's build of 67542d9, as `signoff run --release` read them
 at 8582093 with extracted parasitics, unless the row says otherwise. The last column gives release 1.0's
 figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database. The second build
-of the tag (run 019) and the build of main (run 021) gave every figure of the sign-off's report again.
+of 8582093 (run 019) and the build of main (run 021) gave every figure of the sign-off's report again.
 
 | target | specification | release 1.0.1, run 018 | closed | how measured | release 1.0, run 015 |
 |---|---|---|---|---|---|
@@ -117,8 +131,8 @@ of the tag (run 019) and the build of main (run 021) gave every figure of the si
 | four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check` | pass |
 | equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off | pass |
 | coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage | the same |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%) | yes | sign-off mutants | the same |
-| hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | views/ at 8582093, from run 018's build; LEF and pin order unchanged from release 1.0 | yes | sign-off rebuilt and `make check-views` | under its tag |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%); with the pacing part now in the bench, 17 of 20 over release 1.0.1's netlist (run 019) | yes | sign-off mutants | the same |
+| hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | views/ at 8582093, from run 018's build; LEF and pin order unchanged from release 1.0 | yes | sign-off rebuilt and `make check-views` | at 8813062 |
 
 Open:
 
@@ -135,11 +149,11 @@ Open:
   121 um apart) was not traced (run 018).
 - Known weakness from run 015's record: a round's reading of hold after its threshold-voltage swaps
   differed from the next extraction's.
-- No run of the bench is seen to fail on the model's pacing rule, that a packet that misses or is dropped
-  gives its room back by its last beat. A test that caught three faults of the rule (run 019, commit 368ffb6)
-  changed the locked bench and is not in it. Two mutants over all and four in control logic survive. The
-  verification document gives, from reading the RTL, why five of them change no output, and the payload
-  buffer manager's was caught only by that test.
+- The pacing part of the bench misses a release of room delayed by less than about 20 cycles and sends
+  IHL 5 headers only (the verification document gives its limits). Two mutants over all and three in control
+  logic survive, and the verification document gives, from reading the RTL, why each of them changes no output.
+- No full `make signoff` has yet run with the locked bench that holds the pacing part. Run 019 ran its
+  design, bench, coverage, gate simulation and mutant groups over release 1.0.1's netlist.
 
 ## Use
 
