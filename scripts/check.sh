@@ -48,6 +48,10 @@ echo "== scan shift through every chain of the placed database"
 make -s scan-check SCAN_STAGE=place
 record scan $?
 
+echo "== cell classes of the placed database"
+make -s classify-test
+record classes $?
+
 wait "$function_job"
 status=$?
 echo "== function groups"
