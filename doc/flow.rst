@@ -127,16 +127,22 @@ same tree that reaches it with the least wire over macros, so every path keeps i
 ``reports/cts_buffers_beyond_macros.txt`` lists each move. On the placement of run 011, with global-route
 parasitics, this took the slow corner's skew from 253 ps to 107 ps (run 012).
 
-Once the tree stands, each scan chain keeps its flops but takes them one clock net at a time, in the order in
-which each net's first flop came, and ends off a synchronizer's first stage as before. Neighbours on one net
-see no skew, so only the steps between nets can miss hold. The new order is written to
-``reports/scan_chains.txt``, and ``reports/cts_scan_order.txt`` gives the steps between nets before and after.
-Each chain starts behind its ``scan_in`` port's buffer, and a ``BUFx2`` is placed beside the pin where the port
-has none, since the chain's first flop can stand anywhere.
+Once the tree stands, the constraints are read again with ``::clock_tree_built`` set and the placement
+estimates loaded, and the chains are cut again from a walk down each clock's tree. At each tree net the
+flops that it clocks form one group, each subtree below it forms another, and the groups follow one another
+latest clock first at the fast corner. The ``core_clk`` walk is then cut into fifteen chains of 1,023 or
+1,024 flops and the ``fab_clk`` walk forms chain 15, so every chain keeps its ports, its clock and its
+length. Most steps stay on one clock net, where neighbours see no skew. A step between nets mostly joins
+two nets of one parent and launches on a clock at least as late as the one it captures on, so the 5%
+derate below their common point and the 8 ps hold uncertainty are met by the flop's clock-to-output
+instead of by hold buffers. Within a group the flops follow one another nearest first. Each chain still
+ends off a synchronizer's first stage. ``reports/scan_chains.txt`` lists each chain's ends and
+``reports/cts_scan_order.txt`` its clock nets and steps between nets. Each chain starts behind its
+``scan_in`` port's buffer, and a ``BUFx2`` is placed beside the pin where the port has none, since the
+chain's first flop can stand anywhere.
 
-The constraints are read again once the tree is built, with ``::clock_tree_built`` set, so that clocks are
-propagated and the port budgets count from the mean clock arrival. Setup is then repaired in the functional
-mode and hold at both corners, with ``scan_en`` free so that the shift paths are repaired too, with a margin
+With the tree's constraints the clocks are propagated and the port budgets count from the mean clock
+arrival. Setup is repaired in the functional mode and hold at both corners, with ``scan_en`` free so that the shift paths are repaired too, with a margin
 of 15 ps. Hold repair uses plain buffers, at the tree stage and after global route, since the HB delay cells
 are slow at the slow corner and broke setup on paths that also feed an earlier-clocked register (run 006).
 The slow and the fast corner are loaded together only in the repairing sessions.
@@ -145,9 +151,11 @@ Each port budget's reference pin is the register nearest the clock's mean arriva
 constraints are read, and it stays fixed after that. The ECO, the reports, the views and
 ``make check-clocks`` therefore read the routed parasitics before the constraints, as sign-off does. With the
 constraints read first, the ECO took a register 32 ps from the routed mean at FF as its reference, read a
-scan input's hold at +29.3 ps, and left it to miss by 1.3 ps in sign-off (run 017). The placement, clock
-tree and global route stages still read the constraints ahead of their estimates, so their port-path hold is
-approximate, and the ECO repairs what they leave.
+scan input's hold at +29.3 ps, and left it to miss by 1.3 ps in sign-off (run 017). The clock tree stage
+reads them after its placement estimates. Global route reads them once, before it routes. Read again on its first routes'
+parasitics, they made it add 1,209 hold buffers in front of D pins, against 186 in release 1.0.1's build, after which every
+input port's path showed 20 ps or more of hold slack at FF against the margin of 15 ps (run 022). Placement reads them
+before its estimates, with ideal clocks, where the reference pin has no clock arrival to be chosen by.
 
 ``make check-clocks`` reports, at each corner, each clock's insertion delay and skew over its registers, its
 SRAMs' arrival, and the spread of the registers on port paths about their mean, into

@@ -365,7 +365,9 @@ Scan
 
 Every flop but the four reset synchronizer flops is a scan flop, stitched into sixteen chains. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, both on the west edge. Each chain holds the flops of one clock, so no
-chain crosses between the clocks and none needs a lockup latch. The SRAMs are not scanned.
+chain crosses between the clocks and none needs a lockup latch. The chains are cut from a walk down each
+clock's tree, so a chain holds the flops of neighbouring clock nets rather than those of one band of the
+block, and most of its steps join two flops of one clock net. The SRAMs are not scanned.
 
 .. list-table::
    :header-rows: 1

@@ -123,15 +123,18 @@ foreach entry $sram_clocks {
 }
 close $handle
 
-order_chains_by_clock $block $scan_chains [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix] \
+# Constraints again with the tree: propagated clocks, and port budgets from the mean arrival. The
+# parasitics come first, as in the ECO and sign-off, since each port budget's reference register
+# is chosen when the constraints are read. Read before them, the reference came from a tree without
+# wires, and this stage put 577 more hold buffers in front of D pins (run 022).
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints func
+
+order_chains_by_tree $block $core_scan_chains [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_suffix] \
   $build/reports/scan_chains.txt $build/reports/cts_scan_order.txt
 puts "cts: [remove_unloaded_buffers $block] buffers left unloaded by the new chain order removed"
 global_connect
-
-# constraints again with the tree: propagated clocks, and port budgets from the mean arrival
-set ::clock_tree_built 1
-read_constraints func
-estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 puts [format "cts: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \

@@ -397,10 +397,84 @@ proc chain_flops {block index} {
   return $flops
 }
 
-# After the clock tree, each chain keeps its flops but takes them a clock net at a time, in
-# the order in which each net's first flop came. Neighbours on one net see no skew, so
-# only the steps from net to net need hold buffers.
-proc order_chains_by_clock {block chain_count buffer_master chain_report order_report} {
+# the tree net that clocks a clock net's driver, or NULL at a port
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [iterm_net $inst CLK]
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return [iterm_net $inst A]
+    }
+  }
+  return NULL
+}
+
+# flops of one net, each next the nearest to the one before, from the flop nearest to start
+proc nearest_order {flops start} {
+  set left {}
+  foreach flop $flops {
+    lappend left [concat [inst_center $flop] [list $flop]]
+  }
+  lassign $start x y
+  set ordered {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y flop
+    lappend ordered $flop
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# The flops below one tree net, in a walk down the tree. The flops that the net clocks itself
+# form one group and each subtree another, and the groups go latest clock first, so that the
+# step from one group to the next launches on a later clock than it captures on.
+proc tree_walk {net children flops_of arrival_of start} {
+  set groups {}
+  if {[dict exists $flops_of $net]} {
+    set own [nearest_order [dict get $flops_of $net] $start]
+    lappend groups [list [mean_arrival $own $arrival_of] $own]
+  }
+  if {[dict exists $children $net]} {
+    foreach child [dict get $children $net] {
+      set below [tree_walk $child $children $flops_of $arrival_of $start]
+      lappend groups [list [mean_arrival $below $arrival_of] $below]
+    }
+  }
+  set ordered {}
+  foreach group [lsort -real -decreasing -index 0 $groups] {
+    lappend ordered {*}[lindex $group 1]
+  }
+  return $ordered
+}
+
+proc mean_arrival {flops arrival_of} {
+  set total 0.0
+  foreach flop $flops {
+    set total [expr {$total + [dict get $arrival_of [$flop getName]]}]
+  }
+  return [expr {$total / [llength $flops]}]
+}
+
+# After the clock tree, the chains are cut again from a walk down each clock's tree, in equal
+# shares, so that most steps stay on one clock net and the others go between nets of one parent.
+# The walk needs each flop's clock arrival, so it runs with the clock tree's constraints and
+# parasitics loaded. The chains keep their ports, clocks and lengths.
+proc order_chains_by_tree {block core_chains buffer_master chain_report order_report} {
   set flops {}
   set clock_of {}
   foreach inst [$block getInsts] {
@@ -411,46 +485,93 @@ proc order_chains_by_clock {block chain_count buffer_master chain_report order_r
   }
   set first_stage [first_stages $flops $clock_of]
 
-  set chains [open $chain_report w]
-  puts $chains "# chain clock flops first last"
-  set handle [open $order_report w]
-  puts $handle "# chain flops clock_nets steps_between_nets_before after"
-  for {set index 0} {$index < $chain_count} {incr index} {
-    set chain [chain_flops $block $index]
-    if {![llength $chain]} {
-      error "scan: chain $index has no flops"
+  # fast corner clock arrival at each flop
+  set arrival_of {}
+  foreach pin [get_pins */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[flop_master [$inst getMaster]]} {
+      dict set arrival_of [$inst getName] [get_property $pin arrival_min_rise]
     }
-    set groups {}
-    set before 0
+  }
+
+  # each clock net's flops, and each tree net's children
+  set flops_of {}
+  set children {}
+  set roots {}
+  foreach flop $flops {
+    if {![dict exists $arrival_of [$flop getName]]} {
+      error "scan: no clock arrival at [$flop getName]"
+    }
+    set net [iterm_net $flop CLK]
+    dict lappend flops_of $net $flop
+    set seen 0
+    while {!$seen} {
+      set parent [tree_parent $net]
+      if {$parent eq "NULL"} {
+        dict set roots [dict get $clock_of [$flop getName]] $net
+        break
+      }
+      set seen [dict exists $children $parent]
+      if {!$seen || $net ni [dict get $children $parent]} {
+        dict lappend children $parent $net
+      }
+      set net $parent
+    }
+  }
+
+  # the walk from the west edge, where the scan ports stand
+  set start [list 0 [expr {[[$block getCoreArea] yMax] / 2}]]
+  set core_order [tree_walk [dict get $roots core_clk] $children $flops_of $arrival_of $start]
+  set fabric_order [tree_walk [dict get $roots fab_clk] $children $flops_of $arrival_of $start]
+  set chains {}
+  set total [llength $core_order]
+  for {set index 0} {$index < $core_chains} {incr index} {
+    lappend chains [lrange $core_order [expr {$index * $total / $core_chains}] \
+      [expr {($index + 1) * $total / $core_chains - 1}]]
+  }
+  lappend chains $fabric_order
+
+  # In functional mode scan_out carries the chain's last flop with the ingress budget, so each chain
+  # ends on its flop nearest the west edge, where the scan ports stand.
+  set ended {}
+  foreach chain $chains {
+    set last ""
+    foreach flop $chain {
+      if {[dict exists $first_stage [$flop getName]]} continue
+      if {$last eq "" || [lindex [inst_center $flop] 0] < [lindex [inst_center $last] 0]} {
+        set last $flop
+      }
+    }
+    set at [lsearch -exact $chain $last]
+    lappend ended [concat [lreplace $chain $at $at] [list $last]]
+  }
+  set chains $ended
+
+  set chain_handle [open $chain_report w]
+  puts $chain_handle "# chain clock flops first last"
+  set handle [open $order_report w]
+  puts $handle "# chain flops clock_nets steps_between_nets"
+  set index 0
+  foreach chain $chains {
+    set chain [stitch_chain $block $index $chain $first_stage $buffer_master]
+    set nets {}
+    set steps 0
     set previous ""
     foreach flop $chain {
       set net [[iterm_net $flop CLK] getName]
-      dict lappend groups $net $flop
-      if {$net ne $previous} {
-        incr before
+      dict set nets $net 1
+      if {$previous ne "" && $net ne $previous} {
+        incr steps
       }
       set previous $net
     }
-    set ordered {}
-    dict for {net members} $groups {
-      lappend ordered {*}$members
-    }
-    set ordered [stitch_chain $block $index $ordered $first_stage $buffer_master]
-    set after 0
-    set previous ""
-    foreach flop $ordered {
-      set net [[iterm_net $flop CLK] getName]
-      if {$net ne $previous} {
-        incr after
-      }
-      set previous $net
-    }
-    puts $handle [format "%2d %5d %4d %5d %5d" $index [llength $ordered] [dict size $groups] $before $after]
-    puts $chains [format "%2d %-8s %5d %s %s" $index [dict get $clock_of [[lindex $ordered 0] getName]] \
-      [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+    puts $handle [format "%2d %5d %4d %5d" $index [llength $chain] [dict size $nets] $steps]
+    puts $chain_handle [format "%2d %-8s %5d %s %s" $index [dict get $clock_of [[lindex $chain 0] getName]] \
+      [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
   }
   close $handle
-  close $chains
+  close $chain_handle
 }
 
 # buffers left driving nothing once the chains were stitched again

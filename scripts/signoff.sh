@@ -61,6 +61,14 @@ echo "== committed views against the GDS, the RTL and the feedthrough pin order"
 make -s check-views
 record views $?
 
+echo "== cell classes at the clock tree stage, after global route and in the final database"
+make -s classify CLASSIFY_STAGE=cts > /dev/null && make -s classify CLASSIFY_STAGE=grt > /dev/null && make -s classify
+record classes $?
+
+echo "== sign-off power by cell class"
+make -s power-split
+record power $?
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
