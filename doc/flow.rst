@@ -153,8 +153,9 @@ constraints are read, and it stays fixed after that. The ECO, the reports, the v
 constraints read first, the ECO took a register 32 ps from the routed mean at FF as its reference, read a
 scan input's hold at +29.3 ps, and left it to miss by 1.3 ps in sign-off (run 017). The clock tree stage
 reads them after its placement estimates. Global route reads them once, before it routes. Read again on its first routes'
-parasitics, they made it add 1,209 hold buffers in front of D pins, against 186 in release 1.0.1's build, after which every
-input port's path showed 20 ps or more of hold slack at FF against the margin of 15 ps (run 022). Placement reads them
+parasitics, they made global route add 1,219 and 306 hold and delay cells in front of D pins in two trials,
+against 186 in release 1.0.1's build, and in the first trial every endpoint behind an input port then showed
+20 ps or more of hold slack at FF against the margin of 15 ps (run 022). Placement reads them
 before its estimates, with ideal clocks, where the reference pin has no clock arrival to be chosen by.
 
 ``make check-clocks`` reports, at each corner, each clock's insertion delay and skew over its registers, its

@@ -316,3 +316,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - 59.1% at global route
      - 68b3acd
+   * - 022 scan chains cut from a walk down each clock's tree and the tree's constraints read after the placement estimates, on release 1.0.1's placement, judged at the clock tree stage and global route, by hand; 6,590 hold and delay cells after global route against 10,088
+     - global route
+     - +10.4 ps
+     - 0
+     - −18.8 ps
+     - 0
+     - −
+     - −
+     - 3f53d47, with ``flow/scan.tcl`` and ``flow/cts.tcl`` of aa06dfe and global route reading its constraints again

@@ -1,0 +1,173 @@
+Hold cells at the clock tree stage and after global route
+=========================================================
+
+Release 1.0.1 routes 81,809 logic cells, of which 10,621 are hold and delay cells. ``make classify`` (commit
+3f53d47) sorts them by what they serve. On the final database of run 018's build, 3,876 end at SI pins and
+4,505 at D pins, and 8,603 of them were added at the clock tree stage. A trace of each hold cell back to the
+pin that drives its path found 4,265 behind an input port, 3,980 behind a flop's output on a scan step, 1,170
+behind a flop's output in front of logic and 586 in front of SRAM inputs. The trials below look for the causes
+of the first two groups. Each starts from run 018's placed database, whose content digest a clean build of
+aa06dfe reproduced, and runs ``flow/cts.tcl`` and ``flow/grt.tcl`` by hand at eight threads, outside make, in
+a copy of the checkout. None was routed in detail.
+
+Scan steps
+----------
+
+The chains are stitched by bands of the die at placement. After the clock tree, release 1.0.1 kept each chain's
+flops and took them one clock net at a time, in the order of each net's first flop. A band is about 9.5 um
+tall, so each chain met 111 to 319 clock nets and the chains together had 3,372 steps from one clock net to
+another. Of the 12,037 steps within one net, 92 had a hold buffer at the clock tree stage. Of the steps between
+nets whose clock paths part only at their common parent, 803 of 1,449 had one, and so did 313 of the 343 steps
+whose paths part six levels up.
+
+The hold margin of the clock tree stage is 15 ps and the uncertainty 8 ps. Between two leaf nets of one
+parent, the 5% derate acts each way on the leaf buffer and the gate copy below the parent, about 55 ps at FF,
+and a step that launches on the earlier clock loses the skew between the two nets as well. The chains are
+therefore cut again from a walk down each clock's tree (``order_chains_by_tree`` in
+``flow/scan.tcl``). At each tree net the flops that it clocks and each subtree below it form groups, and the
+groups follow one another latest clock first, by each flop's clock arrival at the fast corner with the tree's
+constraints and the placement estimates loaded. The ``core_clk`` walk is cut into fifteen chains of 1,023 or
+1,024 flops and the ``fab_clk`` walk is chain 15, so the chains keep their ports, clocks and lengths. Trial a
+took this order alone, and the scan shift simulation passed through all 16 chains of its database at the clock
+tree stage::
+
+    scan shift: 16 passed, 0 failed
+
+A chain of trial a could end anywhere in the die. In functional mode ``scan_out`` carries the chain's last flop
+against the 364 ps budget, and at global route trial a's slow setup WNS before repair was −226.4 ps, against
+−200.6 ps in release 1.0.1, with ``scan_out[10]`` the worst scan output at the clock tree stage at +48.2 ps,
+where release 1.0.1's worst was +291.3 ps. Trial b therefore ends each chain on its flop nearest the west edge,
+which adds at most one step a chain. Its slow setup WNS before global route's repair was −140.6 ps.
+
+Port budgets
+------------
+
+Each input port's hold is checked against the register nearest the clock's mean arrival, which the constraints
+choose as they are read, and the sign-off removes no reconvergence pessimism between that register's clock path
+and the capturing register's. At FF the derate alone then costs about 22 ps on a 225 ps tree. On trial a's clock
+tree stage the paths from ``ft_in_data[5]`` and ``s_axis_tdata[100]`` had two and five hold buffers besides
+their port buffers. Release 1.0.1's clock tree stage read the tree's
+constraints before its placement estimates, so the reference register was chosen from a tree without wires.
+Trials a and b read them after the estimates. With the same tree, the hold buffers in front of D pins at this
+stage fell from 4,061 to 3,484.
+
+Global route read its constraints before it routed. Trials a and b read them again on the parasitics of the
+first global route. The effect varied with the register chosen. Trial a's global route added 1,219 hold and delay
+cells in front of D pins and trial b's 306, against 186 in release 1.0.1. In a separate session on trial a's global
+route database, routed again, every one of the 970 endpoints behind input ports showed 20 ps or more of hold
+slack at FF, with the margin at 15 ps::
+
+    grt fast bin 20 56
+    grt fast bin 30 482
+    grt fast bin 40 327
+
+Port paths are over-repaired in release 1.0.1 too. On its routed database before the ECO, 675 of the 970
+endpoints behind input ports had 30 ps or more of hold slack at FF, and on the final database 565 of the 869
+input ports kept 30 ps or more at their worst endpoint. On the path from ``ft_in_data[5]``, whose capturing
+flop is on the ungated register tree, that flop's clock came level with the reference register's at trial a's
+clock tree stage, and 23 ps before it on release 1.0.1's routed database, where the reference was a gated
+register. The cause of that difference was not traced.
+
+Dummy loads
+-----------
+
+Trial d is trial b with ``-dont_use_dummy_load`` at the tree build. The clock tree stage then had no dummy loads
+instead of 365, 53 more hold buffers, and 316 fewer logic cells. ``make check-clocks`` at the clock tree stage
+read a ``core_clk`` skew of 91 ps at SS instead of 87 ps, 59 ps at FF instead of 57 ps, and port registers from
+−41 to +31 ps about their mean instead of −42 to +27 ps. The dummy loads thus serve about 4 ps of skew at SS.
+Release 1.0.1's skew at SS is 113 ps against the bound of 120 ps, so they stay.
+
+Root net of the gate tree
+-------------------------
+
+Release 1.0.1's routed root net of the gate tree, ``clknet_0_core_clk``, has 165.8 um of wire for pins that span
+121 um: 97.6 um on M4, 23.8 um on M5, 26.5 um on M3 and 17.9 um on M2, read from run 018's final database. Its
+driver ``clkbuf_0_core_clk`` stands at (148.0, 72.8) um, in the channel between member banks 6 and 7, and its
+west load ``clkbuf_1_0_0_core_clk`` at (82.0, 72.8) um, in the channel between the two table ways. Both are
+14.6 um below the top edge of the macro row at 87.4 um. The global route's guides take the net east to x = 157 um
+on M2, north on M3 to y = 96 um, above the row, west on M4 and back south on M5 to the west load, about 45 um
+more than a straight route, which the macros block on the layers below M5. The leg from the driver to the top
+of the row runs on M2 and M3, below the clock's layers of M4 to M7. Why global route put that leg there, rather
+than on M5 in the channel, was not traced.
+
+Results
+-------
+
+Hold and delay cells are counted by ``make classify``. Release 1.0.1's figures are from run 018's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - trial a
+     - trial b
+     - trial d
+   * - steps between clock nets on the chains
+     - 3,372
+     - 2,059
+     - 2,074
+     - −
+   * - hold cells at the clock tree stage
+     - 8,603
+     - 5,562
+     - 5,566
+     - 5,619
+   * - of them in front of SI pins
+     - 2,979
+     - 551
+     - 555
+     - 542
+   * - of them in front of D pins
+     - 4,061
+     - 3,484
+     - 3,484
+     - 3,634
+   * - logic cells at the clock tree stage
+     - 78,793
+     - 75,759
+     - 75,762
+     - 75,446
+   * - setup WNS, hold WNS after the clock tree stage's repair
+     - −4.8 ps, −1.8 ps
+     - −4.6 ps, −0.2 ps
+     - +10.2 ps, −0.2 ps
+     - +10.2 ps, −2.7 ps
+   * - hold and delay cells after global route
+     - 10,088
+     - 7,837
+     - 6,590
+     - −
+   * - of them in front of SI pins
+     - 3,623
+     - 663
+     - 683
+     - −
+   * - of them in front of D pins
+     - 4,247
+     - 4,703
+     - 3,790
+     - −
+   * - logic cells after global route
+     - 81,197
+     - 79,004
+     - 77,675
+     - −
+   * - slow setup WNS, fast hold WNS after global route's repair
+     - +10.0 ps, +5.0 ps
+     - +10.2 ps, +0.9 ps
+     - +10.4 ps, −18.8 ps
+     - −
+
+Trial b's global route left ``u_replication.u_wqe_queue.u_ram.u_macro/addr_in[3]`` at −18.8 ps of hold at FF,
+since its setup slack of 30.2 ps is under the 60 ps that a delay cell needs there. The ECO judges such pins
+again on routed parasitics. The build of aa06dfe (run 023) takes trial b's chain order and clock tree stage, and
+global route as in release 1.0.1.
+
+Not checked
+-----------
+
+No trial was routed in detail. The power of the trials was not measured. The difference between the estimated
+and the routed clock arrival of the registers on input port paths, which leaves most of those paths with
+twice the hold margin, was not traced, and the
+dummy loads were judged as a whole, not one by one.
