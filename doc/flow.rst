@@ -135,8 +135,11 @@ latest clock first at the fast corner. The ``core_clk`` walk is then cut into fi
 length. Most steps stay on one clock net, where neighbours see no skew. A step between nets mostly joins
 two nets of one parent and launches on a clock at least as late as the one it captures on, so the 5%
 derate below their common point and the 8 ps hold uncertainty are met by the flop's clock-to-output
-instead of by hold buffers. Within a group the flops follow one another nearest first. Each chain still
-ends off a synchronizer's first stage. ``reports/scan_chains.txt`` lists each chain's ends and
+instead of by hold buffers. Within a group the flops follow one another nearest first. In functional mode the scan ports
+keep the ingress budget and each flop's SI is timed, so each chain starts on its flop nearest its ``scan_in``
+pin and ends on the flop nearest its ``scan_out`` pin, never on a synchronizer's first stage. The scan pins
+stand together near the south end of the west edge, so a chain whose clock nets all lie in the east half of
+the block reaches them over about 250 um of wire at each end, which repair buffers. ``reports/scan_chains.txt`` lists each chain's ends and
 ``reports/cts_scan_order.txt`` its clock nets and steps between nets. Each chain starts behind its
 ``scan_in`` port's buffer, and a ``BUFx2`` is placed beside the pin where the port has none, since the
 chain's first flop can stand anywhere.

@@ -470,6 +470,27 @@ proc mean_arrival {flops arrival_of} {
   return [expr {$total / [llength $flops]}]
 }
 
+# the flop of a list nearest a port's pin, leaving out those named in a dict
+proc nearest_to_pin {block port flops excluded} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach flop $flops {
+    if {[dict exists $excluded [$flop getName]]} continue
+    lassign [inst_center $flop] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no flop to stand next to $port"
+  }
+  return $best
+}
+
 # After the clock tree, the chains are cut again from a walk down each clock's tree, in equal
 # shares, so that most steps stay on one clock net and the others go between nets of one parent.
 # The walk needs each flop's clock arrival, so it runs with the clock tree's constraints and
@@ -531,19 +552,19 @@ proc order_chains_by_tree {block core_chains buffer_master chain_report order_re
   }
   lappend chains $fabric_order
 
-  # In functional mode scan_out carries the chain's last flop with the ingress budget, so each chain
-  # ends on its flop nearest the west edge, where the scan ports stand.
+  # In functional mode the scan ports keep the ingress budget of 364 ps, and a flop's SI is timed
+  # there too, so each chain starts on its flop nearest its scan_in pin and ends on the flop nearest
+  # its scan_out pin. A chain cut from the walk could otherwise start or end across the die.
   set ended {}
+  set index 0
   foreach chain $chains {
-    set last ""
-    foreach flop $chain {
-      if {[dict exists $first_stage [$flop getName]]} continue
-      if {$last eq "" || [lindex [inst_center $flop] 0] < [lindex [inst_center $last] 0]} {
-        set last $flop
-      }
-    }
+    set first [nearest_to_pin $block "scan_in\[$index\]" $chain {}]
+    set at [lsearch -exact $chain $first]
+    set chain [concat [list $first] [lreplace $chain $at $at]]
+    set last [nearest_to_pin $block "scan_out\[$index\]" [lrange $chain 1 end] $first_stage]
     set at [lsearch -exact $chain $last]
     lappend ended [concat [lreplace $chain $at $at] [list $last]]
+    incr index
   }
   set chains $ended
 
