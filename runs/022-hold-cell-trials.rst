@@ -161,8 +161,13 @@ Hold and delay cells are counted by ``make classify``. Release 1.0.1's figures a
 
 Trial b's global route left ``u_replication.u_wqe_queue.u_ram.u_macro/addr_in[3]`` at −18.8 ps of hold at FF,
 since its setup slack of 30.2 ps is under the 60 ps that a delay cell needs there. The ECO judges such pins
-again on routed parasitics. The build of aa06dfe (run 023) takes trial b's chain order and clock tree stage, and
-global route as in release 1.0.1.
+again on routed parasitics.
+
+The build of aa06dfe (run 023) takes trial b's chain order and clock tree stage, whose database it reproduced
+with an equal content digest, and global route as in release 1.0.1, which reads its constraints once before it
+routes. Its global route added 26 hold and delay cells in front of D pins against trial b's 306, and ended with
+6,336 hold and delay cells and 77,421 logic cells, against trial b's 6,590 and 77,675. It left the same SRAM
+address pin at −18.8 ps. Reading the constraints again at global route is therefore not taken.
 
 Not checked
 -----------
