@@ -145,8 +145,11 @@ the block reaches them over about 250 um of wire at each end, which repair buffe
 chain's first flop can stand anywhere.
 
 With the tree's constraints the clocks are propagated and the port budgets count from the mean clock
-arrival. Setup is repaired in the functional mode and hold at both corners, with ``scan_en`` free so that the shift paths are repaired too, with a margin
-of 15 ps. Hold repair uses plain buffers, at the tree stage and after global route, since the HB delay cells
+arrival. Setup is repaired in the functional mode and hold at both corners, with ``scan_en`` free so that
+the shift paths are repaired too. Hold is repaired to zero here and with a margin of 15 ps after global route,
+since the placement estimates misjudge the routed registers' clock arrivals by tens of ps. With the margin at
+this stage too, global route's database held 6,386 hold and delay cells, and without it 4,722, with the fast
+hold WNS at +1.7 and +6.9 ps after global route's repair (run 022). Hold repair uses plain buffers, at the tree stage and after global route, since the HB delay cells
 are slow at the slow corner and broke setup on paths that also feed an earlier-clocked register (run 006).
 The slow and the fast corner are loaded together only in the repairing sessions.
 

@@ -150,7 +150,7 @@ set_dont_use [repair_only_cells]
 # Plain buffers serve: the HB delay cells are slow at the slow corner and broke setup on
 # paths that also feed a register behind an earlier clock.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $cts_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -6,6 +6,11 @@ set clock_buffer BUFx12_ASAP7_75t_$primary_suffix
 set cts_setup_margin 10
 set hold_margin 15
 
+# The clock tree stage repairs hold to zero only. Its placement estimates put the routed registers'
+# clock arrivals tens of ps off, and a margin there left input port paths with twice the margin once
+# routed. Global route adds the margin on its routes' parasitics (run 022).
+set cts_hold_margin 0
+
 # After global route, hold repair stops after this many moves, and the endpoints left within
 # the margin get a delay cell in front of the pin where setup keeps this much room.
 set hold_iterations 300
