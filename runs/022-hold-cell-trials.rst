@@ -10,6 +10,63 @@ of the first two groups. Each starts from run 018's placed database, whose conte
 aa06dfe reproduced, and runs ``flow/cts.tcl`` and ``flow/grt.tcl`` by hand at eight threads, outside make, in
 a copy of the checkout. None was routed in detail.
 
+Release 1.0.1's cells
+---------------------
+
+``make classify`` on run 018's build and ``make power-split`` on the sign-off of run 021's build, whose final
+database has the same content, gave these figures. Delay cells are the HB cells that global route and the ECO put
+where hold repair stops. A cell that ends at several kinds of pin is counted once, under mixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - clock tree stage
+     - global route
+     - final
+   * - synthesized logic, with 83 clock gates and 48 tie copies
+     - 58,944
+     - 58,944
+     - 58,944
+   * - clock gate copies
+     - 1,583
+     - 1,583
+     - 1,583
+   * - tree buffers, with the two register tree roots and, at the end, the ECO's SRAM clock buffer
+     - 646
+     - 646
+     - 647
+   * - dummy loads
+     - 365
+     - 365
+     - 365
+   * - port buffers, with 32 scan port buffers
+     - 1,941
+     - 1,941
+     - 1,941
+   * - slew, capacitance and setup buffers
+     - 6,711
+     - 7,630
+     - 7,708
+   * - hold buffers
+     - 8,603
+     - 9,966
+     - 9,966
+   * - delay cells
+     - 0
+     - 122
+     - 655
+   * - logic cells
+     - 78,793
+     - 81,197
+     - 81,809
+
+Of the final database's 10,621 hold and delay cells, 3,876 end at SI pins, 4,505 at D pins, 586 at SRAM inputs,
+2 at output ports, 1,496 at other logic and 156 at pins of several kinds. The sign-off's power of 96.497 mW
+splits into 62.751 mW for the macros at their stated power, 11.904 mW for the clock network (9.802 mW in tree
+buffers, 1.762 mW in gate copies, 0.205 mW in dummy loads), 1.993 mW for hold and delay cells, 2.070 mW for port
+buffers, 3.798 mW for slew and setup buffers and 13.981 mW for the synthesized logic.
+
 Scan steps
 ----------
 
@@ -76,6 +133,53 @@ instead of 365, 53 more hold buffers, and 316 fewer logic cells. ``make check-cl
 read a ``core_clk`` skew of 91 ps at SS instead of 87 ps, 59 ps at FF instead of 57 ps, and port registers from
 −41 to +31 ps about their mean instead of −42 to +27 ps. The dummy loads thus serve about 4 ps of skew at SS.
 Release 1.0.1's skew at SS is 113 ps against the bound of 120 ps, so they stay.
+
+Hold margin at the clock tree stage
+-----------------------------------
+
+Both hold repairs before routing used a margin of 15 ps. Three more trials ran at four threads beside the build
+of run 023, each from the same placement with the chain ends of f897619. Trial e4 keeps the margin at the clock
+tree stage, trial f4 sets it to 5 ps and trial g4 to zero. Global route keeps 15 ps in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e4, 15 ps
+     - f4, 5 ps
+     - g4, 0 ps
+   * - logic cells at the clock tree stage
+     - 75,777
+     - 73,995
+     - 73,465
+   * - hold and delay cells added at the clock tree stage
+     - 5,581
+     - 3,799
+     - 3,269
+   * - hold and delay cells added by global route
+     - 805
+     - 1,711
+     - 1,453
+   * - hold and delay cells after global route
+     - 6,386
+     - 5,510
+     - 4,722
+   * - of them in front of D pins
+     - 3,820
+     - 3,359
+     - 2,840
+   * - logic cells after global route
+     - 77,510
+     - 76,619
+     - 75,716
+   * - slow setup WNS, fast hold WNS after global route's repair
+     - +1.4 ps, +1.7 ps
+     - +10.1 ps, −0.6 ps
+     - +10.1 ps, +6.9 ps
+
+Global route put back fewer buffers than the clock tree stage left out, and its repair ended with more hold
+slack at FF, so the clock tree stage's margin is set to zero from 656a3db on. That commit has not been built,
+so the ECO's delay cells and the final figures with this margin are not known.
 
 Root net of the gate tree
 -------------------------
