@@ -181,6 +181,15 @@ Global route put back fewer buffers than the clock tree stage left out, and its 
 slack at FF, so the clock tree stage's margin is set to zero from 656a3db on. That commit has not been built,
 so the ECO's delay cells and the final figures with this margin are not known.
 
+Gate copies
+-----------
+
+The clock tree stage clones each clock gate until every copy drives at most 16 flops within a box of 12 um.
+Trial h4 is trial g4 with 24 flops a copy. It made 1,544 gates and copies instead of 1,666, since the span bounds
+most copies, and its clock tree stage ended with 73,595 logic cells instead of 73,465, with setup and hold WNS
+of +8.6 and −4.9 ps against +10.2 and −5.7 ps. The limit of 16 stays. The clock pin slew of the copies was not
+compared.
+
 Root net of the gate tree
 -------------------------
 

@@ -325,3 +325,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - −
      - −
      - 3f53d47, with ``flow/scan.tcl`` and ``flow/cts.tcl`` of aa06dfe and global route reading its constraints again
+   * - 023 clean build of aa06dfe, ``make signoff SIGNOFF_FLAGS=--record``: every group but ``rebuilt`` passes, 6,927 hold and delay cells and 78,102 logic cells routed, 96.139 mW
+     - sign-off
+     - +20.5 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - −
+     - aa06dfe

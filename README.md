@@ -23,7 +23,46 @@ Each release is named by its commit. A clone holds no tags, so nothing here reli
 | 1.0.1 | 8582093 | 018, 019, 021 | the same RTL, constraints and floorplan with a corrected flow that one `make signoff` rebuilds from an empty build folder; views and runs/signoff.csv from run 018 |
 
 Main after 1.0.1 works toward release 1.1, which recovers hold, clock tree and power cells on the same RTL,
-outline, floorplan and constraints. Release 1.0.1 stays buildable from its own commit.
+outline, floorplan and constraints. Release 1.0.1 stays buildable from its own commit. Since aa06dfe the scan
+chains are cut again after the clock tree from a walk down each clock's tree, and the clock tree stage reads
+its constraints after its placement estimates. On release 1.0.1's placement this took the hold and delay cells
+at the clock tree stage from 8,603 to 5,566 (run 022). `make classify` sorts a database's cells by what they
+serve and `make power-split` splits the sign-off's power by those classes. The state of release 1.1's targets
+is under Release 1.1 below.
+
+## Release 1.1, in progress
+
+Release 1.1 recovers hold, clock tree and power cells on release 1.0.1's RTL, outline, floorplan and
+constraints. It is not released. The figures below come from one build of aa06dfe (run 023), which cuts the
+scan chains from the clock tree and reads the clock tree stage's constraints after its estimates. Main has
+since moved each chain's ends next to its scan pins (f897619) and repairs hold to zero at the clock tree stage
+(656a3db). Those two commits have been judged at the clock tree stage and global route only (run 022).
+
+| target | bound | release 1.0.1, run 018 | aa06dfe, run 023 | met |
+|---|---|---|---|---|
+| hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022) | no |
+| logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022) | no |
+| power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | yes |
+| setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | yes |
+| `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 338 to 435 ps | yes |
+| port registers about the mean | 45.5 ps | 39.9 ps at SS | 35 ps at SS, 34 ps at FF | yes |
+| scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, cut from the clock tree; shift passes through all 16 | yes |
+| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed; 9 of 10 own checks pass | not yet |
+| second build with equal digests | equal GDS, netlist, SPEF | runs 018 and 019 | not run | no |
+
+Open for release 1.1:
+
+- Input port paths are over-repaired for hold. Their hold is checked against one reference register with no
+  reconvergence pessimism removed, and the placement estimates misjudge the routed registers' arrival, so in
+  release 1.0.1's final database 565 of 869 input ports kept 30 ps or more of hold slack at FF (run 022).
+- The ECO's first fallback has never run. DRT-1231 did not occur in run 023, whose chains differ, and its
+  cause in release 1.0.1's builds is not found.
+- The dummy loads stay. Without them the clock tree stage's skew at SS rose from 87 to 91 ps and it added 53
+  hold buffers, for 316 fewer logic cells (run 022). They were not judged one by one.
+- The gate copies stay. With 24 flops a copy instead of 16, 122 fewer copies were made, since the 12 um span
+  bounds most of them, and the clock tree stage had 130 more logic cells (run 022).
+- The gate tree's root net runs round the macro row, 45 um more than a straight route, with a leg on M2 and
+  M3 below the clock layers (run 022). Why global route put that leg there was not traced.
 
 ## Release 1.0.1
 
