@@ -387,7 +387,8 @@ egress_cycles_per_packet`` read 136. No check is left out of any run.
 The pacing part of the ``backpressure`` run was added after that sign-off. Run 019 ran the sign-off's design,
 bench, coverage, gate simulation and mutant groups with it over release 1.0.1's final netlist. All twelve runs
 passed in RTL and at gate level, lines stayed at 100% and branches at 99.8%, and the mutants reached 28 of 30
-over all and 17 of 20 in control logic. The bench was then locked with the pacing part in it.
+over all and 17 of 20 in control logic. The bench was then locked with the pacing part in it. The sign-off of
+run 023's build, whose scan chains differ, gave the same results, with 24 gate-level runs.
 
 The pacing part has limits. The model allows a packet's room back up to 24 cycles after its last beat, and the
 RTL returns it a few cycles after, so a release delayed by less than about 20 cycles passes. Its catch of the

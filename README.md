@@ -191,8 +191,9 @@ Open:
 - The pacing part of the bench misses a release of room delayed by less than about 20 cycles and sends
   IHL 5 headers only (the verification document gives its limits). Two mutants over all and three in control
   logic survive, and the verification document gives, from reading the RTL, why each of them changes no output.
-- No full `make signoff` has yet run with the locked bench that holds the pacing part. Run 019 ran its
-  design, bench, coverage, gate simulation and mutant groups over release 1.0.1's netlist.
+- No sign-off of release 1.0.1's build has run with the locked bench that holds the pacing part. Run 019
+  ran its design, bench, coverage, gate simulation and mutant groups over release 1.0.1's netlist, and the
+  full sign-off of run 023's build passed every group with it but `rebuilt`.
 
 ## Use
 
