@@ -126,7 +126,12 @@ the power target, which it beats by 0.36 mW. It misses the targets of at most 5,
 Main's commit 656a3db repairs hold to zero at the clock tree stage, which on the same placement took global route
 to 4,722 hold and delay cells and 75,716 logic cells (run 022). With the ECO adding about 600 cells, as here,
 that would end near 5,300 and 76,300. The largest group left is the hold buffers in front of D pins behind
-input ports.
+input ports. In this build's final database 254 of the 970 endpoints behind input ports keep 30 ps or more of
+hold slack at FF, against 663 in release 1.0.1's, and 716 have 10 to 30 ps, against 307::
+
+    final FF bin 10 179
+    final FF bin 20 537
+    final FF bin 30 156
 
 Not checked
 -----------
