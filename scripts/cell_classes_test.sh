@@ -13,6 +13,22 @@ fail() {
   failed=1
 }
 
+# a run that must fail and name mystery_cell_0 in its output
+expect_failure() {
+  local log=$1
+  local pattern=$2
+  local what=$3
+  shift 3
+  "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  if [ "$status" -eq 0 ]; then
+    fail "$what passed"
+  elif ! grep -q "$pattern" "$log"; then
+    fail "$what failed without naming mystery_cell_0"
+  fi
+}
+
 # the placed database passes and holds no hold or delay cell
 echo "classify-test: classes of $build/place.odb"
 make -s classify CLASSIFY_ODB="$build/place.odb" CLASSIFY_STAGE=place CLASSIFY_OUT="$scratch" > "$scratch/place.log" 2>&1
@@ -35,15 +51,8 @@ if ! openroad -exit -no_init -no_splash -threads 4 "$scratch/mystery.tcl" > "$sc
   fail "no copy of the placed database with an unknown cell"
 else
   echo "classify-test: classes of the copy with mystery_cell_0"
-  make -s classify CLASSIFY_ODB="$scratch/mystery.odb" CLASSIFY_STAGE=mystery CLASSIFY_OUT="$scratch" \
-    > "$scratch/mystery.log" 2>&1
-  status=$?
-  cat "$scratch/mystery.log"
-  if [ "$status" -eq 0 ]; then
-    fail "the copy with an unknown cell passed"
-  elif ! grep -q '^  mystery_cell_0 ' "$scratch/mystery.log"; then
-    fail "the copy failed without naming mystery_cell_0"
-  fi
+  expect_failure "$scratch/mystery.log" '^  mystery_cell_0 ' "the copy with an unknown cell" \
+    make -s classify CLASSIFY_ODB="$scratch/mystery.odb" CLASSIFY_STAGE=mystery CLASSIFY_OUT="$scratch"
 fi
 
 # A power line of no class must fail. The same lines without it must pass, so that the failure
@@ -57,15 +66,8 @@ if ! python3 scripts/power_split.py "$scratch/power_classified.tsv" "$scratch/po
   fail "the power split of classified lines failed"
 fi
 echo "classify-test: power split of $case"
-python3 scripts/power_split.py "$case" "$scratch/power_classes.tsv" "$scratch/power_unclassified.txt" \
-  > "$scratch/power.log" 2>&1
-status=$?
-cat "$scratch/power.log"
-if [ "$status" -eq 0 ]; then
-  fail "the power split passed with an unclassified instance"
-elif ! grep -q 'mystery_cell_0' "$scratch/power.log"; then
-  fail "the power split failed without naming mystery_cell_0"
-fi
+expect_failure "$scratch/power.log" 'mystery_cell_0' "the power split with an unclassified instance" \
+  python3 scripts/power_split.py "$case" "$scratch/power_classes.tsv" "$scratch/power_unclassified.txt"
 
 if [ "$failed" -ne 0 ]; then
   echo "classify-test: FAILED"
