@@ -178,8 +178,11 @@ tree stage, trial f4 sets it to 5 ps and trial g4 to zero. Global route keeps 15
      - +10.1 ps, +6.9 ps
 
 Global route put back fewer buffers than the clock tree stage left out, and its repair ended with more hold
-slack at FF, so the clock tree stage's margin is set to zero from 656a3db on. That commit has not been built,
-so the ECO's delay cells and the final figures with this margin are not known.
+slack at FF, so the clock tree stage's margin is set to zero from 656a3db on. A clean clone of 788f43f, which holds
+that margin, ran ``make grt`` from an empty build folder at eight threads. Its clock tree database had g4's content
+digest, and after global route it had g4's 4,722 hold and delay cells, 75,716 logic cells and slacks, though its
+database's digest differs. No commit with this margin has been routed in detail, so the ECO's delay cells and the
+final figures with it are not known.
 
 Gate copies
 -----------
