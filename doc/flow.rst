@@ -249,6 +249,12 @@ The last fallback loses the placement of the routes. In run 016 it routed every 
 marker but lost 75 ps of the setup that the round had repaired for, so the next round repaired again. The
 first fallback keeps each net on its global route.
 
+The fallbacks can be seen to run on a copy of a routed build folder outside the release flow.
+``tests/cases/openroad_changed_route_stop.sh`` stands in for OpenROAD on ``flow/eco.sh``'s command line, as in
+``FLOW_BUILD=COPY sh flow/eco.sh sh tests/cases/openroad_changed_route_stop.sh openroad -exit -no_init
+-no_splash -threads 8``. It stops every changed-net route at once and runs every other session as given, so
+each repairing round takes the first fallback (run 024).
+
 A failure of the repairing session or of an extraction fails the stage with the name of its log.
 
 A round whose clock tree needs correcting is a clock round, which changes threshold voltages on the tree

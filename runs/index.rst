@@ -334,3 +334,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - −
      - aa06dfe
+   * - 024 the ECO's first fallback made to run on a copy of run 023's routed database, with a stand-in that stops the changed-net route: every signal net routed on its guides with no marker, and the ECO ends 0.1 ps under its hold aim
+     - ECO
+     - +20.3 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - −
+     - aa06dfe

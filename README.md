@@ -55,8 +55,10 @@ Open for release 1.1:
 - Input port paths are over-repaired for hold. Their hold is checked against one reference register with no
   reconvergence pessimism removed, and the placement estimates misjudge the routed registers' arrival, so in
   release 1.0.1's final database 565 of 869 input ports kept 30 ps or more of hold slack at FF (run 022).
-- The ECO's first fallback has never run. DRT-1231 did not occur in run 023, whose chains differ, and its
-  cause in release 1.0.1's builds is not found.
+- The ECO's first fallback ran once, on a copy of run 023's routed database with the changed-net route
+  stopped by a stand-in. It routed every signal net with no marker, and the ECO then ended at +4.9 ps of hold
+  at FF, 0.1 ps under its aim (run 024). The last fallback has not run. DRT-1231 did not occur in run 023,
+  whose chains differ, and its cause in release 1.0.1's builds is not found.
 - The dummy loads stay. Without them the clock tree stage's skew at SS rose from 87 to 91 ps and it added 53
   hold buffers, for 316 fewer logic cells (run 022). They were not judged one by one.
 - The gate copies stay. With 24 flops a copy instead of 16, 122 fewer copies were made, since the 12 um span
