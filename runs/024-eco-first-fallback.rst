@@ -10,7 +10,7 @@ Means
 
 A scratch build folder under ``/var/cache/orthez_mcd`` took the platform copy, ``route.odb`` and ``route.spef``
 of run 023's build. In the clean clone of aa06dfe, whose ECO scripts equal main's, ``flow/eco.sh`` ran at eight
-threads from 01:07 with ``tests/cases/openroad_changed_route_stop.sh`` in front of the OpenROAD command::
+threads from 01:07 with a copy of ``tests/cases/openroad_changed_route_stop.sh`` in front of the OpenROAD command::
 
     FLOW_BUILD=COPY sh flow/eco.sh sh tests/cases/openroad_changed_route_stop.sh openroad -exit -no_init -no_splash -threads 8
 
