@@ -35,7 +35,7 @@ is under Release 1.1 below.
 Release 1.1 recovers hold, clock tree and power cells on release 1.0.1's RTL, outline, floorplan and
 constraints. It is not released. The figures below come from one build of aa06dfe (run 023), which cuts the
 scan chains from the clock tree and reads the clock tree stage's constraints after its estimates. Main has
-since moved each chain's ends next to its scan pins (f897619) and repairs hold to zero at the clock tree stage
+since moved each chain's ends to the flops nearest its scan pins (f897619) and repairs hold to zero at the clock tree stage
 (656a3db). Those two commits have been judged at the clock tree stage and global route only (run 022).
 
 | target | bound | release 1.0.1, run 018 | aa06dfe, run 023 | met |
@@ -47,14 +47,15 @@ since moved each chain's ends next to its scan pins (f897619) and repairs hold t
 | `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 338 to 435 ps | yes |
 | port registers about the mean | 45.5 ps | 39.9 ps at SS | 35 ps at SS, 34 ps at FF | yes |
 | scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, cut from the clock tree; shift passes through all 16 | yes |
-| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed; 9 of 10 own checks pass | not yet |
+| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | not yet |
 | second build with equal digests | equal GDS, netlist, SPEF | runs 018 and 019 | not run | no |
 
 Open for release 1.1:
 
 - Input port paths are over-repaired for hold. Their hold is checked against one reference register with no
   reconvergence pessimism removed, and the placement estimates misjudge the routed registers' arrival, so in
-  release 1.0.1's final database 565 of 869 input ports kept 30 ps or more of hold slack at FF (run 022).
+  release 1.0.1's final database 565 of 869 input ports kept 30 ps or more of hold slack at FF (run 022). In
+  run 023's, 254 of the 970 endpoints behind input ports still did (run 023).
 - The ECO's first fallback ran once, on a copy of run 023's routed database with the changed-net route
   stopped by a stand-in. It routed every signal net with no marker, and the ECO then ended at +4.9 ps of hold
   at FF, 0.1 ps under its aim (run 024). The last fallback has not run. DRT-1231 did not occur in run 023,
