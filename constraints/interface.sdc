@@ -52,11 +52,19 @@ set_input_delay {*}$core -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-# scan_en reaches the flops of both clocks, so it has a delay against each
+# scan_en reaches the flops of both clocks, so it has a delay against each. It is timed in shift
+# mode alone, since functional mode holds it at 0.
 set_input_delay {*}$core -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
+# Each of scan_en's delays also launches paths to the other clock's flops, which would take the
+# crossings' bound below. They are bounded instead to one period of the clock that they reach, as the
+# delay against that clock times them, and keep the crossings' lack of a hold relation.
+set core_period [get_property [get_clocks core_clk] period]
+set fabric_period [get_property [get_clocks fab_clk] period]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[15]}]

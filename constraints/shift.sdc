@@ -12,5 +12,5 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift mode: every scan flop takes SI and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in shift mode, so that its paths to every scan enable and clock gate test
+# enable are timed against the tester clocks, and both inputs of each scan flop are timed with them.

@@ -174,7 +174,8 @@ uncertainty. Hold counts from the same arrival with no delay on the chip's side.
 register that stands for the mean arrival.
 
 The constraints of both modes give the functional ports the same budgets, which the slow clocks of shift
-mode leave slack. The scan ports take 40% of their clock's period in each mode.
+mode leave slack. The scan ports take 40% of their clock's period in each mode, but for ``scan_en``, which is
+timed in shift mode alone.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +203,7 @@ mode leave slack. The scan ports take 40% of their clock's period in each mode.
      - 400 ps in functional mode, 4,000 ps in shift mode
    * - ``scan_en``
      - both
-     - 364 ps against ``core_clk`` and 400 ps against ``fab_clk`` in functional mode, 4,000 ps against each in
-       shift mode
+     - 4,000 ps against each in shift mode, and none in functional mode, where it is held at 0
 
 The resets are asynchronous and have no budget on the chip's side. Inside the block, the paths of
 ``core_rst_n`` and ``fab_rst_n`` are bounded to 909 ps and 1,000 ps with no hold relation.
@@ -396,6 +396,12 @@ each flop takes its scan input and each clock gate passes its clock whatever its
 To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns, and the ``core_clk`` chains and the
 ``fab_clk`` chain are shifted separately. The scan ports' budgets in shift mode are given under Ports and
 budgets. Capture cycles run with ``scan_en`` at 0 and are timed by the functional mode's constraints.
+
+``scan_en`` changes at most 4,000 ps after a rising edge of the clock, and the next edge of each clock comes
+one shift period of 10 ns after that edge. The shift mode's constraints time ``scan_en`` from there to every
+scan enable and clock gate test enable of each clock by that next edge. So the first capture edge comes at
+least one shift period after the last shift edge, and the first shift edge at least one shift period after
+the last capture edge. The timing models are those of functional mode and have no arc on ``scan_en``.
 
 The chain order file of ``make views`` lists each chain from ``scan_in`` to ``scan_out``, a line per flop with
 its position, clock and name in the netlist, and a last line for the ``scan_out`` port. The scan flop has only
