@@ -210,7 +210,8 @@ dropped and counted as malformed. The IPv4 header checksum is not checked.
 The lookup key of a data packet is its destination address's low 28 bits together with its P_Key. A packet whose
 key is absent from the table, or whose group has a member count of 0, is counted as a miss and sends nothing. A
 packet whose key is held in a slot or stash entry that fails its parity check is dropped and counted as
-``table_parity``. A slot with bad parity that holds another key does not affect the lookup.
+``table_parity``, whatever count the entry holds, because that count cannot be trusted. A slot with bad parity
+that holds another key does not affect the lookup.
 
 Every beat of every packet is accepted at one beat per cycle. ``s_axis_tready`` is low only while the core is in
 reset or clearing its tables after reset. A packet that cannot be held is dropped and counted, never refused with
@@ -219,22 +220,29 @@ reset or clearing its tables after reset. A packet that cannot be held is droppe
 Room for a packet
 -----------------
 
-At the beat that holds its UDP destination port, which is beat 0 for IHL 5 to 7 and beat 1 for IHL 8 to 15,
-every packet that is not found malformed by then takes one record of the four-record packet queue, and a data
-packet also takes ``ceil((total length − H − 28) / 256)`` of the payload buffer's 64 segments of 256 bytes. This
-beat is called the admission beat below. When either is not available, the whole packet is dropped and counted as
-``drop_no_space``. A configuration packet takes a record but no segments. The record is given back when the
-packet's member walk has written its last copy descriptor, or its reply descriptor, into the copy queue, or
-when the packet is dropped or misses. The segments are given back when every copy of the packet has passed copy
-egress. The copy queue holds 8 descriptors (``COPY_QUEUE_DEPTH``), and copy egress holds at most six more, so
-with ``m_axis_tready`` low a walk stops once 14 descriptors wait, and its record stays taken. Segments
-that the packet did not fill are given back at its last beat.
+At the beat that holds its UDP destination port, which is beat 0 for IHL 5 to 7 and beat 1 for IHL 8 to 15, every
+packet that is not found malformed by then takes one record of the four-record packet queue, and a data packet
+also takes ``ceil((total length − H − 28) / 256)`` of the payload buffer's 64 segments of 256 bytes. This beat is
+called the admission beat below. The checks made by then are the version, the IHL, the protocol and the UDP
+destination port, and for a data packet the destination address and whether the total length lies in the range
+that its header length allows. The opcode, the exact payload length, the BTH destination QP and an end before the
+last header byte are checked once the header is complete. When the record or the segments are not available, the
+whole packet is dropped and counted as ``drop_no_space``. A packet that fails only the later checks takes a record
+and segments at its admission beat like any other, is counted as ``drop_no_space`` when there is no room, and
+otherwise gives them back when it is dropped. A configuration packet takes a record but no segments.
+
+The record is given back when the packet's member walk has written its last copy descriptor, or its reply
+descriptor, into the copy queue, or when the packet is dropped or misses. The segments are given back when every
+copy of the packet has passed copy egress. The copy queue holds 8 descriptors (``COPY_QUEUE_DEPTH``). With
+``m_axis_tready`` low, copy egress holds three more when the copy or reply waiting at the port has two or three
+beats (a payload of at most 56 bytes), and two more when it is longer, so a walk stops once 11 descriptors wait
+(``COPY_QUEUE_DEPTH`` + 3), or 10 behind a longer copy (``COPY_QUEUE_DEPTH`` + 2), and its record stays taken.
+Segments that the packet did not fill are given back at its last beat.
 
 Only payload bytes are stored, so a packet uses at least one segment and no more than its payload needs, and the
-segments that it reserved and did not use go back at its last beat. A packet that is dropped after its
-admission beat (a data packet that fails a check in beat 1 or 2, or misses)
-still gives back everything it took, and is counted once, by the first reason found in this order: malformed,
-miss, table parity.
+segments that it reserved and did not use go back at its last beat. A data packet that is dropped after its
+admission beat, because it fails a later check, meets a table parity error or misses, still gives back
+everything it took, and is counted once, by the first reason found in this order: malformed, table parity, miss.
 
 Copies
 ------

@@ -90,13 +90,13 @@ and the feedthrough. Each unit is one module in one file.
      - applies adds, updates and deletes with kick-outs, the in-hand register and the stash, writes member entries, builds replies
    * -
      - ``command_queue``
-     - sixteen commands in flops, reserved at a configuration packet's first beat and committed or discarded at its end
+     - sixteen commands in flops, reserved at a configuration packet's admission beat and committed or discarded at its end
    * -
      - ``cuckoo_ram``
      - wrapper of one table way
    * - ``payload_path``
      - ``header_unit``
-     - port register, header fields of beats 0 to 2, checks, segment need, first-beat reservation, lookup issue
+     - port register, header fields of beats 0 to 2, checks, segment need, reservation at the admission beat, lookup issue
    * -
      - ``ingress_aligner``
      - strips the headers in 4-byte steps so that payload byte 0 lands on row byte 0
