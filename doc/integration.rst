@@ -286,7 +286,7 @@ holds a presented request until ``wqe_req_ready`` and drops ``wqe_req_valid`` at
        delivered in order or lost, never duplicated or corrupted. Requests waiting in the lanes are lost.
      - ``wqe_req_valid`` falls with ``fab_rst_n``. It stays low for at least two ``fab_clk`` edges after
        ``fab_rst_n`` rises and may rise from the third, once a request waits. The FIFO is released after a
-       handshake of at most about 25 ``fab_clk`` cycles.
+       handshake, at most 25 ``fab_clk`` cycles after ``fab_rst_n`` rises.
    * - counters read in the replies
      - All eight are cleared.
      - ``wqe_lost`` counts the requests that the core side discards.

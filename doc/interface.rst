@@ -204,8 +204,9 @@ malformed.
 - ``L`` lies between 0 and 4,096,
 - the packet does not end before its last header byte (byte ``H + 27``, or ``H + 31`` with immediate data).
 
-A packet whose version, IHL or protocol is wrong, or whose UDP destination port is neither 4791 nor 4792, is
-dropped and counted as malformed. The IPv4 header checksum is not checked.
+A packet whose version, IHL or protocol is wrong, whose UDP destination port is neither 4791 nor 4792, or that
+ends before its UDP destination port, is dropped and counted as malformed. The IPv4 header checksum is not
+checked.
 
 The lookup key of a data packet is its destination address's low 28 bits together with its P_Key. A packet whose
 key is absent from the table, or whose group has a member count of 0, is counted as a miss and sends nothing. A
@@ -232,12 +233,13 @@ and segments at its admission beat like any other, is counted as ``drop_no_space
 otherwise gives them back when it is dropped. A configuration packet takes a record but no segments.
 
 The record is given back when the packet's member walk has written its last copy descriptor, or its reply
-descriptor, into the copy queue, or when the packet is dropped or misses. The segments are given back when every
-copy of the packet has passed copy egress. The copy queue holds 8 descriptors (``COPY_QUEUE_DEPTH``). With
-``m_axis_tready`` low, copy egress holds three more when the copy or reply waiting at the port has two or three
-beats (a payload of at most 56 bytes), and two more when it is longer, so a walk stops once 11 descriptors wait
-(``COPY_QUEUE_DEPTH`` + 3), or 10 behind a longer copy (``COPY_QUEUE_DEPTH`` + 2), and its record stays taken.
-Segments that the packet did not fill are given back at its last beat.
+descriptor, into the copy queue, or when the packet is dropped or misses, once its lookup result and its header
+checks are known, in the order of admission. The segments are given back when every copy of the packet has passed
+copy egress. The copy queue holds 8 descriptors (``COPY_QUEUE_DEPTH``). With ``m_axis_tready`` low, copy egress
+holds three more when the copy or reply waiting at the port has two or three beats (a payload of at most 56
+bytes), and two more when it is longer, so a walk stops once 11 descriptors wait (``COPY_QUEUE_DEPTH`` + 3), or 10
+behind a longer copy (``COPY_QUEUE_DEPTH`` + 2), and its record stays taken. Segments that the packet did not fill
+are given back at its last beat.
 
 Only payload bytes are stored, so a packet uses at least one segment and no more than its payload needs, and the
 segments that it reserved and did not use go back at its last beat. A data packet that is dropped after its
@@ -375,7 +377,7 @@ A command has this layout:
    * - 8 to 9
      - add, delete: P_Key
    * - 10 to 11
-     - add: member-list base ``B``, from 0 to 2,047
+     - add: member-list base ``B``, with ``B + N`` at most 2,048
    * - 12
      - add: member count ``N``, from 0 to 64
    * - 4 to 5
@@ -389,13 +391,14 @@ A command has this layout:
    * - others
      - zero
 
-An add of a key that is present replaces that group's base and count in place. An add of a new key places it
-in the table, moving other groups if needed, and is refused with the table unchanged when the table's two-entry
+An add of a key that is present replaces that group's base and count in place. An add of a new key places it in
+the table, moving other groups if needed, and is refused with the table unchanged when the table's two-entry
 overflow stash is already full. An add with ``N`` over 64 or with ``B + N`` over 2,048 is a bad command and
 changes nothing. An add or delete finds its key in a slot whatever that slot's parity, so a slot written with
-inverted parity can be updated or deleted. A member write uses the low 11 bits of its index field. A delete removes the key. A member write writes one member entry. A lookup that overlaps an add
-or delete of the same key finds the group either as it was before the command or as it is after it, never
-absent while it is being moved.
+inverted parity can be updated or deleted. A group keeps its slot's parity when the table moves it. A member write
+uses the low 11 bits of its index field. A delete removes the key. A member write writes one member entry. A
+lookup that overlaps an add or delete of the same key finds the group either as it was before the command or as it
+is after it, never absent while it is being moved.
 
 Replies
 -------
@@ -419,7 +422,8 @@ so the management core may reuse a deleted group's member entries once the reply
    * - 1, ``m_axis_tuser``
      - zero
 
-Both beats have ``m_axis_tkeep`` all ones, and beat 1 carries ``m_axis_tlast``.
+Both beats have ``m_axis_tkeep`` all ones, and beat 1 carries ``m_axis_tlast``. With packet status 2, the command
+count and the command status bytes are not defined.
 
 .. list-table::
    :header-rows: 1
@@ -499,17 +503,24 @@ Order where requests meet
    * - two commands on one key or member entry in one packet or in successive packets
      - applied in order
    * - lookup and add, update or delete of its key
-     - a packet whose first beat is accepted after the reply's first beat has left sees the command. A packet
-       looked up while the command is under way sees the state either before or after it. Which one is free.
+     - a packet whose first beat precedes the configuration packet's first beat sees the state before the command,
+       and a packet whose first beat is accepted after the reply's first beat has left sees the command. A packet
+       looked up while the command is under way sees the state either before or after it, which one is free, but
+       no packet sees an older state than a packet before it.
    * - walk and member write to an entry it reads
-     - the walk reads the old or the new entry, which one is free. The management core writes entries of a live
-       group only after a delete of it has been answered.
+     - the walk of a packet whose first beat is accepted after the reply's first beat has left reads the new
+       entry. An earlier walk reads the old or the new entry, which one is free, but no walk reads an older entry
+       than a walk before it. The management core writes entries of a live group only after a delete of it has
+       been answered.
    * - copies and WQE requests of one QP
      - in packet order, then member-list order
    * - copies of different packets
      - in the order of the packets' first beats
    * - a reply and the copies of earlier data packets
      - the reply leaves after them
+   * - a reply and the copies of later data packets
+     - either order, except that the copies of a packet looked up before the reply's first command took effect
+       leave before the reply
    * - a copy and the freeing of a segment it reads
      - the segment is freed only after every copy has passed it and ingress has written it, so no copy reads
        another packet's data
@@ -534,16 +545,19 @@ the FIFO is either delivered, in order, or lost, since the fabric side learns of
 are cleared. A request already presented on the WQE port is held until ``wqe_req_ready``, since the port
 register belongs to the fabric side.
 
-A fabric reset clears the read side of the FIFO and the WQE port register. ``wqe_req_valid`` falls
-asynchronously with ``fab_rst_n``. While either side is in reset the FIFO is held empty. The core side learns of
-the reset two or three ``core_clk`` cycles later and discards the requests that it had written and not yet seen
-read, together with a request on its way from a lane, counting them in ``wqe_lost``. The core side sees reads
-about four cycles late, so ``wqe_lost`` can also count a few requests that were read, and delivered, just before
-the reset. A request that was held in the port register when the reset came is lost and not counted, because the
-core side had already seen it read. The core side keeps working and fills its lanes, and when they are full,
-copies wait. ``wqe_req_valid`` stays low for at least two ``fab_clk`` edges after ``fab_rst_n`` rises and may
-rise from the third, once a request is waiting. The two sides finish a four-phase handshake on each reset before
-the FIFO pointers are released, which takes at most about 25 ``fab_clk`` cycles.
+A fabric reset clears the read side of the FIFO and the WQE port register. ``wqe_req_valid`` falls asynchronously
+with ``fab_rst_n``. While either side is in reset the FIFO is held empty. The core side learns of the reset two or
+three ``core_clk`` cycles later and discards the requests that it had written and not yet seen read, together with
+a request on its way from a lane, counting them in ``wqe_lost``. A lane sends a request to the FIFO only while the
+FIFO and the request already on its way hold fewer than eight, so one fabric reset adds at most 8 to ``wqe_lost``.
+The core side sees reads about four ``core_clk`` cycles late, so a request that the port register took at one of
+the last two ``fab_clk`` edges before ``fab_rst_n`` fell may be counted too, whether the reset then lost it there
+or it was delivered at the last edge, less than one ``fab_clk`` cycle before the reset. A request taken earlier is
+not counted, whether it was delivered or lost in the port register, because the core side had already seen it
+read. The core side keeps working and fills its lanes, and when they are full, copies wait. ``wqe_req_valid``
+stays low for at least two ``fab_clk`` edges after ``fab_rst_n`` rises and may rise from the third, once a request
+is waiting. The two sides finish a four-phase handshake on each reset before the FIFO pointers are released, and
+after a fabric reset that is at most 25 ``fab_clk`` cycles after ``fab_rst_n`` rises.
 
 The feedthrough has no reset and keeps running through both resets.
 
@@ -565,7 +579,7 @@ Performance
      - one beat per cycle, every cycle
    * - lookups
      - one per two cycles
-   * - first copy, from the first beat accepted to the first beat of the first copy taken, idle block, ``m_axis_tready`` high, IHL 5
+   * - first copy, from the first beat accepted to the first beat of the first copy taken, idle block (every earlier copy, reply and WQE request has left), ``m_axis_tready`` high, IHL 5
      - at most 11 core cycles
    * - the same, IHL 15
      - at most 11 core cycles
