@@ -248,7 +248,8 @@ an entry that still finds its row full goes into a free stash entry.
 A delete clears the slot that holds the key, or releases the stash entry. Adds and deletes match a key whatever
 the slot's parity. A delete that frees a slot while the stash holds an entry arms a retry, which re-inserts one
 stash entry like an add when no configuration packet is waiting, and releases the stash entry at the edge that
-writes it into the table. A retry that ends in the stash again waits for the next delete.
+writes it into the table. Each arming retries every stash entry in use once, entry 0 before entry 1, and an
+entry still in the stash then waits for the next delete.
 
 The engine captures both rows, registers the slot and stash matches in a second step and the whole decision,
 with the victim's row in the other way, in a third, so that every macro pin it drives comes straight from a

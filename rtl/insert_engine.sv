@@ -77,8 +77,10 @@ module insert_engine
   logic [4:0]         command_index;
   logic [15:0][2:0]   status;
   logic               retry_armed;
+  logic               retry_second;
   logic               retry_index;
   logic               retry_pick;
+  logic               retry_go_on;
   logic [1:0]         capture_load;
   logic [1:0]         capture_clk;
   logic [1:0][127:0]  captured;
@@ -196,12 +198,18 @@ module insert_engine
   assign start_delete = command_ready && command_delete;
   assign start_member = command_ready && command_member;
   assign quick_finish = command_ready && !start_add && !start_delete && !start_member;
-  assign start_retry = state == STATE_IDLE && !packet_valid && retry_armed && stash_valid != 2'b00;
-  assign retry_pick = !stash_valid[0];
+  assign start_retry = state == STATE_IDLE && !packet_valid && retry_armed
+                     && (stash_valid[1] || (stash_valid[0] && !retry_second));
+  assign retry_pick = retry_second || !stash_valid[0];
   assign start_reply = state == STATE_IDLE && packet_valid && (packet_status != 2'd0 || command_index == packet_count);
 
   // decision on the captured rows
   assign decide = state == STATE_DECIDE;
+
+  // An arming tries each stash entry in use once, entry 0 before entry 1, so a retry of entry 0 goes on to
+  // entry 1 whether it places its entry or ends in the stash again. Entry 0's retry releases it at its first
+  // write, and an entry that ends in the stash again goes into the free entry 0, so entry 1 is still untried.
+  assign retry_go_on = operation == OPERATION_RETRY && !retry_index && stash_valid[1];
 
   always_comb begin
     write_request = 1'b0;
@@ -249,7 +257,7 @@ module insert_engine
       if (slot_free != 4'd0) begin
         write_index = free_index;
         finish = 1'b1;
-        arm = stash_valid[!retry_index];
+        arm = retry_go_on;
       end else begin
         kick = 1'b1;
       end
@@ -259,9 +267,10 @@ module insert_engine
       if (row_free) begin
         write_request = 1'b1;
         write_index = {target_way, row_free_slot};
-        arm = operation == OPERATION_RETRY && stash_valid != 2'b00;
+        arm = retry_go_on;
       end else if (moves == KICK_LIMIT) begin
         stash_load[stash_free_index] = 1'b1;
+        arm = retry_go_on;
       end else begin
         write_request = 1'b1;
         kick = 1'b1;
@@ -445,6 +454,7 @@ module insert_engine
       target_way <= 1'b0;
       moves <= 6'd0;
       retry_armed <= 1'b0;
+      retry_second <= 1'b0;
       retry_index <= 1'b0;
     end else begin
       case (state)
@@ -510,8 +520,10 @@ module insert_engine
         kicking <= 1'b0;
       end
 
+      // a delete starts an arming at entry 0, and a retry goes on to entry 1
       if (act && arm_decided) begin
         retry_armed <= 1'b1;
+        retry_second <= operation == OPERATION_RETRY;
       end else if (start_retry) begin
         retry_armed <= 1'b0;
       end
