@@ -30,6 +30,9 @@ module member_list
   logic [33:0]   bank_write_data;
   logic [33:0]   bank_read_data [8];
   logic [2:0]    capture_bank;
+  logic          forward_valid;
+  logic [10:0]   forward_index;
+  logic          forward;
   member_entry_t selected_entry;
   logic          capture_enable;
   logic          capture_clk;
@@ -109,8 +112,17 @@ module member_list
     end
   end
 
+  // A walk read of the entry that a write waits to land, or is accepted for in the same cycle, takes the
+  // waiting entry instead of the bank's old word, so no read issued in or after the cycle that accepts the
+  // write sees the old entry. The hit is found in the read's issue cycle, which leaves a single select after the bank
+  // select. The waiting entry cannot change before the capture, since a write lands before the next one is
+  // accepted, and never in a cycle that reads its bank.
+  assign forward_valid = pending_valid | (write_valid & ~clearing);
+  assign forward_index = pending_valid ? pending_index : write_index;
+
   always_ff @(posedge clk) begin
     capture_bank <= read_index[10:8];
+    forward <= forward_valid & (read_index == forward_index);
   end
 
   clock_gate u_capture_gate (
@@ -122,7 +134,7 @@ module member_list
 
   // Parity and the lane decode are taken before the capture register, where the macro path has time to
   // spare, so that the descriptor decision behind it starts from registers.
-  assign selected_entry = bank_read_data[capture_bank];
+  assign selected_entry = forward ? pending_entry : bank_read_data[capture_bank];
 
   always_ff @(posedge capture_clk) begin
     read_qp <= selected_entry.qp;
