@@ -35,6 +35,8 @@ module insert_engine
   input  logic                 member_valid,
   output logic                 command_pop,
   output logic                 command_skip,
+  output logic                 reply_start,
+  input  logic                 reply_hold,
   output logic                 reply_valid,
   input  logic                 reply_ready,
   output reply_t               reply,
@@ -494,7 +496,7 @@ module insert_engine
           end
         end
         default: begin
-          if (reply_ready) begin
+          if (packet_done) begin
             state <= STATE_IDLE;
           end
         end
@@ -541,7 +543,7 @@ module insert_engine
 
   // command status, cleared when the reply is taken
   always_ff @(posedge clk) begin
-    if (reset || (state == STATE_REPLY && reply_ready)) begin
+    if (reset || packet_done) begin
       status <= '0;
       command_index <= 5'd0;
     end else if (start_reply && packet_status != 2'd0) begin
@@ -558,8 +560,11 @@ module insert_engine
   assign command_skip = start_reply && packet_status != 2'd0 && packet_reserved;
 
   // The reply rises at the earliest in the cycle after the packet's last table write, so every lookup that
-  // read the table before that write has its result registered before the reply can be taken.
-  assign reply_valid = state == STATE_REPLY;
+  // read the table before that write has its result registered before the reply can be taken. The packet
+  // context then holds it until every data packet admitted before the reply started has its record in the
+  // packet queue or is dropped, since a record waits for its header checks as well as its lookup result.
+  assign reply_start = start_reply;
+  assign reply_valid = state == STATE_REPLY && !reply_hold;
   assign packet_done = reply_valid && reply_ready;
 
   always_comb begin

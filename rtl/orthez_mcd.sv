@@ -81,6 +81,8 @@ module orthez_mcd #(
   logic         config_end_reserved;
   logic [4:0]   config_end_count;
   logic [15:0]  config_end_tag;
+  logic         reply_start;
+  logic         reply_hold;
   logic         reply_valid;
   logic         reply_ready;
   reply_t       reply;
@@ -126,6 +128,8 @@ module orthez_mcd #(
     .config_end_reserved   (config_end_reserved),
     .config_end_count      (config_end_count),
     .config_end_tag        (config_end_tag),
+    .reply_start           (reply_start),
+    .reply_hold            (reply_hold),
     .reply_valid           (reply_valid),
     .reply_ready           (reply_ready),
     .reply                 (reply),
@@ -172,6 +176,8 @@ module orthez_mcd #(
     .config_end_reserved   (config_end_reserved),
     .config_end_count      (config_end_count),
     .config_end_tag        (config_end_tag),
+    .reply_start           (reply_start),
+    .reply_hold            (reply_hold),
     .record_valid          (record_valid),
     .record                (record),
     .record_done           (record_done),

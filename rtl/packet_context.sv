@@ -40,6 +40,8 @@ module packet_context (
   input  logic         record_done,
   output logic         record_valid,
   output orthez_mcd_pkg::packet_record_t record,
+  input  logic         reply_start,
+  output logic         reply_hold,
 
   output logic         resolve_valid,
   output logic [1:0]   resolve_slot,
@@ -93,6 +95,9 @@ module packet_context (
   logic         consume;
   logic         replicate;
   logic [2:0]   credits;
+  logic         reply_wait [SLOTS];
+  logic         reply_wait_next [SLOTS];
+  logic         reply_hold_next;
 
   assign slot_index = write_pointer;
   assign slot_free = ~busy[write_pointer];
@@ -312,6 +317,33 @@ module packet_context (
   assign record.immediate = slot_immediate_present[resolve_pointer] ? slot_immediate[resolve_pointer] : 32'd0;
   assign record.immediate_present = slot_immediate_present[resolve_pointer];
   assign record.solicited = slot_solicited[resolve_pointer];
+
+  // A reply that starts waits for every data packet admitted before it whose record is not yet in the packet
+  // queue, which takes in every packet that read the table before the reply's first command took effect.
+  // Each waits until it resolves, with its record written or dropped. The hold is registered, so that the
+  // reply's valid only gains a flop input.
+  always_comb begin
+    reply_hold_next = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      reply_wait_next[slot] = (reply_start ? busy[slot] & ~resolved[slot] : reply_wait[slot])
+                            & ~(go & (resolve_pointer == 2'(slot)));
+      reply_hold_next = reply_hold_next | reply_wait_next[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reply_hold <= 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        reply_wait[slot] <= 1'b0;
+      end
+    end else begin
+      reply_hold <= reply_hold_next;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        reply_wait[slot] <= reply_wait_next[slot];
+      end
+    end
+  end
 
   // packet-queue records: taken at admission, returned by replication or at a drop
   assign credit_available = credits != 3'd0;

@@ -39,6 +39,8 @@ module payload_path (
   output logic [4:0]   config_end_count,
   output logic [15:0]  config_end_tag,
 
+  input  logic         reply_start,
+  output logic         reply_hold,
   output logic         record_valid,
   output orthez_mcd_pkg::packet_record_t record,
   input  logic         record_done,
@@ -261,6 +263,8 @@ module payload_path (
     .record_done          (record_done),
     .record_valid         (record_valid),
     .record               (record),
+    .reply_start          (reply_start),
+    .reply_hold           (reply_hold),
     .resolve_valid        (resolve_valid),
     .resolve_slot         (resolve_slot),
     .resolve_count        (resolve_count),
