@@ -40,8 +40,9 @@ found by reading the plan and the requirements, was worked through later and is 
      - A delete or move of a group was answered while a packet to it still waited in the packet queue or was
        part-way through a 64-member walk. The management core then reused the member region, and later copies
        went to another group's QPs.
-     - The reply enters the packet queue as a record with no members, after the commands are written and the
-       lookup pipeline has drained past them, and leaves after every older walk has finished.
+     - The reply enters the packet queue as a record with no members, after the commands are written, the
+       lookup pipeline has drained past them and every data packet admitted before the reply was raised has its
+       record in the packet queue or has been dropped, and leaves after every older walk has finished.
      - bench runs config and changes, the message-level model
      - closed
    * - R4

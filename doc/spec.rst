@@ -114,7 +114,7 @@ and the feedthrough. Each unit is one module in one file.
      - packet queue of four records, member walk, one descriptor per member entry, replies in order
    * -
      - ``member_list``
-     - eight member banks, one bank select and one capture register
+     - eight member banks, one bank select, the waiting member write and one capture register
    * -
      - ``copy_queue``
      - ``COPY_QUEUE_DEPTH`` copy descriptors in flops
@@ -157,7 +157,7 @@ the ``s_axis`` port register, for an IHL 5 packet into an idle block with ``m_ax
    * - E5
      - first member bank samples its address, straight from the result when the packet queue is empty
    * - E6
-     - bank select and capture register
+     - bank select, waiting member write select and capture register
    * - E7
      - first copy descriptor written, or passed straight through the empty copy queue
    * - E8
@@ -259,7 +259,9 @@ because only the engine changes the rows, the in-hand register and the stash. A 
 its key matches, and the key bits then equal the lookup key, so the lookup checks parity over the base, count
 and parity bits together with the key's own parity, one XOR level fewer. The reply of a configuration packet is raised one edge after the edge of its last
 table write, stash change or member write, when every lookup that read before that write has its result
-registered. Commands are decoded as they enter the command queue, so an entry holds 72 bits.
+registered. The packet context then holds it until every data packet admitted before it was raised has its
+record in the packet queue or has been dropped, since a record waits for the packet's header checks as well as
+its lookup result. Commands are decoded as they enter the command queue, so an entry holds 72 bits.
 
 Random fills of the table in the project's unit simulation first refused an add at 829 to 865 keys, 81% to 84%
 of the 1,024 slots, so the planned 768 groups fit with the stash rarely in use.
@@ -314,10 +316,12 @@ Replication
 
 The member walk reads one entry a cycle. The member banks take a one-hot bank select, and the parity check and
 the decode of QP bits 2 to 0 into a one-hot WQE lane are made before the capture register, which stores the
-entry's QP, user flags, a good bit and the lane. That keeps exactly one bank select and one capture register
-between the banks and the descriptor, with about 400 ps of the 909 ps used (synthesized netlist, typical-only
-SRAM view, an estimate). A copy whose lane is full is not written: the walk rewinds to that entry, drops the
-younger reads and reads it again once the lane has room, which costs about three cycles each time.
+entry's QP, user flags, a good bit and the lane. A member write waits in a one-entry register until a cycle in
+which the walk reads no entry of its bank. A walk read of that entry meanwhile takes the waiting entry instead of
+the bank's word, so every read issued from the cycle that accepts the write on sees the new entry. The hit is
+registered in the read's issue cycle, so one bank select, one two-input select and the capture register lie
+between the banks and the descriptor. A copy whose lane is full is not written: the walk rewinds to that entry,
+drops the younger reads and reads it again once the lane has room, which costs about three cycles each time.
 
 The copy queue holds ``COPY_QUEUE_DEPTH`` descriptors, 8 in this build, which brings the block nearest its
 planned 50,000 cells. It is an output register and ``COPY_QUEUE_DEPTH − 1`` entries, each behind its own
