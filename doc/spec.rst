@@ -41,8 +41,10 @@ timing view only, so they are derated by 10%, and every figure of a path that st
 estimate.
 
 The block has two modes. In ``func`` the clocks run at the periods above and ``scan_en`` is held at 0. In
-``shift`` both clocks run at 10 ns from the tester, ``scan_en`` is held at 1, and the chains of each clock are
-shifted separately, so no chain crosses between clocks and no lockup latch is needed.
+``shift`` both clocks run at 10 ns from the tester, ``scan_en`` is 1 while the chains shift, and the chains of
+each clock are shifted separately, so no chain crosses between clocks and no lockup latch is needed. The shift
+mode's constraints leave ``scan_en`` free and time it against both clocks, with 4,000 ps from a clock edge for
+the tester.
 
 The only clock-domain crossing on data is the WQE request FIFO, an eight-entry asynchronous FIFO with Gray
 pointers, each pointer brought across by a two-flop synchronizer. Each side's synchronized reset is brought into

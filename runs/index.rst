@@ -343,3 +343,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0
      - −
      - aa06dfe
+   * - 025 build of the mended RTL (stash retry, member write forwarding, reply hold) with ``scan_en`` timed in shift mode; global route clean, detailed route stopped in iteration 3 with 2,573 violations, no sign-off
+     - detailed route, stopped
+     - +10.3 ps at global route
+     - 0
+     - +10.6 ps at global route
+     - 0
+     - 2,573 after iteration 2
+     - 58.2% at global route
+     - f294afb

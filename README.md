@@ -5,7 +5,7 @@ UD packet's IPv4 group and partition key in a cuckoo table, walks the group's me
 the payload with its GRH to the DMA write engine for every member QP, requesting one receive WQE per copy on
 the fabric clock. It also carries the NIC's 512-bit host write bus and sideband across the block in exactly two
 cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM macros and about 81,000 cells
-after routing.
+after routing in release 1.0.1.
 
 ![orthez_mcd final layout: macros, cells, the two feedthrough register stages and the pins](doc/images/orthez_mcd_layout.png)
 
@@ -22,23 +22,56 @@ Each release is named by its commit. A clone holds no tags, so nothing here reli
 | 1.0 | 8813062 | 015 | first release; its build does not repeat from its own checkout |
 | 1.0.1 | 8582093 | 018, 019, 021 | the same RTL, constraints and floorplan with a corrected flow that one `make signoff` rebuilds from an empty build folder; views and runs/signoff.csv from run 018 |
 
-Main after 1.0.1 works toward release 1.1, which recovers hold, clock tree and power cells on the same RTL,
-outline, floorplan and constraints. Release 1.0.1 stays buildable from its own commit. Since aa06dfe the scan
-chains are cut again after the clock tree from a walk down each clock's tree, and the clock tree stage reads
-its constraints after its placement estimates. On release 1.0.1's placement this took the hold and delay cells
-at the clock tree stage from 8,603 to 5,566 (run 022). `make classify` sorts a database's cells by what they
-serve and `make power-split` splits the sign-off's power by those classes. The state of release 1.1's targets
-is under Release 1.1 below.
+Release 1.0.1 has three faults of the RTL that main mends, and main's layout is not yet signed off, so no
+release holds the mends. Release 1.0.1 stays buildable from its own commit.
 
-## Release 1.1, in progress
+## Main after release 1.0.1
 
-Release 1.1 recovers hold, clock tree and power cells on release 1.0.1's RTL, outline, floorplan and
-constraints. It is not released. The figures below come from one build of aa06dfe (run 023), which cuts the
-scan chains from the clock tree and reads the clock tree stage's constraints after its estimates. Main has
-since moved each chain's ends to the flops nearest its scan pins (f897619) and repairs hold to zero at the clock tree stage
-(656a3db). Those two commits have been judged at the clock tree stage and global route only (run 022).
+Main mends three faults of the RTL (f294afb), which release 1.0.1 still has:
 
-| target | bound | release 1.0.1, run 018 | aa06dfe, run 023 | met |
+- With both stash entries in use, a retry always took entry 0, so the stash could stay full for good and
+  every later add of a new key was refused. Each arming of a retry now tries every stash entry in use once,
+  entry 0 before entry 1.
+- A member write was finished when it was accepted, before it reached its bank, so a later command of the
+  same packet, such as an add of a group over the written entries, could overtake it, and copies went to the
+  entries' old QPs. A walk read of the entry that a write waits to land now takes the waiting entry.
+- A reply could leave before the copies of a data packet that was looked up before its command took effect,
+  since a packet's record waits for its header checks as well as its lookup. The reply is now held until every
+  data packet admitted before it has its record in the packet queue or is dropped.
+
+The bench passes with the mends, with the first copy at 11 cycles and 136 cycles a packet. The bench has no
+test yet that fails on release 1.0.1's RTL for each of these faults, and the sign-off's mutant of the reply
+hold survives it.
+
+Main's shift constraints time `scan_en` (66655ba). Release 1.0.1's held it at 1 by case analysis in shift
+mode and at 0 in functional mode, so no path from the pin was timed. It is now timed against both tester
+clocks with its 4,000 ps budget, and its paths to the other clock's flops are bounded to one period of the
+clock that they reach. On a clock tree database with placement estimates its paths read +4,637 ps of setup at
+SS and +113.8 ps of hold at FF (run 025). The integration manual gives the shift budget and the settling rule
+before a capture edge. The committed views are still release 1.0.1's, whose shift constraint view holds
+`scan_en` at 1.
+
+The interface specification, the specification and the integration manual were corrected where they
+disagreed with the design or left it open: the order of drop reasons, the checks made at the admission beat,
+the descriptors that wait with `m_axis_tready` low, the ordering of replies, lookups and walks, the reset
+figures of the WQE FIFO, and some smaller gaps.
+
+One build of f294afb (run 025) placed, built the clock tree and routed globally with no overflow, at +10.3 ps
+of setup at SS and +10.6 ps of hold at FF, with 76,595 logic cells and 4,871 hold and delay cells after global
+route. Detailed route had 2,573 violations left after its third iteration and was stopped, since the flow could
+not end and be signed off within the session. So the mended RTL has no routed database, no sign-off and no
+views.
+
+Main also holds the hold and clock tree work that followed release 1.0.1, on release 1.0.1's RTL. Since aa06dfe
+the scan chains are cut again after the clock tree from a walk down each clock's tree, and the clock tree
+stage reads its constraints after its placement estimates. On release 1.0.1's placement this took the hold and
+delay cells at the clock tree stage from 8,603 to 5,566 (run 022). `make classify` sorts a database's cells by
+what they serve and `make power-split` splits the sign-off's power by those classes. The figures below come
+from one build of aa06dfe (run 023). Main has since moved each chain's ends to the flops nearest its scan pins
+(f897619) and repairs hold to zero at the clock tree stage (656a3db), which were judged at the clock tree
+stage and global route only (runs 022 and 025).
+
+| figure | aim | release 1.0.1, run 018 | aa06dfe, run 023 | met |
 |---|---|---|---|---|
 | hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022) | no |
 | logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022) | no |
@@ -47,11 +80,16 @@ since moved each chain's ends to the flops nearest its scan pins (f897619) and r
 | `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 338 to 435 ps | yes |
 | port registers about the mean | 45.5 ps | 39.9 ps at SS | 35 ps at SS, 34 ps at FF | yes |
 | scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, cut from the clock tree; shift passes through all 16 | yes |
-| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | not yet |
-| second build with equal digests | equal GDS, netlist, SPEF | runs 018 and 019 | not run | no |
+| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | no |
 
-Open for release 1.1:
+Open on main:
 
+- The three RTL faults need a test each in the bench that fails on release 1.0.1's RTL and passes on main's,
+  and the mutant of the reply hold survives the bench.
+- The mended RTL needs a layout, a full sign-off and new views. Why run 025's global route and detailed route
+  took two to three times run 023's time, with 26,065 violations after the first detailed route iteration,
+  was not traced (run 025).
+- The timing models are those of functional mode and have no arc on `scan_en`.
 - Input port paths are over-repaired for hold. Their hold is checked against one reference register with no
   reconvergence pessimism removed, and the placement estimates misjudge the routed registers' arrival, so in
   release 1.0.1's final database 565 of 869 input ports kept 30 ps or more of hold slack at FF (run 022). In
@@ -123,20 +161,21 @@ classes of the hold buffer in another order. Every instance's preferred access p
 netlist and the shapes are equal (run 020). The flow took 13,149 s (3 hours 39 minutes) alone on this machine,
 and 15,220 s in the first build, which shared the machine with another build for two hours.
 
-Main after 8582093 differs from it in one comment of flow/eco.tcl, in documents, in the bench and in the stage
+Main at 68b3acd differed from 8582093 in one comment of flow/eco.tcl, in documents, in the bench and in the stage
 stamps, which now also hold the sign-off command's SDC procedures that the constraints source, so that a new
 version of them makes the stages from placement on run again. The bench is locked with the pacing part of its
 `backpressure` run (commit 368ffb6), which catches three faults of the model's pacing rule and the payload
 buffer manager's mutant that no other run catches (run 019). One `make signoff`
 from an empty build folder on a clean clone of main (68b3acd) printed SIGNOFF PASS with every own check
 passing (run 021). It gave the GDS, netlist and SPEF digests above, and every figure of the sign-off's report
-but the RTL simulation time and every text report of the flow were equal to the second build's. So the figures
-below stand for main too.
+but the RTL simulation time and every text report of the flow were equal to the second build's. Main has
+since changed the flow, the constraints and the RTL, so the figures below do not stand for it.
 
 ## RTL freeze
 
-The RTL is frozen at commit a05fc32, the command queue correction. Later work changes the bench, the
-constraints and the flow only. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
+Release 1.0.1's RTL is frozen at commit a05fc32, the command queue correction. Main's RTL is frozen at
+f294afb, which adds to it the mends of the stash retry order, the member write forwarding and the reply hold,
+and no layout of it is signed off yet. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
 cell at the flop's D, with the RTL unchanged. The outline is frozen with it: a die of 289.44 x 146.88 um
 (42,513 um2) and a core of 285.12 x 142.56 um at 2.16 um from each edge, which the floorplan script writes as
 fixed figures. The floorplan document gives their derivation.
@@ -144,7 +183,7 @@ fixed figures. The floorplan document gives their derivation.
 ## Targets and results
 
 Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures below are
-release 1.0.1's, from the final database of run 018's build of 67542d9, as `signoff run --release` read them
+release 1.0.1's, on its RTL with the three faults that main mends, from the final database of run 018's build of 67542d9, as `signoff run --release` read them
 at 8582093 with extracted parasitics, unless the row says otherwise. The last column gives release 1.0's
 figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database. The second build
 of 8582093 (run 019) and the build of main (run 021) gave every figure of the sign-off's report again.
@@ -178,6 +217,8 @@ of 8582093 (run 019) and the build of main (run 021) gave every figure of the si
 
 Open:
 
+- Release 1.0.1's RTL has the three faults that main mends (Main after release 1.0.1), and its sign-off
+  times no path from `scan_en`.
 - The databases of two builds differ from global route on where global route's pin access numbered two
   pin access classes of the hold buffer in another order. Every instance's class and preferred access
   points in the final database are equal, but one later table of the database that differs was not
