@@ -30,7 +30,8 @@ Drivers and monitors
    * - port group
      - bench side
    * - ``s_axis``
-     - a queue of packets, sent one beat per cycle unless a run asks for idle cycles inside packets. Data,
+     - a queue of packets, sent one beat per cycle unless a run asks for idle cycles inside packets, at random or
+       as a set number after the first beat. Data,
        ``tkeep``, ``tlast`` and ``tuser`` are random while ``s_axis_tvalid`` is low, ``tuser`` is random on beats
        other than the last, and bytes above ``tkeep`` are random.
    * - ``m_axis``
@@ -96,11 +97,14 @@ while an earlier configuration packet is still unanswered. Every other status is
 
 The traffic of a run never reaches a key or a member entry that an unanswered configuration packet touches, and
 member entries are rewritten only when no group reads them, as the specification asks of the management core.
-The result of every packet is then fixed by the specification. The only exceptions are the ``config`` run's packets
-sent during an update of their own group, which may see the group before or after the update. For such a packet
-the model keeps both member lists, which differ in their first QP. The first copy decides which one the lookup saw,
-and a reply that leaves before any copy means that the lookup saw the update. A packet that saw the group before
-the update must send all its copies before the reply.
+The result of every packet is then fixed by the specification. The only exceptions are packets sent during an
+update of their own group, in the ``config`` and ``changes`` runs, which may see the group before or after the
+update. For such a packet the model keeps both member lists, which differ in their first QP. The list after the
+update holds the member writes that the configuration packet makes ahead of it, since its commands are applied in
+order. The first copy decides which list the lookup saw, and every later copy must follow that list. When the
+update is the packet's first command, a packet that saw the group before it was looked up before the first command
+took effect, so it must send all its copies before the reply, whether its first copy comes before the reply or
+after it.
 
 Runs
 ----
@@ -144,6 +148,15 @@ Runs
        eviction counted in ``drop_miss`` (these packets are unpaced, so the model may let some be dropped for
        room), and the fifth add done
      - table fill, kicks and stash, moves under lookup, R6, add of a stashed group, lookup during an eviction
+   * - ``table``, then its stash retry part
+     - the deletes of every group held, then five groups whose keys share both candidate rows P and five on rows Q,
+       so that stash entry 0 holds a group of rows P and entry 1 one of rows Q. Then six rounds of the delete of a
+       group on rows Q, 600 idle cycles, the add of a group on other rows, the add of a new group on rows Q and the
+       add of another group on other rows, then one packet to every group held
+     - ten adds done and the next refused with status 0x01, and in each round the first add done, the add on
+       rows Q done and the last refused with status 0x01, so that the retry that the delete armed has placed the
+       stashed group of rows Q in the freed slot, and every group held found
+     - stash retry with both stash entries in use
    * - ``config``
      - configuration packets with an error at ``tlast``, eight bytes short, sixteen bytes long, a length that is
        not a whole number of commands, and 17 commands, each carrying an add, a delete and a member write, then
@@ -157,6 +170,15 @@ Runs
        of the member list before or after the update, and before the reply when the packet saw the list before
        it, and the command count and statuses of every reply. Prints how many packets saw each
      - second review case 3, reply after a hit in mid-configuration, errored configuration packet
+   * - ``config``, then its member write part
+     - twelve rounds of one configuration packet that writes a new QP into a free entry of member bank 1, whose
+       old QP was written and answered before, and moves a one-member group onto it, between two deletes of absent
+       keys. An unpaced packet to an eleven-member group in bank 1 follows 8 to 10 cycles after the configuration
+       packet, and one to the moved group 18 to 21 cycles after it, so that the moved group is looked up just after
+       the update and walked right after the eleven reads of the bank
+     - every copy of a packet that saw the group moved goes to the new QP, never the old one, and at least one
+       packet saw it moved before the reply. Prints how many packets saw the group moved and how many saw it before
+     - member write order within a packet
    * - ``headers``
      - IHL 5 to 15, with and without immediate data, pad counts 0 to 3, random lengths and edge lengths, back to
        back, short packets whose lookups fall in adjacent cycles, eight times a three-beat packet with its P_Key
@@ -215,6 +237,12 @@ Runs
      - the reply after all 192 copies, no copy or request to a new member from an old packet, traffic to deleted,
        updated and moved groups
      - R3, reply before a walk
+   * - ``changes``, then its reply order part
+     - a configuration packet of eight deletes of absent keys, then one that moves a four-member group to four
+       other entries, then at once a 76-byte packet to the group whose second beat comes 100 cycles after its first
+     - the packet is looked up before the update and sends its four copies to the old entries, all before the
+       reply
+     - reply after a lookup whose header checks end late
    * - ``parity``
      - a slot and member entries written with inverted parity, an invalid member entry, an entry repaired, a slot
        replaced in place with inverted parity, payloads of up to 1,500 bytes so that void descriptors walk chains of

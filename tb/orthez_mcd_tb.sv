@@ -112,6 +112,7 @@ module orthez_mcd_tb;
     bit tuser;
     bit paced;
     int idle_percent;
+    int first_gap;
   } job_t;
 
   job_t jobs[$];
@@ -321,7 +322,10 @@ module orthez_mcd_tb;
         beat_count = (job.data.size() + 31) / 32;
       end
     end
-    if (job_active && !(beat_index > 0 && $urandom_range(99) < job.idle_percent)) begin
+    if (job_active && beat_index == 1 && job.first_gap > 0) begin
+      job.first_gap--;
+      drive_idle();
+    end else if (job_active && !(beat_index > 0 && $urandom_range(99) < job.idle_percent)) begin
       logic [255:0] beat = random_beat();
       logic [31:0] keep = 0;
       for (int i = 0; i < 32; i++) begin
@@ -336,12 +340,16 @@ module orthez_mcd_tb;
       s_axis_tuser <= (beat_index == beat_count - 1) ? job.tuser : 1'($urandom);
       s_axis_tvalid <= 1;
     end else begin
-      s_axis_tdata <= random_beat();
-      s_axis_tkeep <= $urandom;
-      s_axis_tlast <= 1'($urandom);
-      s_axis_tuser <= 1'($urandom);
-      s_axis_tvalid <= 0;
+      drive_idle();
     end
+  endtask
+
+  task automatic drive_idle();
+    s_axis_tdata <= random_beat();
+    s_axis_tkeep <= $urandom;
+    s_axis_tlast <= 1'($urandom);
+    s_axis_tuser <= 1'($urandom);
+    s_axis_tvalid <= 0;
   endtask
 
   // fabric clock domain
@@ -604,12 +612,14 @@ module orthez_mcd_tb;
     put16(data, header_length + 4, total_length - header_length);
   endfunction
 
-  task automatic push_job(input byte unsigned data[$], input bit tuser, input bit paced, input int idle_percent);
+  task automatic push_job(input byte unsigned data[$], input bit tuser, input bit paced, input int idle_percent,
+                          input int first_gap = 0);
     job_t j;
     j.data = data;
     j.tuser = tuser;
     j.paced = paced;
     j.idle_percent = idle_percent;
+    j.first_gap = first_gap;
     jobs.push_back(j);
   endtask
 
@@ -1032,7 +1042,10 @@ module orthez_mcd_tb;
 
     stashed_group_case();
     eviction_lookup_case();
+    stash_retry_case();
   endtask
+
+  localparam int STASH_RETRY_ROUNDS = 6;
 
   // a key whose two rows differ from those of a key already in the table
   function automatic bit [43:0] key_off_rows(input bit [43:0] held);
@@ -1138,6 +1151,86 @@ module orthez_mcd_tb;
     if (model.last_counters[3] != misses) begin
       fail($sformatf("table: %0d packets missed during or after the eviction", model.last_counters[3] - misses));
     end
+  endtask
+
+
+  // a key whose rows are none of the given keys' rows
+  function automatic bit [43:0] key_off_all_rows(input bit [43:0] held[$]);
+    bit [43:0] key;
+    bit clear;
+    do begin
+      key = random_key();
+      clear = 1;
+      foreach (held[i]) begin
+        if (row_h0(key) == row_h0(held[i]) || row_h1(key) == row_h1(held[i])) begin
+          clear = 0;
+        end
+      end
+    end while (!clear);
+    return key;
+  endfunction
+
+  task automatic expect_add_status(input bit [43:0] key, input int base, input bit [7:0] status, input string what);
+    add_group(key, base, 1);
+    if (model.last_reply_status[0] != status) begin
+      fail($sformatf("table: add of %s answered with status 0x%02h, expected 0x%02h", what, model.last_reply_status[0],
+                     status));
+    end
+  endtask
+
+  // Stash retry with both stash entries in use: five groups on rows P fill them and put one group in stash entry
+  // 0, five on rows Q put one in entry 1. A delete of a Q group frees a slot on rows Q, and the retry that it arms
+  // must place the stashed Q group there, so that an add after 600 idle cycles finds a free stash entry. A new Q
+  // group then fills the stash again. The bench cannot see which Q group is stashed, and the delete of the
+  // stashed one frees its entry at once, so each round deletes another Q group.
+  task automatic stash_retry_case();
+    bit [43:0] p_keys[$];
+    bit [43:0] q_keys[$];
+    bit [43:0] rows[$];
+    bit [43:0] held[$];
+    bit [127:0] commands[$];
+    foreach (model.groups[key]) begin
+      held.push_back(key);
+    end
+    foreach (held[i]) begin
+      commands.push_back(command_delete(held[i]));
+      if (commands.size() == 16 || i == held.size() - 1) begin
+        configure(commands);
+        commands.delete();
+      end
+    end
+
+    p_keys.push_back(random_key());
+    keys_on_rows(p_keys[0], 1, 4, p_keys);
+    q_keys.push_back(key_off_all_rows(p_keys));
+    keys_on_rows(q_keys[0], 1, 4 + STASH_RETRY_ROUNDS, q_keys);
+    rows = p_keys;
+    foreach (q_keys[i]) begin
+      rows.push_back(q_keys[i]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      expect_add_status(p_keys[i], 16 + i, 8'h00, "a group on rows P");
+    end
+    for (int i = 0; i < 5; i++) begin
+      expect_add_status(q_keys[i], 24 + i, 8'h00, "a group on rows Q");
+    end
+    expect_add_status(key_off_all_rows(rows), 30, 8'h01, "a new group with both stash entries in use");
+
+    for (int round = 0; round < STASH_RETRY_ROUNDS; round++) begin
+      configure('{command_delete(q_keys[round])});
+      wait_cycles(600);
+      expect_add_status(key_off_all_rows(rows), 31, 8'h00,
+                        $sformatf("a new group 600 cycles after the delete of group %0d on rows Q, whose retry frees a stash entry",
+                                  round));
+      expect_add_status(q_keys[5 + round], 32, 8'h00, "a new group on rows Q with one stash entry in use");
+      expect_add_status(key_off_all_rows(rows), 33, 8'h01, "a new group with both stash entries in use");
+    end
+
+    // every group held is found
+    foreach (model.groups[key]) begin
+      send_data(data_options(key, $urandom_range(40)));
+    end
+    read_counters();
   endtask
 
   // configuration packets refused whole, command statuses, and the command queue
@@ -1264,6 +1357,70 @@ module orthez_mcd_tb;
 
     commands_in_beat1_case();
     refused_then_good_case(present, absent);
+    member_write_order_case();
+  endtask
+
+  // an unpaced packet whose first beat is offered at a given cycle, with no packet in the way
+  task automatic push_at(input byte unsigned data[$], input longint cycle);
+    while (core_cycle < cycle) begin
+      @(posedge core_clk);
+    end
+    push_job(data, 0, 0, 0);
+  endtask
+
+  // Member write before an update in one packet: a configuration packet writes a new QP into a free entry of
+  // member bank 1 and moves a one-member group onto it, between two deletes of absent keys. A packet to an
+  // eleven-member group in the same bank follows it, then a packet to the moved group, looked up just after the
+  // update, whose walk comes right after the eleven reads of that bank. The first delete puts the member write
+  // inside those reads and the second holds the reply back until the moved group is walked. The entry held an
+  // older QP, written and answered before, so a walk that misses the write is seen. Each round takes other
+  // offsets of the two packets.
+  task automatic member_write_order_case();
+    bit [43:0] busy = random_key();
+    bit [43:0] moved = random_key();
+    int regions[2] = '{272, 288};
+    int after_start = model.races_after;
+    int before_start = model.races_before;
+    int round = 0;
+    write_members(456, 11, 24'h700000);
+    configure('{command_member(regions[1], 24'h2fff00, 8'h22, 1, 0)});
+    add_group(busy, 456, 11);
+    add_group(moved, regions[1], 1);
+    wait_quiet();
+
+    for (int busy_offset = 8; busy_offset <= 10; busy_offset++) begin
+      for (int moved_offset = 18; moved_offset <= 21; moved_offset++) begin
+        int target = regions[round % 2];
+        byte unsigned data[$];
+        bit [15:0] tag;
+        longint start;
+        configure('{command_member(target, 24'h300000 + 24'(16 * round), 8'h33, 1, 0)});
+        wait_quiet();
+        build_config('{command_delete(random_key()), command_member(target, 24'h400000 + 24'(16 * round), 8'h44, 1, 0),
+                       command_add(moved, target, 1, 0), command_delete(random_key())}, 5, 0, 0, 32'he000_0001, data,
+                     tag);
+        model.expect_race(moved, target, 1, tag);
+        start = core_cycle + 2;
+        push_at(data, start);
+        build_data(data_options(busy, 8), data);
+        push_at(data, start + busy_offset);
+        build_data(data_options(moved, 8), data);
+        push_at(data, start + moved_offset);
+        wait_reply(tag);
+        if (model.last_reply_packet_status != 0) begin
+          fail($sformatf("config: member write round %0d answered with packet status %0d", round,
+                         model.last_reply_packet_status));
+        end
+        wait_quiet();
+        round++;
+      end
+    end
+    $display("config: %0d packets to a group moved onto a new member entry saw it moved before the reply, %0d before",
+             model.races_after - after_start, model.races_before - before_start);
+    if (model.races_after == after_start) begin
+      fail("config: no packet saw the moved group before the reply, so the member write order went untested");
+    end
+    read_counters();
   endtask
 
   // Commands counted in beat 1: every IHL from 8 to 15 with every count from 1 to 16, so that the one-command
@@ -1789,6 +1946,40 @@ module orthez_mcd_tb;
       end
     join
     read_counters();
+
+    reply_after_early_lookup_case();
+  endtask
+
+  // Reply after a lookup made before the command: the update of a group to new members waits behind eight commands
+  // of an earlier configuration packet, and a packet to the group follows at once, so that it is looked up before
+  // the update, but sends its second beat only 100 cycles later. The reply must follow that packet's copies.
+  task automatic reply_after_early_lookup_case();
+    bit [43:0] key = random_key();
+    bit [127:0] queued[$];
+    byte unsigned data[$];
+    bit [15:0] tag;
+    int seen_before = model.races_before;
+    write_members(1500, 4, 24'h500000);
+    write_members(1600, 4, 24'h600000);
+    add_group(key, 1500, 4);
+    wait_quiet();
+
+    for (int i = 0; i < 8; i++) begin
+      queued.push_back(command_delete(random_key()));
+    end
+    build_config(queued, 5, 0, 0, 32'he000_0001, data, tag);
+    push_job(data, 0, 1, 0);
+    build_config('{command_add(key, 1600, 4, 0)}, 5, 0, 0, 32'he000_0001, data, tag);
+    model.expect_race(key, 1600, 4, tag);
+    push_job(data, 0, 1, 0);
+    build_data(data_options(key, 24), data);
+    push_job(data, 0, 1, 0, 100);
+    wait_reply(tag);
+    wait_quiet();
+    if (model.last_reply_packet_status != 0 || model.races_before != seen_before + 1) begin
+      fail("changes: the packet behind the update was not looked up before it, so the reply order went untested");
+    end
+    read_counters();
   endtask
 
   // Slots and member entries written with inverted parity, under payloads of up to six segments, so that a void
@@ -2116,6 +2307,7 @@ module orthez_mcd_tb;
     wait_cycles(20);
     read_counters();
   endtask
+
 
   initial begin
     int seed;

@@ -70,9 +70,12 @@ module reference_model;
     longint reply_last;
     int racing_config;
     bit racing;
+    bit race_first_command;
+    bit reply_passed;
     bit saw_after;
     bit [23:0] after_qp[$];
     bit [7:0] after_flags[$];
+    int after_entries[$];
     int after_voids;
   } packet_t;
 
@@ -127,7 +130,7 @@ module reference_model;
   int races_before;
   int races_after;
 
-  // a lookup that the bench sends while a configuration packet changes its group's base or count
+  // lookups that the bench sends while a configuration packet changes their group's base or count
   bit race_armed;
   bit [43:0] race_key;
   int race_base;
@@ -229,6 +232,8 @@ module reference_model;
     p.reply_last = NEVER;
     p.racing_config = -1;
     p.racing = 0;
+    p.race_first_command = 0;
+    p.reply_passed = 0;
     p.saw_after = 0;
     p.received = data.size();
     version = data[0] >> 4;
@@ -344,14 +349,14 @@ module reference_model;
 
     packets.push_back(p);
     if (race_armed && p.kind == KIND_DATA && p.key == race_key) begin
-      race_armed = 0;
       race_start(packets.size() - 1);
     end
     return packets.size() - 1;
   endfunction
 
-  // The packet may see its group before or after the racing command. Both copy lists are kept, and the first
-  // copy, or a reply that leaves before any copy, decides which one the lookup saw.
+  // Each packet to the group until the reply may see it before or after the racing command. Both copy lists are
+  // kept, and the first copy decides which one the lookup saw. The list after the command holds the member
+  // writes that the configuration packet applies ahead of it.
   function automatic void expect_race(input bit [43:0] key, input int base, input int count, input bit [15:0] tag);
     race_armed = 1;
     race_key = key;
@@ -360,26 +365,69 @@ module reference_model;
     race_tag = tag;
   endfunction
 
+  function automatic bit [127:0] config_command(input int index, input int command);
+    bit [127:0] c = 0;
+    for (int j = 0; j < 16; j++) begin
+      c[8 * j +: 8] = packets[index].commands[16 * command + j];
+    end
+    return c;
+  endfunction
+
+  function automatic bit [43:0] command_key(input bit [127:0] c);
+    return {c[35:32], c[47:40], c[55:48], c[63:56], c[71:64], c[79:72]};
+  endfunction
+
   function automatic void race_start(input int packet);
     int config_index = -1;
+    int command = -1;
     for (int k = packets.size() - 1; k >= 0; k--) begin
       if (packets[k].kind == KIND_CONFIG && packets[k].id == race_tag) begin
         config_index = k;
         break;
       end
     end
-    if (config_index < 0 || packets[packet].outcome != OUT_HIT || race_count == 0) begin
+    if (config_index >= 0) begin
+      for (int i = 0; 16 * i + 15 < packets[config_index].commands.size(); i++) begin
+        bit [127:0] c = config_command(config_index, i);
+        if (c[7:0] == 8'h01 && command_key(c) == race_key) begin
+          command = i;
+          break;
+        end
+      end
+    end
+    if (config_index < 0 || command < 0 || packets[packet].outcome != OUT_HIT || race_count == 0) begin
       fail($sformatf("bench sequencing: racing packet id 0x%04h has no configuration packet or no hit before and after",
                      packets[packet].id));
       return;
     end
+
+    // a packet whose first beat comes after the reply's first beat sees the command
+    if (packets[config_index].reply_seen) begin
+      race_armed = 0;
+      return;
+    end
     packets[packet].racing_config = config_index;
+    packets[packet].race_first_command = command == 0;
     packets[packet].after_voids = 0;
     for (int i = 0; i < race_count; i++) begin
       int index = race_base + i;
-      if (member_valid[index] && !member_bad[index]) begin
-        packets[packet].after_qp.push_back(member_qp[index]);
-        packets[packet].after_flags.push_back(member_flags[index]);
+      bit valid = member_valid[index];
+      bit bad = member_bad[index];
+      bit [23:0] qp = member_qp[index];
+      bit [7:0] flags = member_flags[index];
+      for (int j = 0; j < command; j++) begin
+        bit [127:0] c = config_command(config_index, j);
+        if (c[7:0] == 8'h03 && 11'({c[39:32], c[47:40]}) == index) begin
+          valid = c[96];
+          bad = c[8];
+          qp = {c[79:72], c[87:80], c[95:88]};
+          flags = c[71:64];
+        end
+      end
+      if (valid && !bad) begin
+        packets[packet].after_qp.push_back(qp);
+        packets[packet].after_flags.push_back(flags);
+        packets[packet].after_entries.push_back(index);
       end else begin
         packets[packet].after_voids++;
       end
@@ -387,14 +435,27 @@ module reference_model;
     if (packets[packet].after_qp.size() == 0 || packets[packet].after_qp[0] == packets[packet].copy_qp[0]) begin
       fail($sformatf("bench sequencing: racing packet id 0x%04h cannot tell the two states apart", packets[packet].id));
     end
-
-    // a packet whose first beat comes after the reply's first beat sees the command
-    if (packets[config_index].reply_seen) begin
-      return;
-    end
     packets[packet].racing = 1;
     if (frame_active && frame_is_reply && reply_beat0_user[15:0] == race_tag) begin
       race_resolve(packet, 1);
+    end
+  endfunction
+
+  // the first copy of a racing packet shows which list its lookup saw
+  function automatic void race_first_copy(input int packet, input bit [23:0] qp);
+    string where = $sformatf("packet id 0x%04h", packets[packet].id);
+    if (qp == packets[packet].after_qp[0]) begin
+      race_resolve(packet, 1);
+    end else if (qp == packets[packet].copy_qp[0]) begin
+      race_resolve(packet, 0);
+      if (packets[packet].reply_passed && packets[packet].race_first_command) begin
+        fail($sformatf("reply to configuration packet id 0x%04h left before the copies of %s, which was looked up before the packet's first command took effect (its first copy goes to QP 0x%06h of the list before the command)",
+                       packets[packets[packet].racing_config].id, where, qp));
+      end
+    end else begin
+      fail($sformatf("%s: first copy to QP 0x%06h, the first member neither before configuration packet id 0x%04h (QP 0x%06h) nor after it (QP 0x%06h)",
+                     where, qp, packets[packets[packet].racing_config].id, packets[packet].copy_qp[0],
+                     packets[packet].after_qp[0]));
     end
   endfunction
 
@@ -861,7 +922,12 @@ module reference_model;
 
     // sideband
     if (frame_beat == 0 && copy == 0 && packets[index].racing) begin
-      race_resolve(index, user[23:0] == packets[index].after_qp[0]);
+      race_first_copy(index, user[23:0]);
+    end
+    if (frame_beat == 0 && packets[index].saw_after && user[23:0] != packets[index].copy_qp[copy]) begin
+      fail($sformatf("%s: QP 0x%06h, expected QP 0x%06h of member entry %0d as configuration packet id 0x%04h left it",
+                     where, user[23:0], packets[index].copy_qp[copy], packets[index].after_entries[copy],
+                     packets[packets[index].racing_config].id));
     end
     expected_user = 0;
     if (frame_beat == 0) begin
@@ -1037,14 +1103,19 @@ module reference_model;
       last_reply_status[i] = status[i];
     end
 
-    // a packet looked up before the command sends every copy before the reply
+    // A packet that saw the group as it was before the packet's first command sends every copy before the reply.
+    // One that has sent no copy yet is judged by its first copy.
+    if (race_armed && race_tag == packets[index].id) begin
+      race_armed = 0;
+    end
     for (int k = index + 1; k < packets.size(); k++) begin
       if (packets[k].racing_config != index || packets[k].state == STATE_DROPPED) begin
         continue;
       end
       if (packets[k].racing) begin
-        race_resolve(k, 1);
-      end else if (!packets[k].saw_after && packets[k].copies_seen < packets[k].copy_qp.size()) begin
+        packets[k].reply_passed = 1;
+      end else if (!packets[k].saw_after && packets[k].race_first_command
+                   && packets[k].copies_seen < packets[k].copy_qp.size()) begin
         fail($sformatf("%s leaves before copy %0d of packet id 0x%04h, which saw the group before the command",
                        where, packets[k].copies_seen, packets[k].id));
       end
