@@ -39,14 +39,14 @@ Main mends three faults of the RTL (f294afb), which release 1.0.1 still has:
   since a packet's record waits for its header checks as well as its lookup. The reply is now held until every
   data packet admitted before it has its record in the packet queue or is dropped.
 
-The bench passes with the mends, with the first copy at 11 cycles and 136 cycles a packet. The bench has no
-test yet that fails on release 1.0.1's RTL for each of these faults, and the sign-off's mutant of the reply
-hold survives it.
+The bench passes with the mends, with the first copy at 11 cycles and 136 cycles a packet (a5ff995). Its
+`table`, `config` and `changes` runs each end with a part that fails on release 1.0.1's RTL, one for each
+fault, as the verification document lists them.
 
 Main's shift constraints time `scan_en` (66655ba). Release 1.0.1's held it at 1 by case analysis in shift
 mode and at 0 in functional mode, so no path from the pin was timed. It is now timed against both tester
 clocks with its 4,000 ps budget, and its paths to the other clock's flops are bounded to one period of the
-clock that they reach. On a clock tree database with placement estimates its paths read +4,637 ps of setup at
+clock that they reach. On a clock tree database of 33a68ac with placement estimates its paths read +4,637 ps of setup at
 SS and +113.8 ps of hold at FF (run 025). The integration manual gives the shift budget and the settling rule
 before a capture edge. The committed views are still release 1.0.1's, whose shift constraint view holds
 `scan_en` at 1.
@@ -84,8 +84,6 @@ stage and global route only (runs 022 and 025).
 
 Open on main:
 
-- The three RTL faults need a test each in the bench that fails on release 1.0.1's RTL and passes on main's,
-  and the mutant of the reply hold survives the bench.
 - The mended RTL needs a layout, a full sign-off and new views. Why run 025's global route and detailed route
   took two to three times run 023's time, with 26,065 violations after the first detailed route iteration,
   was not traced (run 025).
