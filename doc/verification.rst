@@ -404,6 +404,12 @@ output in any run that fits the bench's time, for the reasons given.
 The ``payload_buffer_manager.sv`` mutant that inverts a segment's hold flag when a lookup result comes in a
 pop's cycle survived every run until the pacing part was added, which catches it.
 
+One more survivor does change outputs, and the bench misses it. The ``packet_context.sv`` mutant that holds one
+slot's reply wait bit at 0 lets a reply pass a packet in that slot whose record waits for its header checks. The
+reply order part of the ``changes`` run sends one such packet, and the slot it takes depends on the records
+taken before it, so the part catches the fault only when that packet falls in the mutated slot. The part needs
+to send its late packet once in each of the four slots.
+
 State
 -----
 

@@ -41,7 +41,9 @@ Main mends three faults of the RTL (f294afb), which release 1.0.1 still has:
 
 The bench passes with the mends, with the first copy at 11 cycles and 136 cycles a packet (a5ff995). Its
 `table`, `config` and `changes` runs each end with a part that fails on release 1.0.1's RTL, one for each
-fault, as the verification document lists them.
+fault, as the verification document lists them. The sign-off's mutant 101, which takes away the reply hold of
+one packet-context slot, survives the bench (CI on a5ff995), since the reply order part's late packet need not
+fall in that slot.
 
 Main's shift constraints time `scan_en` (66655ba). Release 1.0.1's held it at 1 by case analysis in shift
 mode and at 0 in functional mode, so no path from the pin was timed. It is now timed against both tester
@@ -84,6 +86,8 @@ stage and global route only (runs 022 and 025).
 
 Open on main:
 
+- Mutant 101 (the reply hold of one packet-context slot taken away) survives the bench. The reply order part
+  of the `changes` run needs to put its late packet in each of the four slots.
 - The mended RTL needs a layout, a full sign-off and new views. Why run 025's global route and detailed route
   took two to three times run 023's time, with 26,065 violations after the first detailed route iteration,
   was not traced (run 025).
