@@ -238,10 +238,11 @@ Runs
        updated and moved groups
      - R3, reply before a walk
    * - ``changes``, then its reply order part
-     - a configuration packet of eight deletes of absent keys, then one that moves a four-member group to four
-       other entries, then at once a 76-byte packet to the group whose second beat comes 100 cycles after its first
-     - the packet is looked up before the update and sends its four copies to the old entries, all before the
-       reply
+     - eight rounds of a configuration packet of eight deletes of absent keys, then one that moves a four-member
+       group to four other entries, then at once a 76-byte packet to the group whose second beat comes 100 cycles
+       after its first. In the first four rounds a packet to the group goes ahead of the three
+     - in each round the packet is looked up before the update and sends its four copies to the old entries, all
+       before the reply
      - reply after a lookup whose header checks end late
    * - ``parity``
      - a slot and member entries written with inverted parity, an invalid member entry, an entry repaired, a slot
@@ -303,6 +304,34 @@ Each check that these cases added was seen to fail once, in a copy of the bench 
 with one fault switched on at a time: the model given the wrong member list for the update, the reply order
 check applied to a packet that saw the update, one delete of the stashed-row groups left out, the eviction's
 miss count off by one, and h1 computed with the polynomial 0x1B, after which the seventh add was accepted.
+
+Stash retry, member write order and reply order
+-----------------------------------------------
+
+Three parts of the ``table``, ``config`` and ``changes`` runs each show one rule that the RTL of commit 33a68ac
+breaks. The design stands with its default copy queue of 8 descriptors, and each part is timed for it.
+
+- Stash retry with both stash entries in use: ``table``, last. Rows P are filled first, so stash entry 0 holds a
+  group of rows P, whose rows stay full, and only the group of rows Q in entry 1 can take the freed slot. The
+  specification (section Group table) has each arming of a retry try every stash entry in use once, entry 0
+  first. The bench cannot see which group of rows Q is in the stash, and the delete of that group frees its
+  entry without a retry, so each of the six rounds deletes another group of rows Q. On that RTL the part fails at
+  seeds 1 to 20, in the first round at 19 of them and in the third at seed 3.
+- Member write before an update in one packet: ``config``, last. Copy egress takes at most one descriptor in two
+  cycles, so after the copy queue has drained a walk reads its member bank in every cycle for only about a dozen
+  reads. The member write must fall inside such a run of reads of its bank and the moved group's walk must end
+  it. The first delete of the configuration packet puts the member write after the start of the eleven-member
+  walk, and the second holds the reply back until the moved group has been walked. Without the second delete the
+  reply comes between the two walks, and no round failed on that RTL. With it, the first round fails on that RTL
+  at seeds 1 to 12, and 8 of 12 rounds fail when each is run alone.
+- Reply after a lookup whose header checks end late: ``changes``, last. The update waits behind the eight deletes
+  of the packet before it, so the packet to the group is looked up some 50 cycles before the update, and its
+  header checks end only with its second beat, 100 cycles after its first. A round fails when the packet sees the
+  group after the update, since the order would then go untested. The packet takes one of the four
+  packet-context records in turn, and the reply waits on each record by a bit of its own. A round takes a fixed
+  number of records, so the extra packet of the first four rounds puts the late packet in each of the four
+  records in one half of the rounds, whether that number is even or odd. On that RTL the part fails in its first
+  round at seed 1.
 
 Readings of the specification
 -----------------------------
@@ -404,11 +433,10 @@ output in any run that fits the bench's time, for the reasons given.
 The ``payload_buffer_manager.sv`` mutant that inverts a segment's hold flag when a lookup result comes in a
 pop's cycle survived every run until the pacing part was added, which catches it.
 
-One more survivor does change outputs, and the bench misses it. The ``packet_context.sv`` mutant that holds one
-slot's reply wait bit at 0 lets a reply pass a packet in that slot whose record waits for its header checks. The
-reply order part of the ``changes`` run sends one such packet, and the slot it takes depends on the records
-taken before it, so the part catches the fault only when that packet falls in the mutated slot. The part needs
-to send its late packet once in each of the four slots.
+The ``packet_context.sv`` mutant that holds one slot's reply wait bit at 0 survived until the reply order part
+of the ``changes`` run sent its late packet in eight rounds, which put it in each of the four slots. Outside
+the sign-off, each of the four variants of that mutant, one for each slot, failed the ``changes`` run in a
+reply order round.
 
 State
 -----
@@ -429,3 +457,16 @@ RTL returns it a few cycles after, so a release delayed by less than about 20 cy
 first fault rests on about five segments of a miss still being held at the sure time. It sends IHL 5 headers
 only, so admission at beat 1 and frames that end early are never the limiting case, and the third fault shows
 only where four drops come in a row.
+
+The stash retry part of the ``table`` run, the member write part of the ``config`` run and the reply order part of
+the ``changes`` run were added after run 023's sign-off. With the RTL of 33a68ac the sign-off's bench group fails
+the ``table``, ``config`` and ``changes`` runs in those parts and passes the other nine. With main's RTL it passes
+all twelve, and its mutant group catches 28 of 30 mutants over all and 17 of 20 in control logic, each survivor
+being one of the five listed above. The gate-level and coverage groups have not yet been run with the new parts.
+
+These parts have limits too. The stash retry part shows the fault only in a round whose delete frees a slot, so it
+rests on six rounds. The member write part is fitted to the present timing of the member walk, the copy queue and
+the insert engine, and a shift of a few cycles in any of them can move the runs of reads away from the write. It
+writes one member entry before the update, so the case of several writes, where each waits for the one before it,
+is not shown. The reply order part has one timing, and fails rather than pass when the packet sees the group after
+the update.

@@ -1045,8 +1045,6 @@ module orthez_mcd_tb;
     stash_retry_case();
   endtask
 
-  localparam int STASH_RETRY_ROUNDS = 6;
-
   // a key whose two rows differ from those of a key already in the table
   function automatic bit [43:0] key_off_rows(input bit [43:0] held);
     bit [43:0] key;
@@ -1153,7 +1151,6 @@ module orthez_mcd_tb;
     end
   endtask
 
-
   // a key whose rows are none of the given keys' rows
   function automatic bit [43:0] key_off_all_rows(input bit [43:0] held[$]);
     bit [43:0] key;
@@ -1177,6 +1174,8 @@ module orthez_mcd_tb;
                      status));
     end
   endtask
+
+  localparam int STASH_RETRY_ROUNDS = 6;
 
   // Stash retry with both stash entries in use: five groups on rows P fill them and put one group in stash entry
   // 0, five on rows Q put one in entry 1. A delete of a Q group frees a slot on rows Q, and the retry that it arms
@@ -1220,9 +1219,8 @@ module orthez_mcd_tb;
       configure('{command_delete(q_keys[round])});
       wait_cycles(600);
       expect_add_status(key_off_all_rows(rows), 31, 8'h00,
-                        $sformatf("a new group 600 cycles after the delete of group %0d on rows Q, whose retry frees a stash entry",
-                                  round));
-      expect_add_status(q_keys[5 + round], 32, 8'h00, "a new group on rows Q with one stash entry in use");
+                        $sformatf("a new group 600 cycles after the delete of group %0d of rows Q", round));
+      expect_add_status(q_keys[5 + round], 32, 8'h00, "a new group on rows Q");
       expect_add_status(key_off_all_rows(rows), 33, 8'h01, "a new group with both stash entries in use");
     end
 
@@ -1372,9 +1370,9 @@ module orthez_mcd_tb;
   // member bank 1 and moves a one-member group onto it, between two deletes of absent keys. A packet to an
   // eleven-member group in the same bank follows it, then a packet to the moved group, looked up just after the
   // update, whose walk comes right after the eleven reads of that bank. The first delete puts the member write
-  // inside those reads and the second holds the reply back until the moved group is walked. The entry held an
-  // older QP, written and answered before, so a walk that misses the write is seen. Each round takes other
-  // offsets of the two packets.
+  // inside those reads, and the second holds the reply back until the moved group is walked, since a reply
+  // between the two walks lets the write land first. The entry held an older QP, written and answered before, so
+  // a walk that misses the write is seen. Each round takes other offsets of the two packets.
   task automatic member_write_order_case();
     bit [43:0] busy = random_key();
     bit [43:0] moved = random_key();
@@ -1953,31 +1951,47 @@ module orthez_mcd_tb;
   // Reply after a lookup made before the command: the update of a group to new members waits behind eight commands
   // of an earlier configuration packet, and a packet to the group follows at once, so that it is looked up before
   // the update, but sends its second beat only 100 cycles later. The reply must follow that packet's copies.
+  // A packet takes one of four packet-context records in turn, and a round takes a fixed number of them, so the
+  // first four rounds send one more packet ahead of the case and the last four none. Whether that number is even
+  // or odd, one half of the rounds puts the late packet in each of the four records.
   task automatic reply_after_early_lookup_case();
+    for (int round = 0; round < 8; round++) begin
+      reply_after_early_lookup_round(round, round < 4);
+    end
+  endtask
+
+  task automatic reply_after_early_lookup_round(input int round, input bit extra_packet);
     bit [43:0] key = random_key();
+    int old_base = 1400 + 8 * round;
+    int new_base = 1600 + 8 * round;
     bit [127:0] queued[$];
     byte unsigned data[$];
     bit [15:0] tag;
     int seen_before = model.races_before;
-    write_members(1500, 4, 24'h500000);
-    write_members(1600, 4, 24'h600000);
-    add_group(key, 1500, 4);
+    write_members(old_base, 4, 24'h500000);
+    write_members(new_base, 4, 24'h600000);
+    add_group(key, old_base, 4);
     wait_quiet();
+    if (extra_packet) begin
+      send_data(data_options(key, 24));
+      wait_quiet();
+    end
 
     for (int i = 0; i < 8; i++) begin
       queued.push_back(command_delete(random_key()));
     end
     build_config(queued, 5, 0, 0, 32'he000_0001, data, tag);
     push_job(data, 0, 1, 0);
-    build_config('{command_add(key, 1600, 4, 0)}, 5, 0, 0, 32'he000_0001, data, tag);
-    model.expect_race(key, 1600, 4, tag);
+    build_config('{command_add(key, new_base, 4, 0)}, 5, 0, 0, 32'he000_0001, data, tag);
+    model.expect_race(key, new_base, 4, tag);
     push_job(data, 0, 1, 0);
     build_data(data_options(key, 24), data);
     push_job(data, 0, 1, 0, 100);
     wait_reply(tag);
     wait_quiet();
     if (model.last_reply_packet_status != 0 || model.races_before != seen_before + 1) begin
-      fail("changes: the packet behind the update was not looked up before it, so the reply order went untested");
+      fail($sformatf("changes: in reply order round %0d the packet behind the update was not looked up before it, so the reply order went untested",
+                     round));
     end
     read_counters();
   endtask
@@ -2307,7 +2321,6 @@ module orthez_mcd_tb;
     wait_cycles(20);
     read_counters();
   endtask
-
 
   initial begin
     int seed;

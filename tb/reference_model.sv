@@ -443,19 +443,22 @@ module reference_model;
 
   // the first copy of a racing packet shows which list its lookup saw
   function automatic void race_first_copy(input int packet, input bit [23:0] qp);
-    string where = $sformatf("packet id 0x%04h", packets[packet].id);
+    bit [15:0] id = packets[packet].id;
+    bit [15:0] config_id = packets[packets[packet].racing_config].id;
     if (qp == packets[packet].after_qp[0]) begin
       race_resolve(packet, 1);
     end else if (qp == packets[packet].copy_qp[0]) begin
       race_resolve(packet, 0);
       if (packets[packet].reply_passed && packets[packet].race_first_command) begin
-        fail($sformatf("reply to configuration packet id 0x%04h left before the copies of %s, which was looked up before the packet's first command took effect (its first copy goes to QP 0x%06h of the list before the command)",
-                       packets[packets[packet].racing_config].id, where, qp));
+        fail({$sformatf("reply to configuration packet id 0x%04h left before the copies of packet id 0x%04h, ",
+                        config_id, id),
+              "which was looked up before the packet's first command took effect ",
+              $sformatf("(first copy to QP 0x%06h of the list before the command)", qp)});
       end
     end else begin
-      fail($sformatf("%s: first copy to QP 0x%06h, the first member neither before configuration packet id 0x%04h (QP 0x%06h) nor after it (QP 0x%06h)",
-                     where, qp, packets[packets[packet].racing_config].id, packets[packet].copy_qp[0],
-                     packets[packet].after_qp[0]));
+      fail({$sformatf("packet id 0x%04h: first copy to QP 0x%06h, which is the group's first member neither ", id, qp),
+            $sformatf("before configuration packet id 0x%04h (QP 0x%06h) nor after it (QP 0x%06h)", config_id,
+                      packets[packet].copy_qp[0], packets[packet].after_qp[0])});
     end
   endfunction
 
