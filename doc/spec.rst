@@ -322,7 +322,10 @@ entry's QP, user flags, a good bit and the lane. A member write waits in a one-e
 which the walk reads no entry of its bank. A walk read of that entry meanwhile takes the waiting entry instead of
 the bank's word, so every read issued from the cycle that accepts the write on sees the new entry. The hit is
 registered in the read's issue cycle, so one bank select, one two-input select and the capture register lie
-between the banks and the descriptor. A copy whose lane is full is not written: the walk rewinds to that entry,
+between the banks and the descriptor. On run 026's routed database before its ECO, at SS with extracted
+parasitics, the worst such path runs to the capture register's good bit through the parity tree. It takes 777 ps
+from the macro's clock pin, of which the macro's typical-only model gives 240 ps, and meets its edge by 20 ps.
+The figure is an estimate. A copy whose lane is full is not written: the walk rewinds to that entry,
 drops the younger reads and reads it again once the lane has room, which costs about three cycles each time.
 
 The copy queue holds ``COPY_QUEUE_DEPTH`` descriptors, 8 in this build, which brings the block nearest its

@@ -462,7 +462,9 @@ The stash retry part of the ``table`` run, the member write part of the ``config
 the ``changes`` run were added after run 023's sign-off. With the RTL of 33a68ac the sign-off's bench group fails
 the ``table``, ``config`` and ``changes`` runs in those parts and passes the other nine. With main's RTL it passes
 all twelve, and its mutant group catches 28 of 30 mutants over all and 17 of 20 in control logic, each survivor
-being one of the five listed above. The gate-level and coverage groups have not yet been run with the new parts.
+being one of the five listed above. In CI on a clean clone of 58de8f2 the coverage group covered all 1,247
+lines and 648 branches. The gate-level group has not yet been run with the new parts, since no final netlist of
+the mended RTL exists.
 
 These parts have limits too. The stash retry part shows the fault only in a round whose delete frees a slot, so it
 rests on six rounds. The member write part is fitted to the present timing of the member walk, the copy queue and

@@ -352,3 +352,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 2,573 after iteration 2
      - 58.2% at global route
      - f294afb
+   * - 026 build of the mended RTL's stage inputs: detailed route ended with no violation after seven iterations, the ECO still routing its second round at the landing time, no sign-off
+     - ECO, unfinished
+     - −26.5 ps routed, before the ECO
+     - −231.7 ps
+     - −1.7 ps routed, before the ECO
+     - 0
+     - 0 after detailed route
+     - −
+     - 79dd27b

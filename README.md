@@ -39,30 +39,33 @@ Main mends three faults of the RTL (f294afb), which release 1.0.1 still has:
   since a packet's record waits for its header checks as well as its lookup. The reply is now held until every
   data packet admitted before it has its record in the packet queue or is dropped.
 
-The bench passes with the mends, with the first copy at 11 cycles and 136 cycles a packet (a5ff995). Its
-`table`, `config` and `changes` runs each end with a part that fails on release 1.0.1's RTL, one for each
-fault, as the verification document lists them. The sign-off's mutant 101, which takes away the reply hold of
-one packet-context slot, survives the bench (CI on a5ff995), since the reply order part's late packet need not
-fall in that slot.
+The bench passes with the mends, with the first copy at 11 cycles and 136 cycles a packet. Its `table`,
+`config` and `changes` runs each end with a part that fails on release 1.0.1's RTL, one for each fault, as the
+verification document lists them. The reply order part sends its late packet in eight rounds, so that it lands
+in each of the four packet-context records, and the sign-off's mutant 101, which takes away one record's reply
+hold, is caught (58de8f2). With the new parts, lines and branches are covered at 100% and the mutants reach 28
+of 30 over all and 17 of 20 in control logic (CI on a clean clone of 58de8f2).
 
 Main's shift constraints time `scan_en` (66655ba). Release 1.0.1's held it at 1 by case analysis in shift
 mode and at 0 in functional mode, so no path from the pin was timed. It is now timed against both tester
 clocks with its 4,000 ps budget, and its paths to the other clock's flops are bounded to one period of the
-clock that they reach. On a clock tree database of 33a68ac with placement estimates its paths read +4,637 ps of setup at
-SS and +113.8 ps of hold at FF (run 025). The integration manual gives the shift budget and the settling rule
-before a capture edge. The committed views are still release 1.0.1's, whose shift constraint view holds
-`scan_en` at 1.
+clock that they reach. On run 026's routed database before its ECO, with extracted parasitics, its paths read
++4,570.9 ps of setup at SS and +94.1 ps of hold at FF. The integration manual gives the shift budget and the
+settling rule before a capture edge. The committed views are still release 1.0.1's, whose shift constraint
+view holds `scan_en` at 1.
 
 The interface specification, the specification and the integration manual were corrected where they
 disagreed with the design or left it open: the order of drop reasons, the checks made at the admission beat,
 the descriptors that wait with `m_axis_tready` low, the ordering of replies, lookups and walks, the reset
 figures of the WQE FIFO, and some smaller gaps.
 
-One build of f294afb (run 025) placed, built the clock tree and routed globally with no overflow, at +10.3 ps
-of setup at SS and +10.6 ps of hold at FF, with 76,595 logic cells and 4,871 hold and delay cells after global
-route. Detailed route had 2,573 violations left after its third iteration and was stopped, since the flow could
-not end and be signed off within the session. So the mended RTL has no routed database, no sign-off and no
-views.
+A build of the mended RTL's stage inputs from an empty build folder on a clean clone of 79dd27b (run 026)
+placed, built the clock tree and routed globally with no overflow, at +10.3 ps of setup at SS and +10.6 ps of
+hold at FF after global route, with 76,595 logic cells. Detailed route ended with no violation after seven
+iterations in 8,040 s, more than twice run 023's time. The ECO began at -26.5 ps of setup at SS and -1.7 ps of
+hold at FF, and at the landing time it was still routing its second round after DRT-1231 had stopped the first
+attempt. So the mended RTL has a routed database, pictured in runs/026-layout.png, but no final database, no
+sign-off and no views. Run 025's build of the same stage inputs had been stopped in detailed route.
 
 Main also holds the hold and clock tree work that followed release 1.0.1, on release 1.0.1's RTL. Since aa06dfe
 the scan chains are cut again after the clock tree from a walk down each clock's tree, and the clock tree
@@ -70,13 +73,13 @@ stage reads its constraints after its placement estimates. On release 1.0.1's pl
 delay cells at the clock tree stage from 8,603 to 5,566 (run 022). `make classify` sorts a database's cells by
 what they serve and `make power-split` splits the sign-off's power by those classes. The figures below come
 from one build of aa06dfe (run 023). Main has since moved each chain's ends to the flops nearest its scan pins
-(f897619) and repairs hold to zero at the clock tree stage (656a3db), which were judged at the clock tree
-stage and global route only (runs 022 and 025).
+(f897619) and repairs hold to zero at the clock tree stage (656a3db). These were judged at the clock tree
+stage and global route (runs 022 and 025) and routed in run 026, whose ECO did not end within the session.
 
 | figure | aim | release 1.0.1, run 018 | aa06dfe, run 023 | met |
 |---|---|---|---|---|
-| hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022) | no |
-| logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022) | no |
+| hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022); 4,871 after global route of the mended RTL (run 025) | no |
+| logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022); 76,595 after global route of the mended RTL (run 026) | no |
 | power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | yes |
 | setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | yes |
 | `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 338 to 435 ps | yes |
@@ -86,20 +89,34 @@ stage and global route only (runs 022 and 025).
 
 Open on main:
 
-- Mutant 101 (the reply hold of one packet-context slot taken away) survives the bench. The reply order part
-  of the `changes` run needs to put its late packet in each of the four slots.
-- The mended RTL needs a layout, a full sign-off and new views. Why run 025's global route and detailed route
-  took two to three times run 023's time, with 26,065 violations after the first detailed route iteration,
-  was not traced (run 025).
+- The mended RTL needs an ended ECO, a final database, a full sign-off and new views. Run 026's routed
+  database was built, and its ECO was still routing its second round at the landing time.
+- Main has no release. One `make signoff` from an empty build folder takes at least five hours from run 026's
+  stage times, more than a session leaves beside the other work, and the second build that run 026 started
+  as one was stopped at detailed route.
+- Why global route's setup repair and detailed route take two to three times run 023's time for the mended
+  RTL was not traced (runs 025 and 026). Global route begins at -245.1 ps of setup at SS over 814 endpoints.
+- DRT-1231 stopped the ECO's first changed-net route of round 2 in run 026 as in release 1.0.1's builds, at
+  `u_replication.u_fanout_expander.u_packet_queue.g_slot[2].slot_record[105]$_DFF_P_/SE`, and its cause is
+  not found.
 - The timing models are those of functional mode and have no arc on `scan_en`.
+- The bench's three fault parts have limits, which the verification document lists: the stash retry part
+  rests on six rounds, the member write part is fitted to the present pipeline timing and writes one entry,
+  and the reply order part has one timing. The reference model takes a configuration packet to hold its
+  record until about 16 cycles before its reply, which is wrong when the reply waits behind many copies.
+- From reading the RTL for the mends: a reply's snapshot also holds it for packets admitted after its
+  command's first write, which is later than the rule needs, and `retry_armed` can stay set with nothing left
+  to try, so that a later add that lands in the stash starts a retry without a delete. Neither was changed.
+- The Murphi models were not updated for the mends and `make model` was not run. The table model still
+  retries the first valid stash entry alone, and the message model makes a lookup's result and its record
+  one step, so neither can show the stash retry or the reply order fault.
 - Input port paths are over-repaired for hold. Their hold is checked against one reference register with no
   reconvergence pessimism removed, and the placement estimates misjudge the routed registers' arrival, so in
   release 1.0.1's final database 565 of 869 input ports kept 30 ps or more of hold slack at FF (run 022). In
   run 023's, 254 of the 970 endpoints behind input ports still did (run 023).
 - The ECO's first fallback ran once, on a copy of run 023's routed database with the changed-net route
   stopped by a stand-in. It routed every signal net with no marker, and the ECO then ended at +4.9 ps of hold
-  at FF, 0.1 ps under its aim (run 024). The last fallback has not run. DRT-1231 did not occur in run 023,
-  whose chains differ, and its cause in release 1.0.1's builds is not found.
+  at FF, 0.1 ps under its aim (run 024). The last fallback has not run.
 - The dummy loads stay. Without them the clock tree stage's skew at SS rose from 87 to 91 ps and it added 53
   hold buffers, for 316 fewer logic cells (run 022). They were not judged one by one.
 - The gate copies stay. With 24 flops a copy instead of 16, 122 fewer copies were made, since the 12 um span
@@ -176,8 +193,8 @@ since changed the flow, the constraints and the RTL, so the figures below do not
 ## RTL freeze
 
 Release 1.0.1's RTL is frozen at commit a05fc32, the command queue correction. Main's RTL is frozen at
-f294afb, which adds to it the mends of the stash retry order, the member write forwarding and the reply hold,
-and no layout of it is signed off yet. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
+f294afb, which adds to it the mends of the stash retry order, the member write forwarding and the reply hold.
+Run 026 routed it, and no layout of it is signed off yet. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
 cell at the flop's D, with the RTL unchanged. The outline is frozen with it: a die of 289.44 x 146.88 um
 (42,513 um2) and a core of 285.12 x 142.56 um at 2.16 um from each edge, which the floorplan script writes as
 fixed figures. The floorplan document gives their derivation.
