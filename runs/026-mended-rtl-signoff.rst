@@ -49,13 +49,23 @@ at the lowest priority from 18:22 and held stopped from 19:03, and CI at the low
      - 439 s, 2.1 GB
 
 Placement, the clock tree and global route printed run 025's lines, and their databases through the clock tree
-have the digests of the second build's. Global route's setup repair cleared 814 endpoints from -245.1 ps in
-1,200 moves and took most of the stage's hour, where run 023's global route of the unmended RTL needed far
-less. Both this run and run 025 shared the machine during global route, so how much of the hour is the load's
-was not measured::
+have the digests of the second build's. Global route took most of its hour in setup repair. Its first line
+reads the design before the slew repair, and the setup repair then began at -116.0 ps over 814 endpoints::
 
     grt: before repair, slow setup WNS -245.1 ps TNS -19301.5 ps hold WNS 11.7 ps, fast setup WNS -166.2 ps TNS -166.2 ps hold WNS -23.9 ps
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -115.967 |    -6173.5 |   -11261.4 |    814 | counter_values\[117\]$_SDFFE_PP0P_/D
+          97* |       0 |      90 |        2 |      0 |     4 |    +0.0% |  -20.805 |    -2045.4 |    -2824.3 |    814 | u_payload_path.u_context.slot_length\[2\]\[2\]$_DFFE_PP_/D
+         698* |       2 |     357 |       18 |      0 |    16 |    +0.0% |  -12.048 |     -848.3 |     -132.4 |    814 | u_payload_path.u_copy_egress.reader_segment\[5\]$_DFF_P_/D
+        1200* |       3 |     401 |       18 |      1 |    17 |    +0.0% |   -1.337 |     -793.3 |       -1.3 |    814 | u_payload_path.first_free_segment...
     grt: after repair, slow setup WNS 10.3 ps TNS 0.0 ps hold WNS 26.9 ps, fast setup WNS 110.8 ps TNS 0.0 ps hold WNS 10.6 ps
+
+The repair had the worst slack within 21 ps of zero by its iteration 97 and then spent about 1,100 iterations
+on the last 20 ps, ending at its cap of 1,200 and a short last pass. The worst endpoints sit in the payload
+buffer manager, the packet context and copy egress (``first_free_segment``, ``available_less``,
+``slot_length``, ``reader_segment``, ``counter_values``) and at the member path's ``read_good``. Run 023's
+record gives no repair figures to set against these, and why the mended RTL's repair takes so much longer
+was not traced. Both this run and run 025 shared the
+machine during global route, so how much of the hour is the load's was not measured.
 
 Detailed route ran pin access in 8 min 37 s and seven iterations:
 

@@ -65,7 +65,9 @@ hold at FF after global route, with 76,595 logic cells. Detailed route ended wit
 iterations in 8,040 s, more than twice run 023's time. The ECO began at -26.5 ps of setup at SS and -1.7 ps of
 hold at FF, and at the landing time it was still routing its second round after DRT-1231 had stopped the first
 attempt. So the mended RTL has a routed database, pictured in runs/026-layout.png, but no final database, no
-sign-off and no views. Run 025's build of the same stage inputs had been stopped in detailed route.
+sign-off and no views. Run 025's build of the same stage inputs had been stopped in detailed route. The ECO is
+a stage of the flow, and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends
+leave none to keep.
 
 Main also holds the hold and clock tree work that followed release 1.0.1, on release 1.0.1's RTL. Since aa06dfe
 the scan chains are cut again after the clock tree from a walk down each clock's tree, and the clock tree
