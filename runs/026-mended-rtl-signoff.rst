@@ -118,8 +118,15 @@ The changed-net route of round 2 stopped after 943 s at a pin without access poi
 
     [ERROR DRT-1231] Pin u_replication.u_fanout_expander.u_packet_queue.g_slot\[2\].slot_record\[105\]$_DFF_P_/SE does not have access point
 
-The ECO retried the route with that pin's net as well, as it is scripted to.
-That retry was still running when this record landed.
+The ECO retried the route with that pin's net as well, as it is scripted to. The retry stopped after 2,075 s
+at another pin, and the second and last retry started at 21:11 and was still running when this record
+landed::
+
+    [ERROR DRT-1231] Pin u_replication.u_counters.g_counter\[6\].high_next\[9\]$_DFF_P_/SE does not have access point
+
+Both stops are at the scan enable pin of an ``SDFHx1_ASAP7_75t_L`` flop whose net the ECO did not change
+(``net15796`` with 46 pins and ``net16117`` with 35, neither in ``reports/eco_changed_2.txt``), and neither
+flop was among the ECO's edits. Release 1.0.1's builds stopped at a scan input pin of the same kind of flop.
 
 Routed figures before the ECO
 -----------------------------
@@ -178,7 +185,7 @@ What this run leaves open
 - The ECO had not ended at the landing time, so there is no final database, GDS, views, sign-off or own check
   of the mended RTL. The routed figures above were read outside the flow and the sign-off.
 - Why global route's setup repair and detailed route take two to three times run 023's time was not traced.
-- DRT-1231 stopped the ECO's first changed-net route of round 2, as in release 1.0.1's builds. Its cause is not
-  found.
+- DRT-1231 stopped the ECO's changed-net route of round 2 twice, at scan enable pins of flops that the ECO did
+  not touch. Its cause is not found.
 - The second build was stopped, so the repeatability of the stages from global route on was not judged for
   the mended RTL.

@@ -63,8 +63,8 @@ A build of the mended RTL's stage inputs from an empty build folder on a clean c
 placed, built the clock tree and routed globally with no overflow, at +10.3 ps of setup at SS and +10.6 ps of
 hold at FF after global route, with 76,595 logic cells. Detailed route ended with no violation after seven
 iterations in 8,040 s, more than twice run 023's time. The ECO began at -26.5 ps of setup at SS and -1.7 ps of
-hold at FF, and at the landing time it was still routing its second round after DRT-1231 had stopped the first
-attempt. So the mended RTL has a routed database, pictured in runs/026-layout.png, but no final database, no
+hold at FF, and at the landing time it was still routing its second round after DRT-1231 had stopped two
+attempts. So the mended RTL has a routed database, pictured in runs/026-layout.png, but no final database, no
 sign-off and no views. Run 025's build of the same stage inputs had been stopped in detailed route. The ECO is
 a stage of the flow, and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends
 leave none to keep.
@@ -98,9 +98,9 @@ Open on main:
   as one was stopped at detailed route.
 - Why global route's setup repair and detailed route take two to three times run 023's time for the mended
   RTL was not traced (runs 025 and 026). Global route begins at -245.1 ps of setup at SS over 814 endpoints.
-- DRT-1231 stopped the ECO's first changed-net route of round 2 in run 026 as in release 1.0.1's builds, at
-  `u_replication.u_fanout_expander.u_packet_queue.g_slot[2].slot_record[105]$_DFF_P_/SE`, and its cause is
-  not found.
+- DRT-1231 stopped the ECO's changed-net route of round 2 in run 026 twice, at the scan enable pins of two
+  `SDFHx1_ASAP7_75t_L` flops that the ECO did not touch, on nets that it did not change. Release 1.0.1's
+  builds stopped at a scan input pin of the same kind of flop. Its cause is not found.
 - The timing models are those of functional mode and have no arc on `scan_en`.
 - The bench's three fault parts have limits, which the verification document lists: the stash retry part
   rests on six rounds, the member write part is fitted to the present pipeline timing and writes one entry,
