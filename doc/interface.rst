@@ -225,8 +225,8 @@ At the beat that holds its UDP destination port, which is beat 0 for IHL 5 to 7 
 packet that is not found malformed by then takes one record of the four-record packet queue, and a data packet
 also takes ``ceil((total length − H − 28) / 256)`` of the payload buffer's 64 segments of 256 bytes. This beat is
 called the admission beat below. The checks made by then are the version, the IHL, the protocol and the UDP
-destination port, and for a data packet the destination address and whether the total length lies in the range
-that its header length allows. The opcode, the exact payload length, the BTH destination QP and an end before the
+destination port, and for a data packet the destination address and whether the total length lies between
+H + 32 and H + 4,135. The opcode, the exact payload length, the BTH destination QP and an end before the
 last header byte are checked once the header is complete. When the record or the segments are not available, the
 whole packet is dropped and counted as ``drop_no_space``. A packet that fails only the later checks takes a record
 and segments at its admission beat like any other, is counted as ``drop_no_space`` when there is no room, and
