@@ -32,8 +32,11 @@ proc read_text {path} {
   return $text
 }
 
-# the changed nets, and the nets of the pins where the router stopped in earlier sessions of this
-# round: DRT-1231 can stop it at a pin of a net that the repair did not touch
+# The changed nets, the nets of the pins where the router stopped in earlier sessions of this round,
+# and every scan enable net. DRT-1231 stops the router at a pin of a net that the repair did not
+# touch once it rips up that net's old wires, and the scan enable nets, with 35 to 46 pins over wide
+# boxes, are the ones it rips up and stopped on. Their wires are destroyed so that they are routed
+# from their guides instead.
 proc nets_to_route {block round} {
   global build
   set nets {}
@@ -55,6 +58,15 @@ proc nets_to_route {block round} {
     set net [[$inst findITerm $term_name] getNet]
     if {$net ne "NULL"} {
       dict set nets [$net getName] $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        dict set nets [$net getName] $net
+        break
+      }
     }
   }
   return $nets
