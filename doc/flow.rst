@@ -225,8 +225,10 @@ moves and connections. The global router takes the nets that these edits touch a
 Nets made before the incremental mode opens get no guides, and the detailed router then leaves them
 without a wire and reports no marker, which run 016 saw on 398 new nets. The replayed database must equal
 the repaired one net by net, with every pin's cell, master and place (``reports/eco_signatures_N.txt``). The
-session then destroys the wires of the changed nets, closes the incremental mode and runs the detailed
-router, and every other net keeps its wires. It fails when the router leaves a marker or when any signal net
+session then destroys the wires of the changed nets and of every net with a scan enable pin, closes the
+incremental mode and runs the detailed router, and every other net keeps its wires. The scan enable nets
+are routed again because the router stops at DRT-1231 on a pin of a net whose old wires it rips up, and in
+run 027 each of three such stops was at a scan enable pin of an unchanged net of 35 to 46 pins. It fails when the router leaves a marker or when any signal net
 of two or more pins has no wire. A failure leads to one of the defined continuations in ``flow/eco.sh``.
 
 .. list-table:: Routing failures in an ECO round
