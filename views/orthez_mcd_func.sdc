@@ -28,8 +28,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-set core [list -clock core_clk -reference_pin [get_pins {u_replication.u_copy_queue.entries[398]$_DFF_P_/CLK}]]
-set fabric [list -clock fab_clk -reference_pin [get_pins {u_replication.u_wqe_fifo.g_read_sync[2].u_sync.d$_SDFFE_PP0P_/CLK}]]
+set core [list -clock core_clk -reference_pin [get_pins {u_replication.u_copy_queue.entries[42]$_DFF_P_/CLK}]]
+set fabric [list -clock fab_clk -reference_pin [get_pins {u_replication.u_wqe_fifo.core_request_fab$_DFF_P_/CLK}]]
 
 # ingress, west, core_clk
 set ingress_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser s_axis_tvalid}]
@@ -69,11 +69,19 @@ set_input_delay {*}$core -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-# scan_en reaches the flops of both clocks, so it has a delay against each
+# scan_en reaches the flops of both clocks, so it has a delay against each. It is timed in shift
+# mode alone, since functional mode holds it at 0.
 set_input_delay {*}$core -max $core_scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay
+# Each of scan_en's delays also launches paths to the other clock's flops, which would take the
+# crossings' bound below. They are bounded instead to one period of the clock that they reach, as the
+# delay against that clock times them, and keep the crossings' lack of a hold relation.
+set core_period [get_property [get_clocks core_clk] period]
+set fabric_period [get_property [get_clocks fab_clk] period]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[15]}]
