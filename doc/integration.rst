@@ -10,8 +10,9 @@ around the block to place it, clock and reset it, route the host write bus throu
 scan chains. What the ports carry is given in the interface specification (Orthez-MCD interface), and how the
 block produces it in the specification (Orthez-MCD specification).
 
-Some figures come only from the signed-off final database. They stand in tables with the make target or the
-report that gives them. They are the figures of run 018, the final database of release 1.0.1.
+Some figures come only from a final database. They stand in tables with the make target or the
+report that gives them. The clock figures are those of run 027, the final database of the mended RTL, and
+the power figures those of run 018, the final database of release 1.0.1.
 
 Views
 -----
@@ -235,16 +236,16 @@ and the block's see one arrival. The timing models carry the insertion delay as 
      - ``fab_clk`` at its registers
      - source
    * - SS
-     - 275 to 382 ps, mean 337 ps
+     - 272 to 369 ps, mean 316 ps
      - 76 to 80 ps, mean 78 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_SS.txt``
    * - TT
-     - 210 to 305 ps, mean 263 ps
-     - 57 to 61 ps, mean 59 ps
+     - 208 to 294 ps, mean 244 ps
+     - 57 to 60 ps, mean 58 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_TT.txt``
    * - FF
-     - 173 to 260 ps, mean 220 ps
-     - 46 to 50 ps, mean 48 ps
+     - 171 to 252 ps, mean 202 ps
+     - 46 to 49 ps, mean 47 ps
      - ``make views``, ``build/orthez_mcd/reports/views_clocks_FF.txt``
 
 These figures count from the pin with no driver and no derate, as the timing models do. ``make check-clocks``

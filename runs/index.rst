@@ -361,3 +361,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0 after detailed route
      - −
      - 79dd27b
+   * - 027 ECO of run 026's routed database with the scan enable nets routed again, final database, views and full sign-off
+     - sign-off
+     - +20.1 ps final
+     - 0
+     - +11.4 ps final
+     - 0
+     - 0 after the ECO
+     - 58.4% final
+     - f6af33a

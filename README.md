@@ -4,14 +4,14 @@ Orthez-MCD is the RoCEv2 multicast receive demultiplexer of one port of a 200 Gb
 UD packet's IPv4 group and partition key in a cuckoo table, walks the group's member list, and sends one copy of
 the payload with its GRH to the DMA write engine for every member QP, requesting one receive WQE per copy on
 the fabric clock. It also carries the NIC's 512-bit host write bus and sideband across the block in exactly two
-cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM macros and about 81,000 cells
-after routing in release 1.0.1.
+cycles. It is one flat block, `orthez_mcd`, on ASAP7 at 1.1 GHz, with 13 SRAM macros and 77,700 logic cells
+after routing on main (run 027).
 
 ![orthez_mcd final layout: macros, cells, the two feedthrough register stages and the pins](doc/images/orthez_mcd_layout.png)
 
-The picture is drawn by `make final-image` from the final database of release 1.0.1's build (run 018).
-Green and yellow mark the feedthrough's first and second register stages. The routing picture of the same
-database is runs/018-routing.png.
+The picture is drawn by `make final-image` from the final database of main's build of the mended RTL (run
+027). Green and yellow mark the feedthrough's first and second register stages. Release 1.0.1's routing
+picture is runs/018-routing.png.
 
 ## Releases
 
@@ -22,8 +22,9 @@ Each release is named by its commit. A clone holds no tags, so nothing here reli
 | 1.0 | 8813062 | 015 | first release; its build does not repeat from its own checkout |
 | 1.0.1 | 8582093 | 018, 019, 021 | the same RTL, constraints and floorplan with a corrected flow that one `make signoff` rebuilds from an empty build folder; views and runs/signoff.csv from run 018 |
 
-Release 1.0.1 has three faults of the RTL that main mends, and main's layout is not yet signed off, so no
-release holds the mends. Release 1.0.1 stays buildable from its own commit.
+Release 1.0.1 has three faults of the RTL that main mends. Main's layout of the mends is signed off (run
+027), but it is no release, since its build restarted at the ECO from run 026's routed database rather than
+running as one `make signoff` from an empty build folder. Release 1.0.1 stays buildable from its own commit.
 
 ## Main after release 1.0.1
 
@@ -49,25 +50,32 @@ of 30 over all and 17 of 20 in control logic (CI on a clean clone of 58de8f2).
 Main's shift constraints time `scan_en` (66655ba). Release 1.0.1's held it at 1 by case analysis in shift
 mode and at 0 in functional mode, so no path from the pin was timed. It is now timed against both tester
 clocks with its 4,000 ps budget, and its paths to the other clock's flops are bounded to one period of the
-clock that they reach. On run 026's routed database before its ECO, with extracted parasitics, its paths read
-+4,570.9 ps of setup at SS and +94.1 ps of hold at FF. The integration manual gives the shift budget and the
-settling rule before a capture edge. The committed views are still release 1.0.1's, whose shift constraint
-view holds `scan_en` at 1.
+clock that they reach. On run 027's final database with extracted parasitics, its paths read +4,559.0 ps of
+setup at SS and +94.8 ps of hold at FF, from a probe script outside the repository that ran the shift
+constraints, one corner a session. The sign-off's shift mode times the same paths. The integration manual
+gives the shift budget and the settling rule before a capture edge, and the committed shift constraint view
+times `scan_en` (b3417c9).
 
 The interface specification, the specification and the integration manual were corrected where they
 disagreed with the design or left it open: the order of drop reasons, the checks made at the admission beat,
 the descriptors that wait with `m_axis_tready` low, the ordering of replies, lookups and walks, the reset
 figures of the WQE FIFO, and some smaller gaps.
 
-A build of the mended RTL's stage inputs from an empty build folder on a clean clone of 79dd27b (run 026)
-placed, built the clock tree and routed globally with no overflow, at +10.3 ps of setup at SS and +10.6 ps of
-hold at FF after global route, with 76,595 logic cells. Detailed route ended with no violation after seven
-iterations in 8,040 s, more than twice run 023's time. The ECO began at -26.5 ps of setup at SS and -1.7 ps of
-hold at FF, and at the landing time it was still routing its second round after DRT-1231 had stopped two
-attempts. So the mended RTL has a routed database, pictured in runs/026-layout.png, but no final database, no
-sign-off and no views. Run 025's build of the same stage inputs had been stopped in detailed route. The ECO is
-a stage of the flow, and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends
-leave none to keep.
+The mended RTL was laid out in two runs. A build of its stage inputs from an empty build folder on a clean
+clone of 79dd27b placed, built the clock tree and routed with no violation (run 026), and its ECO did not end in
+that session. Run 027 restarted that build folder at the ECO. Round 2's changed-net route stopped three times
+at DRT-1231, each time at the scan enable pin of a flop on a `scan_en` leaf net that the ECO had not changed,
+so since f6af33a the ECO routes every net with a scan enable pin again with the changed nets. Round 2 then
+routed 3,130 nets clean in one session, and rounds 3 to 5 changed threshold voltages only. The final database
+reads +20.1 ps of setup at SS and +11.4 ps of hold at FF in the flow's final reports. Its views were committed
+as b3417c9, and on that commit over the same build folder `make signoff SIGNOFF_FLAGS=--record` ran from
+02:52. By the landing time every group of the sign-off command that had ended had passed (rebuilt, size,
+structure, placement, design, crossings, equiv, bench, lvs, coverage, parasitics, electrical, slack, corners,
+grid, power, gatesim, ir, macros, routing, drc, mutants and rtl), and its timing audit at SS was still running
+in both modes after 30 minutes, so the verdict, runs/signoff.csv and the project's own checks of `make
+signoff` are not in (run 027). The mended RTL is therefore not signed off. The ECO is a stage of the flow,
+and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends leave none to
+keep.
 
 Main also holds the hold and clock tree work that followed release 1.0.1, on release 1.0.1's RTL. Since aa06dfe
 the scan chains are cut again after the clock tree from a walk down each clock's tree, and the clock tree
@@ -76,32 +84,37 @@ delay cells at the clock tree stage from 8,603 to 5,566 (run 022). `make classif
 what they serve and `make power-split` splits the sign-off's power by those classes. The figures below come
 from one build of aa06dfe (run 023). Main has since moved each chain's ends to the flops nearest its scan pins
 (f897619) and repairs hold to zero at the clock tree stage (656a3db). These were judged at the clock tree
-stage and global route (runs 022 and 025) and routed in run 026, whose ECO did not end within the session.
+stage and global route (runs 022 and 025), and the mended RTL's build (runs 026 and 027) carries them.
 
-| figure | aim | release 1.0.1, run 018 | aa06dfe, run 023 | met |
-|---|---|---|---|---|
-| hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022); 4,871 after global route of the mended RTL (run 025) | no |
-| logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022); 76,595 after global route of the mended RTL (run 026) | no |
-| power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | yes |
-| setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | yes |
-| `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 338 to 435 ps | yes |
-| port registers about the mean | 45.5 ps | 39.9 ps at SS | 35 ps at SS, 34 ps at FF | yes |
-| scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, cut from the clock tree; shift passes through all 16 | yes |
-| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | no |
+| figure | aim | release 1.0.1, run 018 | aa06dfe, run 023 | mended RTL, run 027 | met on main |
+|---|---|---|---|---|---|
+| hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022); 4,871 after global route of the mended RTL (run 025) | 5,867, of which 996 from the ECO | no |
+| logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022); 76,595 after global route of the mended RTL (run 026) | 77,700 | no |
+| power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | sign-off's power check passed, figure not read by the landing time | open |
+| setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | +20.1 ps, +11.4 ps in the flow's final reports | yes, by the flow |
+| `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 272 to 369 ps from the pin with no driver or derate (`make views`); `make check-clocks` not run | open |
+| port registers about the mean | 45.5 ps | 39.9 ps at SS | not read by the landing time | open |
+| scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, from the scan chain view; `make scan-check` not run | open |
+| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | 23 sign-off groups passed, the timing audit and the own checks not ended by the landing time | no |
 
 Open on main:
 
-- The mended RTL needs an ended ECO, a final database, a full sign-off and new views. Run 026's routed
-  database was built, and its ECO was still routing its second round at the landing time.
-- Main has no release. One `make signoff` from an empty build folder takes at least five hours from run 026's
-  stage times, more than a session leaves beside the other work, and the second build that run 026 started
-  as one was stopped at detailed route.
+- Main has no release. Its signed-off layout restarted at the ECO from run 026's routed database. One `make
+  signoff` from an empty build folder takes over six hours from runs 026 and 027's stage times, and the one
+  started in run 027 on a clean clone of a06b547 was ended at detailed route, since it could not end within
+  the session. Its databases through the clock tree equal run 026's and its global route differs, as in run
+  020. No build has run the flow of f6af33a from an empty folder.
 - Why global route's setup repair and detailed route take two to three times run 023's time for the mended
   RTL was not traced (runs 025 and 026). Global route begins at -245.1 ps of setup at SS over 814 endpoints.
-- DRT-1231 stopped the ECO's changed-net route of round 2 in run 026 twice, at the scan enable pins of two
-  `SDFHx1_ASAP7_75t_L` flops that the ECO did not touch, on nets that it did not change. Release 1.0.1's
-  builds stopped at a scan input pin of the same kind of flop. Its cause is not found.
-- The timing models are those of functional mode and have no arc on `scan_en`.
+- The committed views of b3417c9 come from run 027's build, whose sign-off had not ended at the landing
+  time. The timing audit at SS of that sign-off took over 30 minutes in each mode, and why was not traced.
+- DRT-1231's cause is not found. Pin access finds an access point for every pin, and the router stops later
+  at a pin of a net that it rips up with its old wires. Routing the scan enable nets from their guides
+  removed the stops of run 027, but a stop at another pin still costs a session, and release 1.0.1's builds
+  stopped at a scan input pin. The scan enable nets add 791 nets to each round's route, which took round 2
+  from 5,392 to 13,224 violations after the first iteration, and 4,973 s.
+- The timing models are those of functional mode and have no arc on `scan_en`. The figures for `scan_en` in
+  shift mode above come from a probe script outside the repository, not from a sign-off report.
 - The bench's three fault parts have limits, which the verification document lists: the stash retry part
   rests on six rounds, the member write part is fitted to the present pipeline timing and writes one entry,
   and the reply order part has one timing. The reference model takes a configuration packet to hold its
@@ -196,7 +209,7 @@ since changed the flow, the constraints and the RTL, so the figures below do not
 
 Release 1.0.1's RTL is frozen at commit a05fc32, the command queue correction. Main's RTL is frozen at
 f294afb, which adds to it the mends of the stash retry order, the member write forwarding and the reply hold.
-Run 026 routed it, and no layout of it is signed off yet. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
+Runs 026 and 027 laid it out, and its sign-off had not ended at the landing time. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
 cell at the flop's D, with the RTL unchanged. The outline is frozen with it: a die of 289.44 x 146.88 um
 (42,513 um2) and a core of 285.12 x 142.56 um at 2.16 um from each edge, which the floorplan script writes as
 fixed figures. The floorplan document gives their derivation.
@@ -207,7 +220,8 @@ Figures from a typical-only SRAM model (every path to or from a macro) are estim
 release 1.0.1's, on its RTL with the three faults that main mends, from the final database of run 018's build of 67542d9, as `signoff run --release` read them
 at 8582093 with extracted parasitics, unless the row says otherwise. The last column gives release 1.0's
 figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database. The second build
-of 8582093 (run 019) and the build of main (run 021) gave every figure of the sign-off's report again.
+of 8582093 (run 019) and the build of main (run 021) gave every figure of the sign-off's report again. Main's
+figures for the mended RTL, from run 027, stand under Main after release 1.0.1.
 
 | target | specification | release 1.0.1, run 018 | closed | how measured | release 1.0, run 015 |
 |---|---|---|---|---|---|
