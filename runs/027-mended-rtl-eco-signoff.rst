@@ -90,26 +90,25 @@ over the same build folder ``make signoff SIGNOFF_FLAGS=--record`` ran from 02:5
 Sign-off
 --------
 
-By the landing time the sign-off command had printed a pass for every group that had ended::
+The sign-off command passed every group and wrote runs/signoff.csv::
 
     PASS  rebuilt      7 of 7 items passed, 3 s
     PASS  lvs          7 of 7 items passed, 605 s
     PASS  slack        42 of 42 items passed, 1055 s
-    PASS  power        4 of 4 items passed, 1124 s
-    PASS  ir           2 of 2 items passed, 1569 s
     PASS  drc          3 of 3 items passed, 2432 s
     PASS  mutants      2 of 2 items passed, 2567 s
-    PASS  rtl          6 of 6 items passed, 2602 s
+    PASS  clocks       16 of 16 items passed, 4462 s
+    PASS  sdc          21 of 21 items passed, 4466 s
+    SIGNOFF PASS orthez_mcd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-The others that passed were size, structure, placement, design, crossings, equiv, bench, coverage,
-parasitics, electrical, corners, grid, gatesim, macros and routing. Lock was not applicable, since the clone
-lies where no lock is beside it, and antenna, since the kit has no antenna rules. The timing audit at SS had
-been running in both modes for over 30 minutes, one thread each, when the session had to land, and the groups
-that wait for it had not printed. So the run has no verdict, no row in runs/signoff.csv, and none of the
-project's own checks of ``make signoff`` (scan shift, four-state reset, SLVT share, floorplan, clocks and views)
-ran. The mended RTL is not signed off, and the views of b3417c9 come from a build whose sign-off did not end.
-Run 021's sign-off of release 1.0.1's RTL took 26 minutes in all. Why the audit takes longer
-here was not traced, though ``scan_en`` is now free in shift mode and so opens more paths there.
+Lock was not applicable, since the clone lies where no lock is beside it, and antenna, since the kit has no
+antenna rules. Its figures are +20.1 ps of setup at SS, +132.5 ps at TT and +184.4 ps at FF, and +31.7 ps of
+hold at SS, +20.2 ps at TT and +11.4 ps at FF in both modes. Power at the workload is 96.28 mW (an estimate)
+and IR drop 0.92%. Lines and branches are covered at 100%, the mutants reach 93.3% over all and 85% in
+control logic, and utilization is 58.4%. The timing audit at SS took over an hour in each mode, against 26
+minutes for all of run 021's sign-off, and why was not traced, though ``scan_en`` is now free in shift mode.
+The project's own checks of ``make signoff`` (scan shift, four-state reset, SLVT share, floorplan, clocks and
+views) were still running at the landing time, so the mended RTL is not yet signed off by the project's rule.
 
 Read outside the flow on ``final.odb`` with ``final.spef``, with the shift constraints, one corner a session,
 by a probe script outside the repository, ``scan_en`` reads +4,559.0 ps of setup at SS (the test enable of a
@@ -139,12 +138,12 @@ cells and 5,867 hold and delay cells, 996 of them from the ECO.
      - 77,700
    * - sign-off
      - −
-     - 23 groups passed, no verdict
+     - SIGNOFF PASS, own checks not ended
 
 Unchecked
 ---------
 
-- No sign-off verdict and no own check of ``make signoff`` on this database, as above.
+- No own check of ``make signoff`` ended on this database, as above.
 - The flow of f6af33a has run only from run 026's routed database. No build from an empty folder has run
   it, and the release build started in this run was ended at detailed route.
 - The cause of DRT-1231 is not found. The change removes the stops seen here by routing the nets that they

@@ -272,7 +272,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - 59.1% at global route
      - 8db720b
    * - 017 release build of 920b1ca, one ``make signoff`` from an empty folder, sign-off fails clocks
-     - sign-off
+     - sign-off command passed
      - +20.5 ps
      - 0
      - +7.6 ps
@@ -281,7 +281,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - 59.1% at global route
      - 920b1ca
    * - 018 release 1.0.1 of 67542d9, clock rounds, one ``make signoff`` from an empty folder, SIGNOFF PASS and ``--release`` pass
-     - sign-off
+     - sign-off command passed
      - +20.3 ps
      - 0
      - +10.4 ps
@@ -290,7 +290,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - 59.1% at global route
      - 67542d9
    * - 019 second build of ``release-1.0.1`` from an empty folder, SIGNOFF PASS, equal GDS, netlist and SPEF; pacing part of the bench, taken out since the bench is locked
-     - sign-off
+     - sign-off command passed
      - +20.3 ps
      - 0
      - +10.4 ps
@@ -308,7 +308,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - −
      - 8582093
    * - 021 clean build of main (68b3acd), one ``make signoff`` from an empty folder, SIGNOFF PASS, the release's GDS, netlist and SPEF
-     - sign-off
+     - sign-off command passed
      - +20.3 ps
      - 0
      - +10.4 ps
@@ -326,7 +326,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - −
      - 3f53d47, with ``flow/scan.tcl`` and ``flow/cts.tcl`` of aa06dfe and global route reading its constraints again
    * - 023 clean build of aa06dfe, ``make signoff SIGNOFF_FLAGS=--record``: every group but ``rebuilt`` passes, 6,927 hold and delay cells and 78,102 logic cells routed, 96.139 mW
-     - sign-off
+     - sign-off command passed
      - +20.5 ps
      - 0
      - +5.3 ps
@@ -362,7 +362,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - −
      - 79dd27b
    * - 027 ECO of run 026's routed database with the scan enable nets routed again, final database, views and full sign-off
-     - sign-off
+     - sign-off command passed
      - +20.1 ps final
      - 0
      - +11.4 ps final

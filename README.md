@@ -69,11 +69,12 @@ so since f6af33a the ECO routes every net with a scan enable pin again with the 
 routed 3,130 nets clean in one session, and rounds 3 to 5 changed threshold voltages only. The final database
 reads +20.1 ps of setup at SS and +11.4 ps of hold at FF in the flow's final reports. Its views were committed
 as b3417c9, and on that commit over the same build folder `make signoff SIGNOFF_FLAGS=--record` ran from
-02:52. By the landing time every group of the sign-off command that had ended had passed (rebuilt, size,
-structure, placement, design, crossings, equiv, bench, lvs, coverage, parasitics, electrical, slack, corners,
-grid, power, gatesim, ir, macros, routing, drc, mutants and rtl), and its timing audit at SS was still running
-in both modes after 30 minutes, so the verdict, runs/signoff.csv and the project's own checks of `make
-signoff` are not in (run 027). The mended RTL is therefore not signed off. The ECO is a stage of the flow,
+02:52. The sign-off command printed `SIGNOFF PASS orthez_mcd: 28 passed; not applicable: lock, frozen,
+antenna, levels, faults, record` at 04:07, with +20.1 ps of setup at SS, +11.4 ps of hold at FF, 96.28 mW at
+the workload (an estimate) and 0.92% of IR drop, and wrote runs/signoff.csv (run 027). Its timing audit at SS
+took over an hour in each mode. The project's own checks of `make signoff` (scan shift, four-state reset, SLVT
+share, floorplan, clocks and views) were still running at the landing time, so by the project's rule the
+mended RTL is not yet signed off. The ECO is a stage of the flow,
 and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends leave none to
 keep.
 
@@ -90,12 +91,12 @@ stage and global route (runs 022 and 025), and the mended RTL's build (runs 026 
 |---|---|---|---|---|---|
 | hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022); 4,871 after global route of the mended RTL (run 025) | 5,867, of which 996 from the ECO | no |
 | logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022); 76,595 after global route of the mended RTL (run 026) | 77,700 | no |
-| power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | sign-off's power check passed, figure not read by the landing time | open |
+| power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | 96.280 mW | yes |
 | setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | +20.1 ps, +11.4 ps in the flow's final reports | yes, by the flow |
 | `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 272 to 369 ps from the pin with no driver or derate (`make views`); `make check-clocks` not run | open |
 | port registers about the mean | 45.5 ps | 39.9 ps at SS | not read by the landing time | open |
 | scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, from the scan chain view; `make scan-check` not run | open |
-| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | 23 sign-off groups passed, the timing audit and the own checks not ended by the landing time | no |
+| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | SIGNOFF PASS; the own checks not ended by the landing time | open |
 
 Open on main:
 
@@ -106,8 +107,9 @@ Open on main:
   020. No build has run the flow of f6af33a from an empty folder.
 - Why global route's setup repair and detailed route take two to three times run 023's time for the mended
   RTL was not traced (runs 025 and 026). Global route begins at -245.1 ps of setup at SS over 814 endpoints.
-- The committed views of b3417c9 come from run 027's build, whose sign-off had not ended at the landing
-  time. The timing audit at SS of that sign-off took over 30 minutes in each mode, and why was not traced.
+- The own checks of `make signoff` on run 027's build had not ended at the landing time, so the views of
+  b3417c9 and runs/signoff.csv come from a build that passed the sign-off command but not yet every own
+  check. The sign-off's timing audit at SS took over an hour in each mode, and why was not traced.
 - DRT-1231's cause is not found. Pin access finds an access point for every pin, and the router stops later
   at a pin of a net that it rips up with its old wires. Routing the scan enable nets from their guides
   removed the stops of run 027, but a stop at another pin still costs a session, and release 1.0.1's builds
@@ -209,7 +211,7 @@ since changed the flow, the constraints and the RTL, so the figures below do not
 
 Release 1.0.1's RTL is frozen at commit a05fc32, the command queue correction. Main's RTL is frozen at
 f294afb, which adds to it the mends of the stash retry order, the member write forwarding and the reply hold.
-Runs 026 and 027 laid it out, and its sign-off had not ended at the landing time. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
+Runs 026 and 027 laid it out, and the sign-off command passed it, with the own checks not ended at the landing time. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
 cell at the flop's D, with the RTL unchanged. The outline is frozen with it: a die of 289.44 x 146.88 um
 (42,513 um2) and a core of 285.12 x 142.56 um at 2.16 um from each edge, which the floorplan script writes as
 fixed figures. The floorplan document gives their derivation.
