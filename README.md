@@ -72,9 +72,9 @@ as b3417c9, and on that commit over the same build folder `make signoff SIGNOFF_
 02:52. The sign-off command printed `SIGNOFF PASS orthez_mcd: 28 passed; not applicable: lock, frozen,
 antenna, levels, faults, record` at 04:07, with +20.1 ps of setup at SS, +11.4 ps of hold at FF, 96.28 mW at
 the workload (an estimate) and 0.92% of IR drop, and wrote runs/signoff.csv (run 027). Its timing audit at SS
-took over an hour in each mode. The project's own checks of `make signoff` (scan shift, four-state reset, SLVT
-share, floorplan, clocks and views) were still running at the landing time, so by the project's rule the
-mended RTL is not yet signed off. The ECO is a stage of the flow,
+took over an hour in each mode. Of the project's own checks of `make signoff`, scan shift passed through all
+16 chains, and the four-state reset, SLVT share, floorplan, clocks and views checks were still running at the
+landing time, so by the project's rule the mended RTL is not yet signed off. The ECO is a stage of the flow,
 and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends leave none to
 keep.
 
@@ -95,7 +95,7 @@ stage and global route (runs 022 and 025), and the mended RTL's build (runs 026 
 | setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | +20.1 ps, +11.4 ps in the flow's final reports | yes, by the flow |
 | `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 272 to 369 ps from the pin with no driver or derate (`make views`); `make check-clocks` not run | open |
 | port registers about the mean | 45.5 ps | 39.9 ps at SS | not read by the landing time | open |
-| scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, from the scan chain view; `make scan-check` not run | open |
+| scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound; shift passes through all 16 (`make signoff`, run 027) | yes |
 | SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | SIGNOFF PASS; the own checks not ended by the landing time | open |
 
 Open on main:
