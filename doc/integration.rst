@@ -11,8 +11,8 @@ scan chains. What the ports carry is given in the interface specification (Orthe
 block produces it in the specification (Orthez-MCD specification).
 
 Some figures come only from a final database. They stand in tables with the make target or the
-report that gives them. The clock figures are those of run 027, the final database of the mended RTL, and
-the power figures those of run 018, the final database of release 1.0.1.
+report that gives them. They are those of run 027's final database of the mended RTL, which ``make
+signoff`` read in run 028.
 
 Views
 -----
@@ -352,13 +352,13 @@ block leaves.
      - value
      - source
    * - block's power at the workload, an estimate
-     - 96.5 mW
+     - 96.28 mW
      - sign-off power, ``make signoff``
    * - block's worst static drop, every M9 strap fed
-     - 0.93%, 37% of the limit
+     - 0.92% on VDD, 37% of the limit
      - sign-off ir, ``make signoff``
    * - left to the chip's grid down to the M9 straps
-     - 1.57%
+     - 1.58%
      - the limit less the block's drop
 
 Scan

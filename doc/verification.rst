@@ -463,8 +463,11 @@ the ``changes`` run were added after run 023's sign-off. With the RTL of 33a68ac
 the ``table``, ``config`` and ``changes`` runs in those parts and passes the other nine. With main's RTL it passes
 all twelve, and its mutant group catches 28 of 30 mutants over all and 17 of 20 in control logic, each survivor
 being one of the five listed above. In CI on a clean clone of 58de8f2 the coverage group covered all 1,247
-lines and 648 branches. The gate-level group has not yet been run with the new parts, since no final netlist of
-the mended RTL exists.
+lines and 648 branches. The sign-off of the mended RTL's final database (run 028) passed all twelve runs in
+RTL and each of them at gate level on the synthesized and the final netlist, 24 gate-level runs from the seeds
+``seed1``, ``seed2``, ``seed3`` and ``ones``, with the same coverage and mutant results. ``FIGURE
+first_copy_cycles`` read 11, the IHL 15 packet's (9 for IHL 5), and ``FIGURE egress_cycles_per_packet`` read
+136.
 
 These parts have limits too. The stash retry part shows the fault only in a round whose delete frees a slot, so it
 rests on six rounds. The member write part is fitted to the present timing of the member walk, the copy queue and

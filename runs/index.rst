@@ -370,3 +370,12 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0 after the ECO
      - 58.4% final
      - f6af33a
+   * - 028 ``make signoff`` over run 027's build on main, with every own check, and a release build from an empty folder ended at the landing time
+     - signed off
+     - +20.1 ps final
+     - 0
+     - +11.4 ps final
+     - 0
+     - 0 after the ECO
+     - 58.4% final
+     - 491b7c0

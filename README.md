@@ -22,9 +22,12 @@ Each release is named by its commit. A clone holds no tags, so nothing here reli
 | 1.0 | 8813062 | 015 | first release; its build does not repeat from its own checkout |
 | 1.0.1 | 8582093 | 018, 019, 021 | the same RTL, constraints and floorplan with a corrected flow that one `make signoff` rebuilds from an empty build folder; views and runs/signoff.csv from run 018 |
 
-Release 1.0.1 has three faults of the RTL that main mends. Main's layout of the mends is signed off (run
-027), but it is no release, since its build restarted at the ECO from run 026's routed database rather than
-running as one `make signoff` from an empty build folder. Release 1.0.1 stays buildable from its own commit.
+Release 1.0.1 has three faults of the RTL that main mends. Main's layout of the mends is signed off: on
+491b7c0, `make signoff` over the build folder of runs 026 and 027 printed SIGNOFF PASS and passed every own
+check (run 028). It is no release, since that build restarted at the ECO from run 026's routed database rather
+than running as one `make signoff` from an empty build folder. Such a build takes about 7.4 hours from the
+stage times of runs 026 to 028, more than one session holds before its landing time. Release 1.0.1 stays
+buildable from its own commit.
 
 ## Main after release 1.0.1
 
@@ -66,17 +69,12 @@ clone of 79dd27b placed, built the clock tree and routed with no violation (run 
 that session. Run 027 restarted that build folder at the ECO. Round 2's changed-net route stopped three times
 at DRT-1231, each time at the scan enable pin of a flop on a `scan_en` leaf net that the ECO had not changed,
 so since f6af33a the ECO routes every net with a scan enable pin again with the changed nets. Round 2 then
-routed 3,130 nets clean in one session, and rounds 3 to 5 changed threshold voltages only. The final database
-reads +20.1 ps of setup at SS and +11.4 ps of hold at FF in the flow's final reports. Its views were committed
-as b3417c9, and on that commit over the same build folder `make signoff SIGNOFF_FLAGS=--record` ran from
-02:52. The sign-off command printed `SIGNOFF PASS orthez_mcd: 28 passed; not applicable: lock, frozen,
-antenna, levels, faults, record` at 04:07, with +20.1 ps of setup at SS, +11.4 ps of hold at FF, 96.28 mW at
-the workload (an estimate) and 0.92% of IR drop, and wrote runs/signoff.csv (run 027). Its timing audit at SS
-took over an hour in each mode. Of the project's own checks of `make signoff`, scan shift passed through all
-16 chains, and the four-state reset, SLVT share, floorplan, clocks and views checks were still running at the
-landing time, so by the project's rule the mended RTL is not yet signed off. The ECO is a stage of the flow,
-and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends leave none to
-keep.
+routed 3,130 nets clean in one session, and rounds 3 to 5 changed threshold voltages only. Its views were
+committed as b3417c9. On 491b7c0 over the same build folder, `make signoff SIGNOFF_FLAGS=--record` printed
+`SIGNOFF PASS orthez_mcd: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`, passed
+every own check and printed "signed off" (run 028). Targets and results gives its figures. The ECO is a stage
+of the flow, and no ECO script or metal patch stands outside it for release 1.0.1's layout, so the mends leave
+none to keep.
 
 Main also holds the hold and clock tree work that followed release 1.0.1, on release 1.0.1's RTL. Since aa06dfe
 the scan chains are cut again after the clock tree from a walk down each clock's tree, and the clock tree
@@ -85,31 +83,35 @@ delay cells at the clock tree stage from 8,603 to 5,566 (run 022). `make classif
 what they serve and `make power-split` splits the sign-off's power by those classes. The figures below come
 from one build of aa06dfe (run 023). Main has since moved each chain's ends to the flops nearest its scan pins
 (f897619) and repairs hold to zero at the clock tree stage (656a3db). These were judged at the clock tree
-stage and global route (runs 022 and 025), and the mended RTL's build (runs 026 and 027) carries them.
+stage and global route (runs 022 and 025), and the mended RTL's build (runs 026 to 028) carries them.
 
-| figure | aim | release 1.0.1, run 018 | aa06dfe, run 023 | mended RTL, run 027 | met on main |
+| figure | aim | release 1.0.1, run 018 | aa06dfe, run 023 | mended RTL, runs 027 and 028 | met on main |
 |---|---|---|---|---|---|
 | hold and delay cells, final database, `make classify` | at most 5,000 | 10,621 | 6,927; 4,722 after global route with 656a3db's margin, on release 1.0.1's placement (run 022); 4,871 after global route of the mended RTL (run 025) | 5,867, of which 996 from the ECO | no |
 | logic cells routed | at most 76,000 | 81,809 | 78,102; 75,716 after global route with 656a3db's margin (run 022); 76,595 after global route of the mended RTL (run 026) | 77,700 | no |
-| power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | 96.280 mW | yes |
-| setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | +20.1 ps, +11.4 ps in the flow's final reports | yes, by the flow |
-| `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 272 to 369 ps from the pin with no driver or derate (`make views`); `make check-clocks` not run | open |
-| port registers about the mean | 45.5 ps | 39.9 ps at SS | not read by the landing time | open |
-| scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound; shift passes through all 16 (`make signoff`, run 027) | yes |
-| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | SIGNOFF PASS; the own checks not ended by the landing time | open |
+| power at the workload, sign-off (estimate) | under 96.5 mW | 96.497 mW | 96.139 mW, 0.419 mW less in hold and delay cells | 96.280 mW, 1.454 mW of it in hold and delay cells | yes |
+| setup at SS, hold at FF | +15 ps, +5 ps | +20.3 ps, +10.4 ps | +20.5 ps, +5.3 ps | +20.1 ps, +11.4 ps | yes |
+| `core_clk` skew and insertion at SS | 120 ps, 550 ps | 113 ps, 326 to 439 ps | 97 ps, 338 to 435 ps | 101 ps, 320 to 421 ps | yes |
+| port registers about the mean | 45.5 ps | 39.9 ps at SS | 35 ps at SS, 34 ps at FF | 31.0 ps at SS, 28.5 ps at FF (sign-off clocks) | yes |
+| scan chains | 15 of 1,023 or 1,024 flops on `core_clk`, 76 on `fab_clk` | as bound | as bound, cut from the clock tree; shift passes through all 16 | as bound; shift passes through all 16 | yes |
+| SIGNOFF PASS, own checks | every check | pass | sign-off fails only `rebuilt`, since the views were not renewed, and the nine other steps of `make signoff` pass | SIGNOFF PASS and every own check | yes |
 
 Open on main:
 
 - Main has no release. Its signed-off layout restarted at the ECO from run 026's routed database. One `make
-  signoff` from an empty build folder takes over six hours from runs 026 and 027's stage times, and the one
-  started in run 027 on a clean clone of a06b547 was ended at detailed route, since it could not end within
-  the session. Its databases through the clock tree equal run 026's and its global route differs, as in run
-  020. No build has run the flow of f6af33a from an empty folder.
+  signoff` from an empty build folder takes about 7.4 hours from the stage times of runs 026 to 028 (global
+  route 3,706 s, detailed route 8,040 s, the ECO 7,148 s, the sign-off command 4,689 s), more than a session
+  holds before its landing time. The build that run 028 started on a clean clone of 491b7c0 gave run 026's
+  databases through the clock tree and was ended at the landing time. No build has run the flow of f6af33a
+  from an empty folder to its end.
 - Why global route's setup repair and detailed route take two to three times run 023's time for the mended
   RTL was not traced (runs 025 and 026). Global route begins at -245.1 ps of setup at SS over 814 endpoints.
-- The own checks of `make signoff` on run 027's build had not ended at the landing time, so the views of
-  b3417c9 and runs/signoff.csv come from a build that passed the sign-off command but not yet every own
-  check. The sign-off's timing audit at SS took over an hour in each mode, and why was not traced.
+- The sign-off command's clocks and SDC audits took 4,686 and 4,689 s in run 028, against 26 minutes for all
+  of run 021's sign-off. Why was not traced.
+- The feedthrough outputs keep +24.3 ps of setup at SS on the worst bit, against +52.8 ps on release 1.0.1.
+  Why they lost 28.5 ps was not traced.
+- The worst slew is 319.6 ps at FF against Liberty's 320 ps, at the scan enable pin of a copy queue clock
+  gate copy (run 028).
 - DRT-1231's cause is not found. Pin access finds an access point for every pin, and the router stops later
   at a pin of a net that it rips up with its old wires. Routing the scan enable nets from their guides
   removed the stops of run 027, but a stop at another pin still costs a session, and release 1.0.1's builds
@@ -205,54 +207,9 @@ buffer manager's mutant that no other run catches (run 019). One `make signoff`
 from an empty build folder on a clean clone of main (68b3acd) printed SIGNOFF PASS with every own check
 passing (run 021). It gave the GDS, netlist and SPEF digests above, and every figure of the sign-off's report
 but the RTL simulation time and every text report of the flow were equal to the second build's. Main has
-since changed the flow, the constraints and the RTL, so the figures below do not stand for it.
+since changed the flow, the constraints and the RTL, so run 021's figures do not stand for it.
 
-## RTL freeze
-
-Release 1.0.1's RTL is frozen at commit a05fc32, the command queue correction. Main's RTL is frozen at
-f294afb, which adds to it the mends of the stash retry order, the member write forwarding and the reply hold.
-Runs 026 and 027 laid it out, and the sign-off command passed it, with the own checks not ended at the landing time. Since run 013, synthesis puts every synchronous reset through a kit AND or OR
-cell at the flop's D, with the RTL unchanged. The outline is frozen with it: a die of 289.44 x 146.88 um
-(42,513 um2) and a core of 285.12 x 142.56 um at 2.16 um from each edge, which the floorplan script writes as
-fixed figures. The floorplan document gives their derivation.
-
-## Targets and results
-
-Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures below are
-release 1.0.1's, on its RTL with the three faults that main mends, from the final database of run 018's build of 67542d9, as `signoff run --release` read them
-at 8582093 with extracted parasitics, unless the row says otherwise. The last column gives release 1.0's
-figure from run 015, which no checkout rebuilds. "Closed" means closed on run 018's database. The second build
-of 8582093 (run 019) and the build of main (run 021) gave every figure of the sign-off's report again. Main's
-figures for the mended RTL, from run 027, stand under Main after release 1.0.1.
-
-| target | specification | release 1.0.1, run 018 | closed | how measured | release 1.0, run 015 |
-|---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | WNS +20.3 ps, TNS 0 (+183 ps at TT, +241 ps at FF) | yes | sign-off slack | +20.1 ps (+139 at TT, +188 at FF) |
-| feedthrough output budget | 455 ps | +52.8 ps at SS on the worst bit | yes | sign-off slack | +53.1 ps |
-| fabric clock | 1,000 ps | met at every corner | yes | sign-off slack | met |
-| hold at SS, TT and FF | 8 ps uncertainty | +10.4 ps at FF, +22.2 ps at TT, +28.4 ps at SS, in both modes | yes | sign-off slack | +10.5, +20.3, +29.7 ps |
-| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 326 to 439 ps, skew 113 ps at SS; fab_clk skew 3 ps | yes | `make check-clocks` | 310 to 392 ps, 83 ps; 5 ps |
-| registers on port paths | within 5% of the period of the mean | 39.9 ps from the mean at SS, 36.9 at TT, 34.8 at FF (bound 45.5), none of 1,871 over | yes | sign-off clocks | 35.1 ps at SS |
-| clock-pin slew | 60 ps at TT | 46.8 ps at the worst pin | yes | sign-off clocks | 46.4 ps |
-| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner and mode; worst 303.5 ps at FF | yes | sign-off electrical | worst 313 ps at SS |
-| port buffers | a buffer at each port | every port | yes | sign-off electrical | every port |
-| first copy descriptor, idle block | at most 11 cycles | 11, the worse of IHL 5 (9) and IHL 15 (11) | yes, bench | bench run latency | 11 |
-| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload | 136 |
-| feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run | two |
-| SLVT share | at most 32% of cells | 1.8% (1,449 of 81,809) | yes | `make check-slvt` | 1.4% |
-| starting utilization, outline | 53%, 2:1, die at most 42,520 um2 | 53.4%, 285.12 x 142.56 um core, die 42,513 um2 | yes | floorplan check and sign-off goals | the same |
-| cells | about 50,000 | 62,755 after synthesis (1.26 times), 81,809 logic cells routed | within the 1.5 limit | sign-off size, `make check-slvt` | 62,755, 80,999 |
-| routing | M1 to M7, grid on M8 and M9 | no router marker, 0 opens and shorts | yes | sign-off routing | no marker |
-| DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off drc and lvs | pass |
-| power at the workload, static IR drop | 2.5% per rail | 96.5 mW (an estimate, the macros' share from their stated powers); 0.93% on VDD, 0.85% on VSS | yes | sign-off power and ir | 96.5 mW; 0.87%, 0.86% |
-| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check` | pass |
-| four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check` | pass |
-| equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off | pass |
-| coverage | 90% of lines and branches | lines 100%, branches 99.8%, no exclusion | yes | sign-off coverage | the same |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93%), 16 of 20 in control logic (80%); with the pacing part now in the bench, 17 of 20 over release 1.0.1's netlist (run 019) | yes | sign-off mutants | the same |
-| hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | views/ at 8582093, from run 018's build; LEF and pin order unchanged from release 1.0 | yes | sign-off rebuilt and `make check-views` | at 8813062 |
-
-Open:
+Open on release 1.0.1:
 
 - Release 1.0.1's RTL has the three faults that main mends (Main after release 1.0.1), and its sign-off
   times no path from `scan_en`.
@@ -275,6 +232,52 @@ Open:
 - No sign-off of release 1.0.1's build has run with the locked bench that holds the pacing part. Run 019
   ran its design, bench, coverage, gate simulation and mutant groups over release 1.0.1's netlist, and the
   full sign-off of run 023's build passed every group with it but `rebuilt`.
+
+## RTL freeze
+
+Release 1.0.1's RTL is frozen at commit a05fc32, the command queue correction. Main's RTL is frozen at
+f294afb, which adds to it the mends of the stash retry order, the member write forwarding and the reply hold.
+Runs 026 and 027 laid it out, and `make signoff` signed it off with every own check passing (run 028).
+Since run 013, synthesis puts every synchronous reset through a kit AND or OR cell at the flop's D, with the
+RTL unchanged. The outline is frozen with it: a die of 289.44 x 146.88 um (42,513 um2) and a core of 285.12 x
+142.56 um at 2.16 um from each edge, which the floorplan script writes as fixed figures. The floorplan
+document gives their derivation.
+
+## Targets and results
+
+Figures from a typical-only SRAM model (every path to or from a macro) are estimates. The figures are main's,
+on the mended RTL, from the final database of the build of runs 026 and 027, as `make signoff` read them on
+491b7c0 with extracted parasitics (run 028), unless the row says otherwise. "Closed" means closed on that
+database. The last column gives release 1.0.1's figure from run 018, which the second build of 8582093 (run
+019) and the build of main at 68b3acd (run 021) gave again.
+
+| target | specification | main, runs 027 and 028 | closed | how measured | release 1.0.1, run 018 |
+|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 909 ps | WNS +20.1 ps, TNS 0 (+172.0 ps at TT, +228.7 ps at FF) | yes | sign-off slack | +20.3 ps (+183 at TT, +241 at FF) |
+| feedthrough output budget | 455 ps | +24.3 ps at SS on the worst bit (+132.5 ps at TT, +184.4 ps at FF) | yes | sign-off slack | +52.8 ps |
+| fabric clock | 1,000 ps | met at every corner | yes | sign-off slack | met |
+| hold at SS, TT and FF | 8 ps uncertainty | +31.7 ps at SS, +20.2 ps at TT, +11.4 ps at FF, in both modes | yes | sign-off slack | +28.4, +22.2, +10.4 ps |
+| `scan_en` in shift mode | 4,000 ps against each tester clock | timed; every shift-mode path has at least +597.7 ps of setup at SS | yes | sign-off slack | not timed |
+| clock plan (project's own) | skew 120 ps, insertion 550 ps at SS | core_clk 320 to 421 ps, skew 101 ps at SS; fab_clk skew 5 ps | yes | `make check-clocks` | 326 to 439 ps, 113 ps; 3 ps |
+| registers on port paths | within 5% of the period of the mean | 31.0 ps from the mean at SS, 28.4 at TT, 28.5 at FF (bound 45.5), none of 1,881 over | yes | sign-off clocks | 39.9 ps at SS |
+| clock-pin slew | 60 ps at TT | 51.4 ps at the worst pin | yes | sign-off clocks | 46.8 ps |
+| slew and capacitance | Liberty's 320 ps and 23.04 fF | 0 pins over at every corner and mode; worst 319.6 ps at FF, 16.71 fF | yes | sign-off electrical | worst 303.5 ps at FF |
+| port buffers | a buffer at each port | every port | yes | sign-off electrical | every port |
+| first copy descriptor, idle block | at most 11 cycles | 11 | yes, bench | bench run latency | 11 |
+| 1,024-byte packets to four QPs | 136 cycles a packet | 136 | yes, bench | bench run workload | 136 |
+| feedthrough | exactly two cycles | two, every cycle and through both resets | yes, bench | every bench run | two |
+| SLVT share | at most 32% of cells | 2.3% (1,765 of 77,700) | yes | `make check-slvt` | 1.8% (1,449 of 81,809) |
+| starting utilization, outline | 53%, 2:1, die at most 42,520 um2 | 53.4%, 285.12 x 142.56 um core, die 42,513 um2 | yes | floorplan check and sign-off goals | the same |
+| cells | about 50,000 | 62,956 after synthesis (1.26 times), 77,700 logic cells routed | within the 1.5 limit | sign-off size, `make check-slvt` | 62,755, 81,809 |
+| routing | M1 to M7, grid on M8 and M9 | no router marker, 0 of 79,322 signal nets open, 0 shorts | yes | sign-off routing | no marker |
+| DRC, LVS | the kit's deck, no error class beyond a stock block's | DRC passes on the 87 of 435 windows that the sign-off drew; LVS passes (metal traced to pins, macros as their LEF) | yes | sign-off drc and lvs | pass |
+| power at the workload, static IR drop | 2.5% per rail | 96.28 mW (an estimate, the macros' share from their stated powers); 0.92% on VDD, 0.90% on VSS | yes | sign-off power and ir | 96.5 mW; 0.93%, 0.85% |
+| scan | 16 chains, full scan | 16 chains of 76 to 1,024 flops; shift passes on the final netlist | yes | `make scan-check` | pass |
+| four-state reset | no control output unknown after reset | passes on the final netlist | yes | `make reset-check` | pass |
+| equivalence, crossings, structure, gate simulation | sign-off | pass | yes | sign-off | pass |
+| coverage | 90% of lines and branches | lines 100% (1,247), branches 100% (648), no exclusion | yes | sign-off coverage | lines 100%, branches 99.8% |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30 over all (93.3%), 17 of 20 in control logic (85%) | yes | sign-off mutants | 28 of 30, 16 of 20 (17 of 20 with the pacing part, run 019) |
+| hand-off views | LEF, Liberty at SS, TT and FF, SDC of each mode, pin order | views/ at b3417c9, from run 027's build; LEF and pin order unchanged from release 1.0.1 | yes | sign-off rebuilt and `make check-views` | at 8582093 |
 
 ## Use
 
