@@ -4,7 +4,7 @@ The mended RTL's full sign-off
 Run 027 took the mended RTL through the ECO, the final database, the views and the sign-off command, and the
 project's own checks of ``make signoff`` had not ended when that session landed. This run repeats ``make
 signoff`` over the same build folder on main, so that the sign-off command and every own check run in one
-call, and starts a release build beside it.
+call, and starts a release build from an empty folder beside it to see whether main's files rebuild that layout.
 
 Sign-off of run 027's build
 ---------------------------
@@ -70,16 +70,35 @@ at the default eight threads. From the stage times of runs 026 to 028 (global ro
 8,040 s, the ECO 7,148 s, the sign-off command 4,689 s) it needs about 7.4 hours, more than a session leaves
 before its landing time, so it can give no release. It serves as a check that main's committed files rebuild
 run 026's databases. Its synthesized netlist and its floorplan, power grid, placement and clock tree databases
-have run 026's sha256 digests.
+have run 026's sha256 digests. Its global route took 3,983 s and printed run 026's last line::
 
-``grt.odb`` of run 027's release build (a06b547, whose stage inputs equal run 026's) differs from run 026's
-by digest. OpenROAD's ``write_def`` and ``write_guides`` of the two databases give byte-equal files, so the
-difference lies in tables that neither carries, as in run 020.
+    grt: 76595 logic cells, LVT 22559, RVT 52348, SLVT 1688, SLVT share 2.2% (limit 32%)
+
+Its ``grt.odb`` differs from run 026's by digest, as did that of run 027's release build of a06b547, whose
+stage inputs equal run 026's. ``write_def`` and ``write_guides``, run in OpenROAD sessions outside the flow, give byte-equal files for all
+three databases, so the difference lies in tables that neither carries, as in run 020.
+
+Detailed route took run 026's course, iteration by iteration (26,065, 4,013, 2,573, 100, 19, 19 and 0
+violations), ended at 08:35 and printed::
+
+    route: 0 router violations, 82654 instances
+
+``route.odb`` differs from run 026's by digest again, and its DEF from ``write_def`` in the same way is
+byte-equal to run 026's. ``route.spef`` has run 026's digest from scripts/content_digest.py
+(34155ff396b6e02c63194d9b06a565ee552d2427ebb8fb768baabd8beb2352c2). So main's committed files rebuild from an
+empty folder the routed design from which run 027's ECO started.
+
+The ECO's first round printed run 027's lines and wrote an ``eco_1.spef`` of run 027's digest. Round 2's
+repair printed run 027's lines and wrote run 027's edit script, changed-net list and signatures, byte for
+byte, and its changed-net route began at 08:55. Its first iteration ended at 09:32 with run 027's 13,224
+violations, and the build was ended there so that the session could land.
 
 Unchecked
 ---------
 
-- No release holds the mends. The release build above was ended at the landing time.
+- No release holds the mends. The release build above was ended at the landing time in round 2 of the ECO.
+  Its remaining stages (the rest of the ECO, the final database, the views, the sign-off and the own checks)
+  did not run, so their equality with run 027's is not shown.
 - The sign-off command's clocks and SDC audits took 4,686 and 4,689 s, against 26 minutes for all of run 021's
   sign-off. Why was not traced.
 - The DRC deck ran on 87 of the die's 435 windows, as the sign-off command chose them.

@@ -370,7 +370,7 @@ taken from, with the named scripts, not yet committed then, on top.
      - 0 after the ECO
      - 58.4% final
      - f6af33a
-   * - 028 ``make signoff`` over run 027's build on main, with every own check, and a release build from an empty folder ended at the landing time
+   * - 028 ``make signoff`` over run 027's build on main, with every own check, and a release build from an empty folder that repeated run 026's routed DEF and SPEF, ended in the ECO
      - signed off
      - +20.1 ps final
      - 0

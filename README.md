@@ -101,9 +101,10 @@ Open on main:
 - Main has no release. Its signed-off layout restarted at the ECO from run 026's routed database. One `make
   signoff` from an empty build folder takes about 7.4 hours from the stage times of runs 026 to 028 (global
   route 3,706 s, detailed route 8,040 s, the ECO 7,148 s, the sign-off command 4,689 s), more than a session
-  holds before its landing time. The build that run 028 started on a clean clone of 491b7c0 gave run 026's
-  databases through the clock tree and was ended at the landing time. No build has run the flow of f6af33a
-  from an empty folder to its end.
+  holds before its landing time. The build that run 028 started on a clean clone of 491b7c0 with an empty
+  folder gave run 026's databases through the clock tree, a routed DEF and SPEF equal to run 026's, and run
+  027's ECO lines, edits and first routing iteration, and was ended at the landing time in round 2 of the
+  ECO. No build has run the flow of f6af33a from an empty folder to its end.
 - Why global route's setup repair and detailed route take two to three times run 023's time for the mended
   RTL was not traced (runs 025 and 026). Global route begins at -245.1 ps of setup at SS over 814 endpoints.
 - The sign-off command's clocks and SDC audits took 4,686 and 4,689 s in run 028, against 26 minutes for all
